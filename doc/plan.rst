@@ -1,0 +1,238 @@
+CSI channel predictor
+=====================
+
+The CSI channel predictor (``csi_predictor``) offsets the aging of channel state information in the handset modem. For each link, meaning one receive antenna, CSI-RS port and subband, it fits a fourth-order complex autoregressive model to the pilot channel history by exponentially weighted recursive least squares (RLS), and predicts the channel one to four CSI-RS instants ahead for the CSI report. The block serves up to 256 links. It is one flat hard macro on ASAP7 with one clock, ``core_clk``, at 900 MHz (1.111 ns), signed off at SS (0.63 V, 100 C) for setup and at FF for hold. It holds about 50,000 standard cells (estimate) and six SRAM macros.
+
+The ports, handshakes and ordering rules are given in the interface specification (doc/interface.rst). This document gives the function, the number formats, the schedule, the clocking and the floorplan.
+
+Function
+--------
+
+Every beat of the input stream is a pilot sample, a configuration word or a reserved beat. Beats act in stream order. A pilot h[n] for link L runs one RLS update on the state of link L and then produces the link's predictions for horizons 1 to H. With u = [h[n-1], h[n-2], h[n-3], h[n-4]] the regressor, w the four coefficients and P the inverse correlation matrix, the update is the textbook complex RLS step:
+
+================  ==========================================
+step              operation
+================  ==========================================
+prior error       e = h[n] - w\ :sup:`H` u
+filtered regressor  p = P u
+denominator       g = lambda + max(0, Re(u\ :sup:`H` p))
+reciprocal        r = 1/g
+gain              k = r p
+coefficients      w' = w + k e*
+inverse correlation  P' = (P - k p\ :sup:`H`) / lambda
+================  ==========================================
+
+Here lambda = 1 - 2\ :sup:`-m` is the forgetting factor. The predictions run the model forward from the updated coefficients, each step feeding the next::
+
+    x1 = [h[n],  h[n-1], h[n-2], h[n-3]]     hat1 = w'^H x1
+    x2 = [hat1,  h[n],   h[n-1], h[n-2]]     hat2 = w'^H x2
+    x3 = [hat2,  hat1,   h[n],   h[n-1]]     hat3 = w'^H x3
+    x4 = [hat3,  hat2,   hat1,   h[n]]       hat4 = w'^H x4
+
+All four are computed for every pilot. The first H of them leave the block, in ascending horizon.
+
+The integer definitions in the next sections are normative. The reference model (model/) follows them exactly, and the RTL is bit-exact to the model.
+
+Number formats
+--------------
+
+All values are two's complement integers. A complex word packs the real part in bits [31:16] and the imaginary part in [15:0].
+
+===================  =========  =====================================  ==================
+quantity             bits       real value                             notes
+===================  =========  =====================================  ==================
+h, u, e, hat         16 + 16    x / 2^15 (Q1.15)                       samples
+w                    16 + 16    x / 2^12 (Q4.12)                       coefficients
+P entry M_ij         16 + 16    M x 2^(E-30)                           upper triangle, i <= j
+P exponent E         5          0 to 25                                shared by all ten entries
+p_i (pm)             16 + 16    pm x 2^(E-28)
+q                    40         Re(u^H p) = q x 2^(E-43)               not narrowed
+r (rh, sr)           15, 5      rh x 2^(-14-sr)                        rh in [2^14, 2^15), sr in 0 to 17
+k_i (km)             16 + 16    km x 2^(E-27-sr)
+accumulator          40         product units                           two per MAC unit
+===================  =========  =====================================  ==================
+
+The four diagonal entries M_ii are real. Their imaginary parts are stored and used as zero. P_ji for j < i is conj(M_ij).
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rne(x, s)`` is x / 2\ :sup:`s` rounded to the nearest integer, ties to even, for s >= 0 (s = 0 gives x). It is symmetric: rne(-x, s) = -rne(x, s). ``sat_n(x)`` clamps x to [-2\ :sup:`n-1`, 2\ :sup:`n-1` - 1]. Every narrowing to 16 bits is ``sat_16`` of an ``rne``. Complex quantities are rounded and saturated part by part.
+
+A complex product of two 16-bit complex words is exact (33 bits a part). A sum of products is formed in a 40-bit accumulator, which saturates with ``sat_40`` after every addition. With the operand ranges below no sum comes near 2^39, so sums are exact and their order is free.
+
+Update in integers
+~~~~~~~~~~~~~~~~~~
+
+The steps below use the link's stored state (w, M, E, count), the pilot h and the regressor u read from the history ring. The sums run over i, j = 0 to 3.
+
+1. Prior error: ``e = sat_16(h - rne(sum_i conj(w_i) u_i, 12))``.
+2. Filtered regressor: ``pm_i = sat_16(rne(sum_j P_ij u_j, 17))``, where P_ij is M_ij for i <= j and conj(M_ji) otherwise.
+3. Denominator sum: ``q = Re(sum_i conj(u_i) pm_i)``, kept at 40 bits. The update is *invalid* when q < 0.
+4. Reciprocal, from q, E and m (unit ``u_reciprocal``):
+
+   a. ``G = floor(max(q, 0) x 2^E / 2^23) + 2^20 - 2^(20-m)``, so g is about G / 2^20. G lies in [2^20 - 2^17, 2^37).
+   b. ``t = floor(log2 G)`` (19 to 36) and ``gn = floor(G / 2^(t-15))``, in [2^15, 2^16).
+   c. Seed: ``x = SEED[floor(gn / 2^9) - 64]`` with ``SEED[i] = floor(2^23 / (129 + 2i))`` for i = 0 to 63.
+   d. Two Newton-Raphson steps, each ``d = floor(gn x / 2^15)``, ``x = min(65535, floor(x (2^17 - d) / 2^16))``.
+   e. ``rh = floor(x / 2)`` and ``sr = t - 19``.
+
+5. Gain: ``km_i = sat_16(rne(rh pm_i, 15))``. An invalid update sets every km_i to zero, so the coefficients keep their values and the bad gain never reaches them.
+6. Coefficients: ``w'_i = sat_16(w_i + rne(km_i conj(e), Sw))`` with ``Sw = 30 + sr - E`` (5 to 47).
+7. Inverse correlation, for each of the ten entries i <= j: ``X_ij = sat_16(M_ij - rne(km_i conj(pm_j), SP))`` with ``SP = 25 + sr - E`` (0 to 42). On the diagonal only the real part is formed, from Re(km_i conj(pm_i)), and the imaginary part is zero.
+8. Forgetting: each part of each entry becomes ``Y = sat_16(rne(sum_{j=0..J} X x 2^(18 - j m), 18))`` with J = floor(18/m). This is X / lambda by shift and add, with the series of 1/lambda cut after 2^-18.
+9. Renormalization. A is the largest magnitude over all twenty parts of Y.
+
+   - If A >= 2^14, every part becomes rne(Y, 1) and E becomes min(E + 1, 25). At E = 25 the matrix is therefore halved and the exponent stays, which bounds P at about twice its initial value.
+   - If 0 < A < 2^13, every part is shifted left by n = min(13 - floor(log2 A), E) and E decreases by n.
+   - Otherwise Y is kept.
+
+10. Diagonal load: each diagonal entry's real part becomes ``sat_16(Y_ii + 8)``. This adds 2^-10 of the normalized largest entry to the diagonal at every update, which bounds the spread of P's eigenvalues on a channel that excites only some directions.
+11. Reload: P is reloaded with ``M = 8192 I`` and ``E = E0 = 25`` (P = 256 I) when the update is invalid, or when any diagonal entry is zero or negative after step 10.
+12. The count becomes count + 1, wrapping at 2^16.
+
+Prediction: ``hat_s = sat_16(rne(sum_i conj(w'_i) x_si, 12))`` with the vectors x_s given above.
+
+The diagonal of P stays real because step 7 forms only the real part there. Rounding would otherwise leave an imaginary part of about one LSB that 1/lambda grows without bound. Steps 9 to 11 keep P positive definite in 16-bit mantissas: P is bounded above by the halving at E = 25, bounded below by the diagonal load, and a matrix that still loses definiteness is reloaded.
+
+Link state
+~~~~~~~~~~
+
+After reset, and after a reload of P only, a link's state is: w = 0, M = 8192 I, E = 25, count = 0, and zero history. Each link's state row spans the two state macros at the link's address.
+
+=========  =========  ==========================================
+macro      bits       field
+=========  =========  ==========================================
+state_lo   [31:0]     w0
+state_lo   [63:32]    w1
+state_lo   [95:64]    w2
+state_lo   [127:96]   w3
+state_lo   [159:128]  M00
+state_lo   [191:160]  M01
+state_lo   [223:192]  M02
+state_lo   [255:224]  M03
+state_hi   [31:0]     M11
+state_hi   [63:32]    M12
+state_hi   [95:64]    M13
+state_hi   [127:96]   M22
+state_hi   [159:128]  M23
+state_hi   [191:160]  M33
+state_hi   [196:192]  E
+state_hi   [212:197]  count
+state_hi   [255:213]  zero
+=========  =========  ==========================================
+
+History ring
+~~~~~~~~~~~~
+
+History bank b (b = 0 to 3) holds at address L the sample h[n] of link L with n mod 4 = b, where n counts the link's pilots from zero. For a pilot with stored count c, u_i = bank[(c - 1 - i) mod 4] and h[n] is written into bank c mod 4, over h[n-4], which is no longer needed. The count wraps at 2^16, a multiple of 4, so the ring position never jumps.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration word (in_type 1) carries a field code in in_data[31:16] and a value in in_data[15:0], unsigned.
+
+==========  ===========  ===========  ========  ===============================
+field code  field        valid range  default   effect
+==========  ===========  ===========  ========  ===============================
+1           m            3 to 7       4         lambda = 1 - 2^-m
+2           H            1 to 4       4         predictions per pilot
+3           N            1 to 256     256       pilots for links N and above are dropped
+==========  ===========  ===========  ========  ===============================
+
+A value outside its range, or another field code, is dropped and every field keeps its value. Configuration words travel through the input queue with the pilots and take effect when they reach its head, so they act in stream order. Each pilot takes m and H as they stand when it leaves the queue and carries them through its whole update.
+
+Architecture
+------------
+
+===========  ===================  ===========================================================
+unit         instance             function
+===========  ===================  ===========================================================
+decoder      ``u_decoder``        input skid buffer, input queue, type decode, configuration registers
+sequencer    ``u_sequencer``      init sweep, frame counter, operation table, link issue, same-link interlock, output credit
+history      ``u_history``        four history banks, ring addressing, regressor assembly, sample write
+state        ``u_state``          two state macros, read registers, unpack, forgetting, renormalization, diagonal load, reload, write-back
+MAC array    ``u_mac_array``      ``NUM_MAC`` ``mac_unit`` instances with operand select
+reciprocal   ``u_reciprocal``     steps 4a to 4e, 9 cycles from registered q to registered r
+output       ``u_output``         output buffer, ``out_*`` stream
+wrappers     ``sram_256x32``, ``sram_256x256``, ``clock_gate``   around ``fakeram7_256x32``, ``fakeram7_256x256`` and ``ICGx1_ASAP7_75t_L``
+===========  ===================  ===========================================================
+
+MAC unit
+~~~~~~~~
+
+A ``mac_unit`` forms one complex product a x b (a optionally conjugated) per cycle and sums up to four of them in its two 40-bit accumulators ``acc_re`` and ``acc_im``. Each accumulator is a single-cycle loop: a 40-bit add with saturation that feeds itself, with a mux that loads the first product of a sum. The operands, the four real products and the complex combine are registered ahead of the loop, so the loop holds only the add, the saturation and the load mux. After the loop the narrowing stages form ``sat_16(addend ± rne(acc, S))`` with the shift S and the 16-bit addend given by the operation (S = 12, 17 or 15 fixed, Sw or SP from the link's E and sr). The 40-bit sum q is taken from the first narrowing register unnarrowed.
+
+=========================  ======================================
+pipeline point             cycle, for a term whose operands are selected in cycle c
+=========================  ======================================
+operand registers          end of c
+product registers          end of c + 1
+combine registers          end of c + 2
+accumulators               end of c + 3
+narrowing registers        end of c + 4 and c + 5
+result usable as operand   from c_last + 6, c_last being the sum's last term
+q at the reciprocal input  end of c_last + 5
+r usable as operand        from c_last + 15
+=========================  ======================================
+
+Schedule
+~~~~~~~~
+
+A link's work is a chain of dependent steps of about 70 cycles, so the array runs a modulo schedule. The sequencer may issue one link at the start of every frame of F cycles, and keeps up to D = ceil(chain / F) links in flight, each with its own context registers. The operations of one link are placed in a fixed table, generated for each ``NUM_MAC`` by model/schedule.py into rtl/csi_schedule_pkg.sv. Each entry names the chain cycle, the MAC unit, the operation and the term. Chain cycle 0 is the issue cycle, in which the read requests to all six macros are registered. State and history are usable as operands from chain cycle 3.
+
+The operations of one link are:
+
+==============  =====  =====  ==========================  ==================
+operation       sums   terms  needs                       result
+==============  =====  =====  ==========================  ==================
+prior error     1      4      w, u, h                     e
+filtered        4      4      M, u                        pm_i
+denominator     1      4      u, all pm                   q
+reciprocal      (own unit)    q                           rh, sr
+gain            4      1      rh, pm_i                    km_i
+coefficients    4      1      km_i, e, w_i                w'_i
+inverse corr.   10     1      km_i, pm_j, M_ij            X_ij
+prediction 1    1      4      w', h, u                    hat1
+prediction 2-4  3      4      w', earlier hats            hat2 to hat4
+==============  =====  =====  ==========================  ==================
+
+That is 58 products. The generator places every term on a unit and a cycle so that no unit, accumulator, narrowing stage, SRAM port, reciprocal input, state write-back or output write is used twice in the same cycle modulo F, and it refuses a table in which an operand is used before the cycle at which the pipeline above makes it usable. The terms of a prediction that do not need the previous prediction are placed first, so that only the last term waits for it. The array never stalls inside a frame.
+
+===========  ====  ==========  ============  ===================================
+``NUM_MAC``  F     chain       D             256-link sweep from idle (estimate)
+===========  ====  ==========  ============  ===================================
+3            20    (table)     (table)       about 5,200 cycles, misses the target
+4            15    (table)     (table)       about 3,930 cycles
+5            12    (table)     (table)       about 3,150 cycles
+6            10    (table)     (table)       about 2,650 cycles
+===========  ====  ==========  ============  ===================================
+
+The generated package lists F, the chain length, D and the cycles of every event for each ``NUM_MAC``. With 58 products, F = ceil(58 / NUM_MAC). ``NUM_MAC`` = 3 cannot meet the sweep target of 4,096 cycles.
+
+Issue rules
+~~~~~~~~~~~
+
+At the start of every frame the sequencer looks at the head of the input queue:
+
+- A configuration word, a reserved beat or a pilot for a link at or above N is removed from the queue in one cycle whenever it is at the head, frame or not. A configuration word updates its field there.
+- A pilot for a valid link is issued only when its link is not in flight and the output credit covers H predictions. Otherwise it waits at the head, and everything behind it waits too.
+
+A link is in flight from its issue until its state and history write-back has completed. A pilot on a link that is in flight therefore sees the fully updated state, and a single active link runs at one update per chain. The output credit starts at the depth of the output buffer (32 beats), falls by H at each issue and rises by one at each beat taken at the output. So back-pressure on ``out_ready`` stops issue, never a frame.
+
+Predictions leave in issue order, which is stream order, each link's horizons in ascending order. A link's H predictions are written into the output buffer in H consecutive cycles at a fixed chain cycle after its fourth prediction is ready, and one frame is longer than four cycles, so no two links' writes meet.
+
+Reset and the init sweep
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` is active low and synchronous. The minimum reset is 4 cycles of ``core_clk`` with ``core_rst_n`` low. The port is registered once and the core is reset from that register, while the registers behind ``in_ready`` and ``out_valid`` are reset straight from the port, so both are low after the first edge at which the reset is sampled. A reset drops every beat in the input queue, every link in flight and every beat in the output buffer, and sets m, H and N to their defaults. After the reset ends the sequencer runs the init sweep, which writes address i of all six macros in cycle i (zero history, w = 0, M = 8192 I, E = 25, count 0), takes 256 cycles and holds ``in_ready`` low until it ends. Registers behind clock gates hold only data and have no reset.
+
+Verification
+------------
+
+The reference model (model/csi_model.py) implements this specification at the level of the integer steps above, with no notion of cycles. It is checked against a double-precision RLS, and its own checks hold after every update: P Hermitian with a real diagonal, and positive definite. The model writes the test cases into tests/cases/, each as a pair of files that its generator (model/make_cases.py) rewrites:
+
+- ``NAME.in.hex``: the first line is the number of beats in hex, then one beat a line as 11 hex digits, ``{2'b0, type[1:0], link[7:0], data[31:0]}``.
+- ``NAME.out.hex``: the first line is the number of output beats in hex, then one beat a line as 11 hex digits, ``{2'b0, link[7:0], horizon_minus_one[1:0], data[31:0]}``, in the order in which they must leave the block.
+
+Every case starts from reset. The expected output depends only on the input beats, never on their timing, because beats act in stream order and predictions leave in stream order.
