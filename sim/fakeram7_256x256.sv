@@ -1,0 +1,25 @@
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    // an unknown enable, write or address may have written any word, so the whole array is lost
+    if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
+      for (int word = 0; word < 256; word++)
+        memory[word] <= 'x;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
