@@ -236,3 +236,40 @@ The reference model (model/csi_model.py) implements this specification at the le
 - ``NAME.out.hex``: the first line is the number of output beats in hex, then one beat a line as 11 hex digits, ``{2'b0, link[7:0], horizon_minus_one[1:0], data[31:0]}``, in the order in which they must leave the block.
 
 Every case starts from reset. The expected output depends only on the input beats, never on their timing, because beats act in stream order and predictions leave in stream order.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` is the only clock. It runs at 900 MHz (1.111 ns) in the ``func`` mode and at 100 MHz in the ``shift`` mode, in which ``scan_en`` is free. There are no asynchronous domains and no crossings. Setup is timed with 33 ps of uncertainty at SS, hold with 8 ps at FF and at SS, both with 5% on-chip variation on cells and nets, and 10% on the SRAM macros, whose Liberty views are typical only.
+
+The MAC array (one gate per ``mac_unit``) and the state pipeline's read and write registers are clock gated through ``clock_gate``, whose test enable is ``scan_en``. Every control register has a synchronous reset and runs on the free clock.
+
+Full scan uses 8 chains whose lengths lie within 5% of each other. The flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement, so chains start and end at the south edge. ``scan_en`` gets a buffer tree. The SRAMs are not scanned. ASAP7's scan flip-flop has only an inverted output, so each chain's polarity alternates along it, and the scan shift test accounts for that.
+
+The clock enters at the lower-left corner. The tree runs from a root buffer at that corner on M5 to M7 with double width and double spacing, reaches the centre of the register and macro loads, and then fans out. Insertion delay must stay at or under 350 ps and skew at or under 80 ps at every corner, measured at every clock sink including the SRAM clock pins. Registers on port paths are balanced to within 30 ps of the mean arrival at every corner. The SRAM clock pins hang on the register tree rather than on a separate macro tree.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+==================================  ==========  ==============================================
+path                                budget      derivation
+==================================  ==========  ==============================================
+register to register                1.078 ns    period less 33 ps of uncertainty, before derates
+west input to register              0.634 ns    1.078 ns less 0.444 ns of input delay
+register to west output             0.634 ns    ``in_ready``, straight from a register
+east input to register              0.523 ns    1.078 ns less 0.555 ns of input delay
+register to east output             0.523 ns    ``out_*``, straight from registers
+accumulator loop                    1.078 ns    one 40-bit add, saturation and load mux
+reciprocal                          9 cycles    registered q to registered r
+==================================  ==========  ==============================================
+
+Floorplan
+---------
+
+The layout follows the data flow from west to east. The two state macros stand against the north edge about the middle of the die, pins facing each other (the west one mirrored, MY). The state pipeline and the MAC array fill the column between them and the band below it, so the 512-bit state buses run only across that column. The four history banks stand in a 2 by 2 block at the north-west corner with their pins facing the history writer, and the decoder sits below them near the input pins. The reciprocal sits under the MAC array and the output buffer at the east edge by its pins. Macros sit flush with the core edge with a 5 um halo, on the placement grid, in R0 or MY. Channels between macros carry soft placement blockages.
+
+Utilization is the area of the standard cells (taps included, fill and decap excluded) plus the macros, over the core area, on the final routed database, and must be 54%. The die is a rectangle about 1.2 times as wide as tall. Signals are routed on M2 to M7; M8 and M9 carry power only.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps over them. Power enters on the M9 straps at landing points of the modem grid, whose pitch is derived from the 3% static drop limit on each of VDD and VSS and is stated in the integration notes. The drop is computed with Liberty power plus 4 mW for each ``fakeram7_256x256`` and 1.5 mW for each ``fakeram7_256x32``, about 45 to 55 mW in all (estimate, on typical-only SRAM views).
+
+Vt: LVT is the main library and gives the flip-flops and clock buffers. SLVT is used only where timing needs it and stays at or under 28% of cells.

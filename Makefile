@@ -1,0 +1,103 @@
+TOP = csi_predictor
+PYTHON = python3
+DESIGN_JSON = design.json
+CONFIG = signoff/$(TOP).toml
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv floorplan place model cases bench lint ci signoff clean FORCE
+
+all: place
+
+# build/ is a link into /var/cache here and a plain folder in a fresh checkout
+$(shell mkdir -p "$$(readlink -f build)")
+
+# sources
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
+BENCH_TOP := $(shell jq -r '.bench.top // empty' $(DESIGN_JSON) 2>/dev/null)
+BENCH_FILES := $(shell jq -r '.bench.files[]?' $(DESIGN_JSON) 2>/dev/null)
+PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON) 2>/dev/null)
+SIM_MODELS = sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.sv sim/fakeram7_256x256.sv
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
+
+# results
+STAMPS = build/stamps
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR = build/equiv
+EQUIV_NETLIST = $(SYNTH_NETLIST)
+BENCH_DIR = build/bench
+PNR_DIR = build/pnr
+
+# stage stamps
+# A stamp holds the checksums of its stage's inputs and the tool's version, and is rewritten only when
+# these change, so a stage runs again on new content and never on a new date alone.
+define stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2) && $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+include tools/tools.mk
+
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(eval $(call stamp,equiv,$(SYNTH_DIR)/reference.v $(EQUIV_NETLIST) tools/tools.mk,$(EQUIV_VERSION)))
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,pdn,$(PNR_DIR)/2_scan.odb $(SDC_FILES) flow/settings.tcl flow/pdn.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl,$(PNR_VERSION)))
+
+# synthesis and equivalence
+synth: $(SYNTH_NETLIST)
+
+equiv: $(EQUIV_DIR)/equivalent
+
+# layout
+floorplan: $(PNR_DIR)/3_pdn.odb
+
+place: $(PNR_DIR)/4_place.odb
+
+define pnr_stage
+@mkdir -p $(PNR_DIR)
+NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) \
+  $(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 || { tail -30 $(PNR_DIR)/$(2).log; exit 1; }
+endef
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call pnr_stage,floorplan,1_floorplan)
+
+$(PNR_DIR)/2_scan.odb: $(STAMPS)/scan.sha256
+	$(call pnr_stage,scan_swap,2_scan)
+
+$(PNR_DIR)/3_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call pnr_stage,pdn,3_pdn)
+
+$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: $(STAMPS)/place.sha256
+	$(call pnr_stage,place,4_place)
+
+# reference model and test cases
+model:
+	$(PYTHON) model/check_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# testbench
+bench: $(BENCH_DIR)/passed
+
+lint: lint-rules
+	verilator --lint-only -Wall --top-module $(TOP) $(RTL_FILES) $(SIM_MODELS)
+
+# continuous integration
+ci: lint
+	signoff run $(CONFIG) --only lock,design,bench
+	$(MAKE) place equiv
+	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
+
+signoff: place
+	signoff run $(CONFIG)
+
+clean:
+	find build/ -mindepth 1 -delete
