@@ -35,7 +35,7 @@ The plan was reviewed against the requirements before design work, by reading al
    * - R5
      - A constant channel excites one direction of P only; the others grow until u\ :sup:`H` P u is rounding noise and turns negative.
      - high
-     - Renormalization with halving at the largest exponent, a diagonal load of 2\ :sup:`-10` of the largest entry at every update, and a reload of P when the update is invalid or a diagonal entry is not positive.
+     - Renormalization with halving at the largest exponent, a diagonal load of 2\ :sup:`-8` of the largest entry at every update, and a reload of P when the update is invalid or a diagonal entry is not positive.
      - Model runs of 2,000 updates on constant, rotating and full-scale channels at m = 3 and 7 against a double-precision RLS; bench case ``constant``.
    * - R6
      - A beat offered while ``core_rst_n`` falls was counted as taken by the estimator while the reset cleared the skid buffer.
@@ -60,7 +60,7 @@ The plan was reviewed against the requirements before design work, by reading al
    * - S1
      - On a constant channel at m = 3 the diagonal entries are always P's largest, so a floor relative to the largest entry never acts, and stopping the 1/lambda scale at the largest exponent lets the good direction shrink while the others stay.
      - high
-     - The guard is a diagonal load of the normalized largest entry times 2\ :sup:`-10` at every update, and at the largest exponent the whole matrix is halved instead of stopping 1/lambda.
+     - The guard is a diagonal load of the normalized largest entry times 2\ :sup:`-8` at every update, and at the largest exponent the whole matrix is halved instead of stopping 1/lambda.
      - Model check of the smallest eigenvalue over 2,000 constant-channel updates at m = 3 and 7; bench case ``constant``.
    * - S2
      - Predictions of successive links overlapped at F = 15, so the output order depended on input timing and the output write port was not among the table's resources.

@@ -47,7 +47,7 @@ P entry M_ij         16 + 16    M x 2^(E-30)                           upper tri
 P exponent E         5          0 to 25                                shared by all ten entries
 p_i (pm)             16 + 16    pm x 2^(E-28)
 q                    40         Re(u^H p) = q x 2^(E-43)               not narrowed
-r (rh, sr)           15, 5      rh x 2^(-14-sr)                        rh in [2^14, 2^15), sr in 0 to 17
+r (rh, sr)           15, 5      rh x 2^(-14-sr)                        rh in [2^14, 2^15), sr in 0 to 16
 k_i (km)             16 + 16    km x 2^(E-27-sr)
 accumulator          40         product units                           two per MAC unit
 ===================  =========  =====================================  ==================
@@ -71,15 +71,15 @@ The steps below use the link's stored state (w, M, E, count), the pilot h and th
 3. Denominator sum: ``q = Re(sum_i conj(u_i) pm_i)``, kept at 40 bits. The update is *invalid* when q < 0.
 4. Reciprocal, from q, E and m (unit ``u_reciprocal``):
 
-   a. ``G = floor(max(q, 0) x 2^E / 2^23) + 2^20 - 2^(20-m)``, so g is about G / 2^20. G lies in [2^20 - 2^17, 2^37).
-   b. ``t = floor(log2 G)`` (19 to 36) and ``gn = floor(G / 2^(t-15))``, in [2^15, 2^16).
+   a. ``G = floor(max(q, 0) x 2^E / 2^23) + 2^20 - 2^(20-m)``, so g is about G / 2^20. Since q < 2^33, G lies in [2^20 - 2^17, 2^36).
+   b. ``t = floor(log2 G)`` (19 to 35) and ``gn = floor(G / 2^(t-15))``, in [2^15, 2^16).
    c. Seed: ``x = SEED[floor(gn / 2^9) - 64]`` with ``SEED[i] = floor(2^23 / (129 + 2i))`` for i = 0 to 63.
    d. Two Newton-Raphson steps, each ``d = floor(gn x / 2^15)``, ``x = min(65535, floor(x (2^17 - d) / 2^16))``.
    e. ``rh = floor(x / 2)`` and ``sr = t - 19``.
 
 5. Gain: ``km_i = sat_16(rne(rh pm_i, 15))``. An invalid update sets every km_i to zero, so the coefficients keep their values and the bad gain never reaches them.
-6. Coefficients: ``w'_i = sat_16(w_i + rne(km_i conj(e), Sw))`` with ``Sw = 30 + sr - E`` (5 to 47).
-7. Inverse correlation, for each of the ten entries i <= j: ``X_ij = sat_16(M_ij - rne(km_i conj(pm_j), SP))`` with ``SP = 25 + sr - E`` (0 to 42). On the diagonal only the real part is formed, from Re(km_i conj(pm_i)), and the imaginary part is zero.
+6. Coefficients: ``w'_i = sat_16(w_i + rne(km_i conj(e), Sw))`` with ``Sw = 30 + sr - E`` (5 to 46).
+7. Inverse correlation, for each of the ten entries i <= j: ``X_ij = sat_16(M_ij - rne(km_i conj(pm_j), SP))`` with ``SP = 25 + sr - E`` (0 to 41). On the diagonal only the real part is formed, from Re(km_i conj(pm_i)), and the imaginary part is zero.
 8. Forgetting: each part of each entry becomes ``Y = sat_16(rne(sum_{j=0..J} X x 2^(18 - j m), 18))`` with J = floor(18/m). This is X / lambda by shift and add, with the series of 1/lambda cut after 2^-18.
 9. Renormalization. A is the largest magnitude over all twenty parts of Y.
 
@@ -87,7 +87,7 @@ The steps below use the link's stored state (w, M, E, count), the pilot h and th
    - If 0 < A < 2^13, every part is shifted left by n = min(13 - floor(log2 A), E) and E decreases by n.
    - Otherwise Y is kept.
 
-10. Diagonal load: each diagonal entry's real part becomes ``sat_16(Y_ii + 8)``. This adds 2^-10 of the normalized largest entry to the diagonal at every update, which bounds the spread of P's eigenvalues on a channel that excites only some directions.
+10. Diagonal load: each diagonal entry's real part becomes ``sat_16(Y_ii + 32)``. This adds 2^-8 of the normalized largest entry to the diagonal at every update, which bounds the spread of P's eigenvalues on a channel that excites only some directions. A load of 8 (2^-10) was too small: at m = 3 and 20 to 30 dB SNR the model then lost positive definiteness about once in a thousand updates, because the rank-one subtraction of step 7 overshoots when P is only a few LSB along the signal direction.
 11. Reload: P is reloaded with ``M = 8192 I`` and ``E = E0 = 25`` (P = 256 I) when the update is invalid, or when any diagonal entry is zero or negative after step 10.
 12. The count becomes count + 1, wrapping at 2^16.
 
@@ -98,7 +98,7 @@ The diagonal of P stays real because step 7 forms only the real part there. Roun
 Link state
 ~~~~~~~~~~
 
-After reset, and after a reload of P only, a link's state is: w = 0, M = 8192 I, E = 25, count = 0, and zero history. Each link's state row spans the two state macros at the link's address.
+After reset a link's state is w = 0, M = 8192 I, E = 25, count = 0 and zero history. A reload of P (step 11) sets only M and E; w, the count and the history are updated as in any other update. Each link's state row spans the two state macros at the link's address.
 
 =========  =========  ==========================================
 macro      bits       field

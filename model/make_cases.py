@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from csi_model import CONFIG, FIELD_H, FIELD_M, FIELD_N, PILOT, CsiModel, pack  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def to_word(value):
+    return (max(-32768, min(32767, round(value.real * 32768))),
+            max(-32768, min(32767, round(value.imag * 32768))))
+
+
+class Channel:
+    """a slowly rotating main path, a weaker second path and estimation noise"""
+
+    def __init__(self, generator):
+        self.paths = [
+            (generator.uniform(0.25, 0.5), generator.uniform(-0.08, 0.08), generator.uniform(0, 2 * math.pi)),
+            (generator.uniform(0.05, 0.2), generator.uniform(-0.15, 0.15), generator.uniform(0, 2 * math.pi)),
+        ]
+        self.noise = 0.004
+        self.generator = generator
+        self.instant = 0
+
+    def sample(self):
+        n = self.instant
+        self.instant += 1
+        value = sum(amplitude * complex(math.cos(speed * n + phase), math.sin(speed * n + phase))
+                    for amplitude, speed, phase in self.paths)
+        value += complex(self.generator.gauss(0, self.noise), self.generator.gauss(0, self.noise))
+        return to_word(value)
+
+
+class Stream:
+    def __init__(self, seed):
+        self.generator = random.Random(seed)
+        self.channels = {}
+        self.beats = []
+
+    def pilot(self, link, word=None):
+        if word is None:
+            if link not in self.channels:
+                self.channels[link] = Channel(self.generator)
+            word = self.channels[link].sample()
+        self.beats.append((PILOT, link, pack(word)))
+
+    def config(self, field, value, link=0):
+        self.beats.append((CONFIG, link, (field << 16) | value))
+
+    def reserved(self, kind):
+        self.beats.append((kind, self.generator.randrange(256), self.generator.getrandbits(32)))
+
+
+def workload():
+    stream = Stream(101)
+    for _ in range(3):
+        for link in range(256):
+            stream.pilot(link)
+    return stream
+
+
+def config_queue():
+    stream = Stream(102)
+    for link in range(96, 104):
+        stream.pilot(link)
+
+    # behind queued pilots
+    for link in (98, 99, 100, 101):
+        stream.pilot(link)
+    stream.config(FIELD_H, 2, link=0x5A)
+    for link in (102, 103, 98, 99):
+        stream.pilot(link)
+
+    # behind a same-link pair
+    stream.pilot(100)
+    stream.pilot(100)
+    stream.config(FIELD_M, 7, link=0xFF)
+    stream.pilot(100)
+    stream.pilot(101)
+
+    # link count cut under queued pilots at and above it
+    for link in (97, 98, 99, 100, 101):
+        stream.pilot(link)
+    stream.config(FIELD_N, 100, link=100)
+    for link in (100, 101, 99, 150, 255, 0, 99, 98):
+        stream.pilot(link)
+    stream.pilot(98)
+    stream.pilot(98)
+    stream.config(FIELD_N, 256)
+    for link in (100, 101, 255, 99):
+        stream.pilot(link)
+
+    # values out of range
+    for value in (0, 2, 8, 0xFFFF):
+        stream.config(FIELD_M, value)
+    stream.pilot(101)
+    for value in (0, 5, 0x8004):
+        stream.config(FIELD_H, value)
+    stream.pilot(102)
+    for value in (0, 257, 0xFFFF):
+        stream.config(FIELD_N, value)
+    stream.pilot(255)
+
+    # unknown field codes
+    for field, value in ((0, 4), (4, 1), (0xFFFF, 3), (0x0101, 2), (0x8001, 5)):
+        stream.config(field, value)
+    stream.pilot(96)
+
+    # reserved beats
+    for kind in (2, 3, 2, 3):
+        stream.reserved(kind)
+        stream.pilot(96 + stream.generator.randrange(8))
+
+    # rounds of words between bursts
+    settings = [(FIELD_H, 3), (FIELD_M, 3), (FIELD_H, 1), (FIELD_N, 101), (FIELD_M, 5), (FIELD_H, 4),
+                (FIELD_N, 256), (FIELD_M, 4)]
+    for field, value in settings:
+        for _ in range(6):
+            stream.pilot(96 + stream.generator.randrange(8))
+        stream.config(field, value, link=stream.generator.randrange(256))
+        stream.pilot(96 + stream.generator.randrange(8))
+    return stream
+
+
+def modes():
+    stream = Stream(103)
+    links = (17, 18, 64, 130, 200, 255)
+    for m in range(3, 8):
+        stream.config(FIELD_M, m)
+        for horizon in range(1, 5):
+            stream.config(FIELD_H, horizon)
+            for _ in range(4):
+                for link in links:
+                    stream.pilot(link)
+    return stream
+
+
+def links():
+    stream = Stream(104)
+    plan = [
+        (37, (36, 37, 38, 0, 255, 35, 37, 100, 36, 36, 1)),
+        (1, (0, 1, 0, 2, 255, 0)),
+        (200, (199, 200, 201, 150, 255, 199, 0)),
+        (255, (254, 255, 254, 128)),
+        (256, (255, 0, 37, 200, 254)),
+    ]
+    for count, pilots in plan:
+        stream.config(FIELD_N, count)
+        for link in pilots:
+            stream.pilot(link)
+    for count in (13, 64, 192):
+        stream.config(FIELD_N, count)
+        for _ in range(12):
+            stream.pilot(stream.generator.choice((count - 1, count, count + 1, stream.generator.randrange(256))))
+    return stream
+
+
+def same_link():
+    stream = Stream(105)
+    for _ in range(64):
+        stream.pilot(7)
+    for _ in range(32):
+        stream.pilot(3)
+        stream.pilot(200)
+    stream.config(FIELD_H, 1)
+    for _ in range(16):
+        stream.pilot(255)
+    return stream
+
+
+def constant():
+    stream = Stream(106)
+    corners = (-32768, 32767)
+    for m, first in ((3, 10), (7, 20)):
+        stream.config(FIELD_M, m)
+        words = {
+            first: to_word(0.5 + 0.5j),
+            first + 1: to_word(-0.25 + 0.6j),
+            first + 2: (32767, -32768),
+            first + 3: (0, 0),
+            first + 4: (-32768, -32768),
+        }
+        for _ in range(256):
+            for link, word in words.items():
+                stream.pilot(link, word)
+    for _ in range(40):
+        stream.pilot(30, (stream.generator.choice(corners), stream.generator.choice(corners)))
+    return stream
+
+
+def reset_a():
+    stream = Stream(107)
+    stream.config(FIELD_M, 5)
+    stream.config(FIELD_H, 3)
+    for _ in range(2):
+        for link in range(8):
+            stream.pilot(link)
+    stream.config(FIELD_N, 4)
+    for link in range(2, 7):
+        stream.pilot(link)
+    return stream
+
+
+def reset_b():
+    stream = Stream(108)
+    for _ in range(3):
+        for link in range(8):
+            stream.pilot(link)
+    return stream
+
+
+CASES = [workload, config_queue, modes, links, same_link, constant, reset_a, reset_b]
+
+
+def expected(beats):
+    model = CsiModel()
+    outputs = []
+    for kind, link, data in beats:
+        outputs.extend(model.beat(kind, link, data))
+    return outputs
+
+
+def write(path, words):
+    with open(path, "w") as file:
+        file.write(f"{len(words):011x}\n")
+        for word in words:
+            file.write(f"{word:011x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+
+    for case in CASES:
+        beats = case().beats
+        outputs = expected(beats)
+        write(arguments.out / f"{case.__name__}.in.hex",
+              [(kind << 40) | (link << 32) | data for kind, link, data in beats])
+        write(arguments.out / f"{case.__name__}.out.hex",
+              [(link << 34) | (step << 32) | data for link, step, data in outputs])
+        print(f"{case.__name__:14s} {len(beats):5d} beats in  {len(outputs):6d} beats out")
+
+
+if __name__ == "__main__":
+    main()

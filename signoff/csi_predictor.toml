@@ -1,0 +1,29 @@
+include = "signoff/csi_predictor.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/csi_predictor.v"
+def = "build/pnr/7_final.def"
+gds = "build/pnr/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,65 @@
+#!/bin/bash
+# Runs the testbench's workload and modes runs on the RTL built for every accepted NUM_MAC.
+# The bench may not set parameters, so each build takes a copy of the top with its default changed.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+build=build/num_mac
+mkdir -p "$build"
+passed=0
+failed=0
+
+rtl_files=$(ls rtl/*_pkg.sv 2>/dev/null; ls rtl/*.sv | grep -v '_pkg\.sv$' | grep -v '^rtl/csi_predictor\.sv$')
+model_files=$(ls sim/*.sv)
+
+for num_mac in 3 4 5 6; do
+  work="$build/$num_mac"
+  mkdir -p "$work"
+
+  # top with the size changed
+  if ! python3 - "$num_mac" "$work/csi_predictor.sv" <<'EOF'
+import re, sys
+num_mac, target = sys.argv[1], sys.argv[2]
+text = open("rtl/csi_predictor.sv").read()
+text, count = re.subn(r"(parameter\s+(?:int\s+)?NUM_MAC\s*=\s*)\d+", r"\g<1>" + num_mac, text)
+if count != 1:
+    sys.exit(f"NUM_MAC default found {count} times in rtl/csi_predictor.sv")
+open(target, "w").write(text)
+EOF
+  then
+    echo "NUM_MAC=$num_mac: FAIL, top not prepared"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module csi_predictor_tb -Mdir "$work/obj" -o bench \
+      $rtl_files "$work/csi_predictor.sv" $model_files tb/csi_predictor_tb.sv > "$work/build.log" 2>&1; then
+    echo "NUM_MAC=$num_mac: FAIL, build (see $work/build.log)"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  # the sweep shows that the size took effect: 255 frames of F = ceil(58 / NUM_MAC) cycles plus the chain
+  frame=$(( (58 + num_mac - 1) / num_mac ))
+  for test in "workload +seed=1" "modes +seed=4"; do
+    name=${test%% *}
+    log="$work/$name.log"
+    "$work/obj/bench" +test=$test +period_ns=1.111 > "$log" 2>&1
+    verdict=$(tail -n 1 "$log")
+    sweep=$(sed -n 's/^FIGURE sweep_cycles //p' "$log")
+    if [ "$verdict" != "BENCH PASS" ]; then
+      echo "NUM_MAC=$num_mac $name: FAIL, $(grep -m 1 'BENCH FAIL' "$log" || echo "no verdict, see $log")"
+      failed=$((failed + 1))
+    elif [ "$name" = workload ] && { [ -z "$sweep" ] || [ "$sweep" -lt $((255 * frame)) ] || [ "$sweep" -gt $((255 * frame + 400)) ]; }; then
+      echo "NUM_MAC=$num_mac $name: FAIL, sweep_cycles '${sweep}' outside $((255 * frame)) to $((255 * frame + 400)) for F = $frame"
+      failed=$((failed + 1))
+    else
+      echo "NUM_MAC=$num_mac $name: PASS${sweep:+, sweep_cycles $sweep}"
+      passed=$((passed + 1))
+    fi
+  done
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
