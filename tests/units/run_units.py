@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-"""Unit tests of the arithmetic leaves against the reference model's integer steps.
-
-Writes random and corner vectors, builds one Verilator testbench per unit and runs it.
-Exits non-zero when any unit misses.
-"""
+"""Unit tests of the arithmetic leaves against the reference model's integer steps."""
 import argparse
 import random
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -22,6 +19,10 @@ UNITS = {
     "p_renorm": ["rtl/p_renorm.sv"],
 }
 DIAGONAL = [index for index, (i, j) in enumerate(ENTRIES) if i == j]
+
+# compiles and runs a testbench; the make include passes the team's simulator instead
+VERILATOR = ("sh -c 'verilator --binary --timing --assert -Wno-fatal -O2 -j 4 --top-module {top} -f {files} "
+             "--Mdir obj_{top} -o run > /dev/null && obj_{top}/run \"$@\"' sh")
 
 
 def signed(value, bits):
@@ -230,15 +231,14 @@ def write_vectors(folder, seed):
     write_hex(folder / "p_renorm.expected.hex", expected, 82)
 
 
-def run_unit(unit, folder):
-    build = folder / f"obj_{unit}"
-    sources = [str(ROOT / "tests" / "units" / f"tb_{unit}.sv")] + [str(ROOT / name) for name in UNITS[unit]]
-    subprocess.run(["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-O2", "-j", "4",
-                    "--top-module", f"tb_{unit}", "--Mdir", str(build), "-o", f"tb_{unit}"] + sources,
-                   check=True, stdout=subprocess.DEVNULL)
-    result = subprocess.run([str(build / f"tb_{unit}"), f"+vectors={folder}"],
-                            capture_output=True, text=True, timeout=600)
-    print(result.stdout.strip())
+def run_unit(unit, folder, simulator):
+    files = folder / f"tb_{unit}.f"
+    sources = [ROOT / "tests" / "units" / f"tb_{unit}.sv"] + [ROOT / name for name in UNITS[unit]]
+    files.write_text("".join(f"{path}\n" for path in sources))
+    command = shlex.split(simulator.format(files=files, top=f"tb_{unit}")) + [f"+vectors={folder}"]
+    result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=900)
+    lines = [line for line in result.stdout.splitlines() if line.startswith(f"tb_{unit}")]
+    print("\n".join(lines) if lines else f"tb_{unit}: no result, exit {result.returncode}\n{result.stderr}")
     return result.returncode == 0 and f"tb_{unit}: PASS" in result.stdout
 
 
@@ -246,13 +246,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "units")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", default=VERILATOR,
+                        help="command that compiles and runs a testbench, with {files} and {top} in it")
     parser.add_argument("units", nargs="*", default=list(UNITS))
     args = parser.parse_args()
 
     folder = args.out.resolve()
     folder.mkdir(parents=True, exist_ok=True)
     write_vectors(folder, args.seed)
-    missed = [unit for unit in args.units if not run_unit(unit, folder)]
+    missed = [unit for unit in args.units if not run_unit(unit, folder, args.simulator)]
     if missed:
         print("missed: " + " ".join(missed))
         return 1
