@@ -72,4 +72,4 @@ The order between the input stream and the output stream is fixed by the rules a
 Reset
 -----
 
-``core_rst_n`` is synchronous and active low, and must be held low for at least 4 cycles. At the first edge at which it is sampled low, ``in_ready`` and ``out_valid`` fall, so no beat moves at that edge or while the reset lasts. A reset drops all input beats not yet acted on, all links in flight and every output beat not yet taken, and returns m, H and N to 4, 4 and 256. After the reset ends the block clears every link in 256 cycles, holding ``in_ready`` low, and then raises ``in_ready``. A beat offered in the first cycle with ``in_ready`` high is taken. The control outputs ``in_ready`` and ``out_valid`` are never unknown after the first edge at which the reset is sampled.
+``core_rst_n`` is synchronous and active low, and must be held low for at least 4 cycles. The registers behind ``in_ready`` and ``out_valid`` are reset straight from the port, so both are low after the first edge at which the reset is sampled, and no beat moves at any later edge while the reset lasts. A beat that moves at that first edge still finds the core out of reset: an input beat is taken and then dropped by the reset one edge later, and an output beat is delivered. A reset drops all input beats not yet acted on, all links in flight and every output beat not yet taken, and returns m, H and N to 4, 4 and 256. After the reset ends the block clears every link in 256 cycles, holding ``in_ready`` low, and then raises ``in_ready``. Counting the first edge that samples ``core_rst_n`` high as edge 1, ``in_ready`` is high after edge 258. A beat offered in the first cycle with ``in_ready`` high is taken. The control outputs ``in_ready`` and ``out_valid`` are never unknown after the first edge at which the reset is sampled.

@@ -225,7 +225,7 @@ Predictions leave in issue order, which is stream order, each link's horizons in
 Reset and the init sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``core_rst_n`` is active low and synchronous. The minimum reset is 4 cycles of ``core_clk`` with ``core_rst_n`` low. The port is registered once and the core is reset from that register, while the registers behind ``in_ready`` and ``out_valid`` are reset straight from the port, so both are low after the first edge at which the reset is sampled. A reset drops every beat in the input queue, every link in flight and every beat in the output buffer, and sets m, H and N to their defaults. After the reset ends the sequencer runs the init sweep, which writes address i of all six macros in cycle i (zero history, w = 0, M = 8192 I, E = 25, count 0), takes 256 cycles and holds ``in_ready`` low until it ends. Registers behind clock gates hold only data and have no reset.
+``core_rst_n`` is active low and synchronous. The minimum reset is 4 cycles of ``core_clk`` with ``core_rst_n`` low. The port is registered once and the core is reset from that register, while the registers behind ``in_ready`` and ``out_valid`` are reset straight from the port, so both are low after the first edge at which the reset is sampled. A reset drops every beat in the input queue, every link in flight and every beat in the output buffer, and sets m, H and N to their defaults. After the reset ends the sequencer runs the init sweep, which writes address i of all six macros at edge i + 3, counting the first edge that samples the reset high as edge 1 (zero history, w = 0, M = 8192 I, E = 25, count 0), takes 256 cycles and holds ``in_ready`` low until it ends, so ``in_ready`` is high after edge 258. Registers behind clock gates hold only data and have no reset.
 
 Verification
 ------------

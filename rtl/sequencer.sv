@@ -1,0 +1,169 @@
+module sequencer #(
+  parameter int FRAME = 15,
+  parameter int LINK_DONE = 52,
+  parameter int OUTPUT_DEPTH = 32
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        head_valid,
+  input  logic [1:0]  head_type,
+  input  logic [7:0]  head_link,
+  input  logic [31:0] head_data,
+  input  logic [2:0]  config_m,
+  input  logic [2:0]  config_h,
+  input  logic [8:0]  config_n,
+  output logic        pop,
+  output logic        accept_enable,
+
+  output logic        sweep_write,
+  output logic [7:0]  sweep_address,
+  output logic        read_start,
+  output logic [7:0]  read_link,
+
+  output logic        issue,
+  output logic [7:0]  issue_link,
+  output logic [31:0] issue_sample,
+  output logic [2:0]  issue_m,
+  output logic [2:0]  issue_h,
+
+  input  logic        beat_taken
+);
+
+  localparam int FRAME_WIDTH = $clog2(FRAME);
+  localparam int CREDIT_WIDTH = $clog2(OUTPUT_DEPTH + 1);
+  // a link issued up to INTERLOCK_SLOTS frames back is still in flight at a frame start
+  localparam int INTERLOCK_SLOTS = (LINK_DONE + FRAME - 1) / FRAME - 1;
+  localparam int SLOTS = INTERLOCK_SLOTS > 0 ? INTERLOCK_SLOTS : 1;
+  localparam logic [1:0] TYPE_PILOT = 2'd0;
+
+  // init sweep
+  logic sweeping;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping <= 1'b1;
+      sweep_address <= 8'd0;
+    end else if (sweeping) begin
+      sweep_address <= sweep_address + 8'd1;
+      if (sweep_address == 8'd255)
+        sweeping <= 1'b0;
+    end
+  end
+
+  assign sweep_write = sweeping;
+  assign accept_enable = !sweeping;
+
+  // frame counter
+  logic [FRAME_WIDTH-1:0] frame_cycle;
+  logic                   frame_last;
+
+  assign frame_last = frame_cycle == FRAME_WIDTH'(FRAME - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      frame_cycle <= '0;
+    else if (frame_last)
+      frame_cycle <= '0;
+    else
+      frame_cycle <= frame_cycle + 1'b1;
+  end
+
+  // same-link interlock
+  logic [SLOTS-1:0] slot_valid;
+  logic [7:0]       slot_link [SLOTS];
+  logic [SLOTS-1:0] slot_match;
+  logic             link_in_flight;
+  logic             issue_next;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign slot_match[slot] = slot < INTERLOCK_SLOTS && slot_valid[slot] && slot_link[slot] == head_link;
+  end
+
+  assign link_in_flight = |slot_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else if (frame_last) begin
+      slot_valid[0] <= issue_next;
+      for (int slot = 1; slot < SLOTS; slot++)
+        slot_valid[slot] <= slot_valid[slot-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_last) begin
+      slot_link[0] <= head_link;
+      for (int slot = 1; slot < SLOTS; slot++)
+        slot_link[slot] <= slot_link[slot-1];
+    end
+  end
+
+  // output credit
+  logic [CREDIT_WIDTH-1:0] credit;
+  logic [CREDIT_WIDTH+1:0] credit_next;
+
+  assign credit_next = (CREDIT_WIDTH + 2)'(credit) + (CREDIT_WIDTH + 2)'(beat_taken) - (issue_next ? (CREDIT_WIDTH + 2)'(config_h) : '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit <= CREDIT_WIDTH'(OUTPUT_DEPTH);
+    else
+      credit <= credit_next[CREDIT_WIDTH-1:0];
+  end
+
+  // head of the input queue
+  logic head_pilot;
+  logic head_in_range;
+  logic head_discard;
+
+  assign head_pilot = head_valid && head_type == TYPE_PILOT;
+  assign head_in_range = {1'b0, head_link} < config_n;
+  assign head_discard = head_valid && !(head_pilot && head_in_range);
+  assign issue_next = head_pilot && head_in_range && frame_last && !sweeping && !link_in_flight && credit >= CREDIT_WIDTH'(config_h);
+  assign pop = head_discard || issue_next;
+
+  assign read_start = issue_next;
+  assign read_link = head_link;
+
+  // issue
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issue <= 1'b0;
+    else
+      issue <= issue_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_next) begin
+      issue_link <= head_link;
+      issue_sample <= head_data;
+      issue_m <= config_m;
+      issue_h <= config_h;
+    end
+  end
+
+  // issue rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!issue || frame_cycle == '0)
+        else $error("issue outside frame cycle 0");
+      assert (!credit_next[CREDIT_WIDTH+1])
+        else $error("output credit below zero");
+      assert (credit_next <= (CREDIT_WIDTH + 2)'(OUTPUT_DEPTH))
+        else $error("output credit above the output buffer depth");
+    end
+  end
+
+  // verilator lint_off TICKCOUNT
+  for (genvar back = 1; back <= INTERLOCK_SLOTS; back++) begin : g_in_flight_check
+    always_ff @(posedge clk) begin
+      if (rst_n && issue)
+        assert (!($past(issue, back * FRAME) && $past(issue_link, back * FRAME) == issue_link))
+          else $error("link %0d issued again %0d cycles after its last issue", issue_link, back * FRAME);
+    end
+  end
+  // verilator lint_on TICKCOUNT
+
+endmodule
