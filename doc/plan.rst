@@ -179,7 +179,7 @@ r usable as operand        from c_last + 15
 Schedule
 ~~~~~~~~
 
-A link's work is a chain of dependent steps of about 70 cycles, so the array runs a modulo schedule. The sequencer may issue one link at the start of every frame of F cycles, and keeps up to D = ceil(chain / F) links in flight, each with its own context registers. The operations of one link are placed in a fixed table, generated for each ``NUM_MAC`` by model/schedule.py into rtl/csi_schedule_pkg.sv. Each entry names the chain cycle, the MAC unit, the operation and the term. Chain cycle 0 is the issue cycle, in which the read requests to all six macros are registered. State and history are usable as operands from chain cycle 3.
+A link's work is a chain of dependent steps of about 72 cycles, so the array runs a modulo schedule. The sequencer may issue one link at the start of every frame of F cycles, and keeps up to D = ceil(chain / F) links in flight, each with its own context registers. The operations of one link are placed in a fixed table, generated for each ``NUM_MAC`` by model/schedule.py into rtl/csi_schedule_pkg.sv. Each entry names the chain cycle, the MAC unit, the operation and the term. Chain cycle 0 is the issue cycle. The read requests sit in the macros' input registers in chain cycle 0, the macros read at the end of it and their data are registered at the end of cycle 1, so state and history are usable as operands from chain cycle 2 until chain cycle F + 1.
 
 The operations of one link are:
 
@@ -199,16 +199,16 @@ prediction 2-4  3      4      w', earlier hats            hat2 to hat4
 
 That is 58 products. The generator places every term on a unit and a cycle so that no unit, accumulator, narrowing stage, SRAM port, reciprocal input, state write-back or output write is used twice in the same cycle modulo F, and it refuses a table in which an operand is used before the cycle at which the pipeline above makes it usable. The terms of a prediction that do not need the previous prediction are placed first, so that only the last term waits for it. The array never stalls inside a frame.
 
-===========  ====  ==========  ============  ===================================
-``NUM_MAC``  F     chain       D             256-link sweep from idle (estimate)
-===========  ====  ==========  ============  ===================================
-3            20    (table)     (table)       about 5,200 cycles, misses the target
-4            15    (table)     (table)       about 3,930 cycles
-5            12    (table)     (table)       about 3,150 cycles
-6            10    (table)     (table)       about 2,650 cycles
-===========  ====  ==========  ============  ===================================
+===========  ====  =====  ==  ======  =========  ==========  ====================================
+``NUM_MAC``  F     chain  D   WB_REQ  LINK_DONE  OUT_START   256-link sweep from idle (estimate)
+===========  ====  =====  ==  ======  =========  ==========  ====================================
+3            20    73     4   57      63         69          about 5,200 cycles, misses the target
+4            15    72     5   48      54         68          about 3,920 cycles
+5            12    71     6   52      58         67          about 3,150 cycles
+6            10    70     7   46      52         66          about 2,630 cycles
+===========  ====  =====  ==  ======  =========  ==========  ====================================
 
-The generated package lists F, the chain length, D and the cycles of every event for each ``NUM_MAC``. With 58 products, F = ceil(58 / NUM_MAC). ``NUM_MAC`` = 3 cannot meet the sweep target of 4,096 cycles.
+The generated package lists F, the chain length, D and the cycles of every event for each ``NUM_MAC``; the table above is taken from it. WB_REQ is the chain cycle in which the MAC array hands w' and X to the state pipeline, which writes the state macros 5 cycles later and the history bank 1 cycle later. LINK_DONE is the first chain cycle in which a new read of the same link may be issued. The chain ends with the last of the four output writes or with LINK_DONE, whichever is later. With 58 products, F = ceil(58 / NUM_MAC). ``NUM_MAC`` = 3 cannot meet the sweep target of 4,096 cycles.
 
 Issue rules
 ~~~~~~~~~~~

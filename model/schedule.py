@@ -16,7 +16,7 @@ READ_READY = 2
 RESULT_READY = 6
 RECIP_START = 5
 RECIP_READY = 10
-STATE_WB_LATENCY = 6
+STATE_WB_LATENCY = 5
 HISTORY_WB_LATENCY = 1
 
 # sweep estimate: input skid and queue ahead of issue, output buffer behind the window
@@ -290,97 +290,123 @@ def settle(name, begin, ready):
         ready["RH"] = begin + n - 1 + RECIP_START + RECIP_READY
 
 
-def bound(order, index, ready):
-    """chain length if every sum left started at its earliest cycle, ignoring the units"""
-    ready = dict(ready)
-    for name in order[index:]:
-        _, begin = term_order(name, ready)
-        settle(name, begin, ready)
-    out_start = max(ready[f"HAT{k + 1}"] - k + 1 for k in range(HORIZONS))
-    return out_start + HORIZONS
-
-
-# sums on the path to the predictions, placed by search; the X sums fill the holes after
+# sums on the path to the predictions, placed by the search; the X sums fill the holes
 CRITICAL = (["PM0", "PM1", "PM2", "PM3", "Q", "ERROR", "KM0", "KM1", "KM2", "KM3",
              "WN0", "WN1", "WN2", "WN3", "HAT1", "HAT2", "HAT3", "HAT4"])
+UPDATES = [f"X{i}{j}" for i, j in ENTRIES]
 
 
-def place_critical(num_mac, target, budget):
-    """depth-first search for a placement of the critical sums within a chain target"""
+def build(num_mac, state, relative):
+    """placement from (unit, start) per critical sum; returns (conflicts, placement)"""
     F = frame_of(num_mac)
-    order = CRITICAL
-    busy = set()
-    placement = {}
-    steps = [0]
-
-    def visit(index, ready):
-        steps[0] += 1
-        if steps[0] > budget:
-            return False
-        if index == len(order):
-            return True
-        if bound(order, index, ready) > target:
-            return False
-        name = order[index]
-        term_sequence, start = term_order(name, ready)
-        n = len(term_sequence)
-        for begin in range(start, start + F):
-            patterns = set()
-            for unit in range(num_mac):
-                pattern = frozenset(t for u, t in busy if u == unit)
-                if pattern in patterns:
-                    continue
-                patterns.add(pattern)
-                slots = [(unit, (begin + k) % F) for k in range(n)]
-                if any(slot in busy for slot in slots):
-                    continue
-                busy.update(slots)
-                cycles = [0] * n
-                for position, k in enumerate(term_sequence):
-                    cycles[k] = begin + position
-                placement[name] = (unit, cycles)
-                after = dict(ready)
-                settle(name, begin, after)
-                if visit(index + 1, after):
-                    return True
-                del placement[name]
-                busy.difference_update(slots)
-        return False
-
-    if not visit(0, initial_ready()):
-        return None
-
     ready = initial_ready()
-    for name in order:
-        settle(name, min(placement[name][1]), ready)
-    for name in [f"X{i}{j}" for i, j in ENTRIES]:
-        _, begin = term_order(name, ready)
-        done = False
-        for cycle in range(begin, begin + F):
-            for unit in range(num_mac):
-                if (unit, cycle % F) not in busy:
-                    busy.add((unit, cycle % F))
-                    placement[name] = (unit, [cycle])
-                    done = True
-                    break
-            if done:
-                break
-        if not done:
-            return None
-    return placement
+    used = {}
+    conflicts = 0
+    placement = {}
+    for name in CRITICAL:
+        unit, begin = state[name]
+        term_sequence, start = term_order(name, ready)
+        if relative:
+            begin += start
+        elif begin < start:
+            conflicts += start - begin
+        cycles = [0] * len(term_sequence)
+        for position, k in enumerate(term_sequence):
+            cycles[k] = begin + position
+            slot = (unit, (begin + position) % F)
+            used[slot] = used.get(slot, 0) + 1
+        placement[name] = (unit, cycles)
+        settle(name, begin, ready)
+    conflicts += sum(count - 1 for count in used.values())
+    window = max(placement["Q"][1]) + RECIP_START + RECIP_READY + F - 1
+    conflicts += sum(max(0, placement[f"KM{i}"][1][0] - window) for i in range(4))
+
+    for name in UPDATES:
+        _, start = term_order(name, ready)
+        free = [(cycle, unit) for cycle in range(start, start + F) for unit in range(num_mac)
+                if (unit, cycle % F) not in used]
+        if not free:
+            conflicts += 1
+            placement[name] = (0, [start])
+            continue
+        cycle, unit = free[0]
+        used[(unit, cycle % F)] = 1
+        placement[name] = (unit, [cycle])
+    return conflicts, placement
 
 
-def search(num_mac, budget):
-    """shortest chain that a placement reaches, searched upwards from the bound"""
-    target = bound(CRITICAL, 0, initial_ready())
-    for _ in range(3 * frame_of(num_mac)):
-        placement = place_critical(num_mac, target, budget)
-        if placement is not None:
-            schedule = Schedule(num_mac, placement)
-            schedule.check()
-            return schedule
-        target += 1
-    raise ScheduleError(f"no table found for NUM_MAC = {num_mac}")
+def anneal(num_mac, iterations, seed, relative):
+    """simulated annealing over unit and start of the critical sums"""
+    rng = random.Random(seed)
+    ready = initial_ready()
+    state = {}
+    for name in CRITICAL:
+        _, start = term_order(name, ready)
+        state[name] = (rng.randrange(num_mac), 0 if relative else start)
+        settle(name, start, ready)
+
+    def cost(state):
+        conflicts, placement = build(num_mac, state, relative)
+        schedule = Schedule(num_mac, placement)
+        return conflicts * 100 + schedule.chain * 4 + schedule.link_done, conflicts, placement
+
+    current, _, _ = cost(state)
+    best = None
+    for step in range(iterations):
+        temperature = 30.0 * (0.02 / 30.0) ** (step / iterations)
+        name = rng.choice(CRITICAL)
+        old = state[name]
+        move = rng.random()
+        if move < 0.4:
+            state[name] = (rng.randrange(num_mac), old[1])
+        elif move < 0.8:
+            state[name] = (old[0], max(0, old[1] + rng.choice((-2, -1, 1, 2, 3))))
+        else:
+            state[name] = (rng.randrange(num_mac), max(0, old[1] + rng.choice((-1, 1))))
+        value, conflicts, placement = cost(state)
+        if value <= current or rng.random() < math.exp((current - value) / temperature):
+            current = value
+            if conflicts == 0 and (best is None or value < best[0]):
+                best = (value, placement)
+        else:
+            state[name] = old
+    return best
+
+
+def search(num_mac, iterations):
+    """best table over a fixed set of seeds, both with absolute and with relative starts"""
+    best = None
+    for seed in range(3):
+        for relative in (False, True):
+            found = anneal(num_mac, iterations, num_mac * 10 + seed, relative)
+            if found is None:
+                continue
+            schedule = Schedule(num_mac, found[1])
+            try:
+                schedule.check()
+            except ScheduleError:
+                continue
+            key = (schedule.chain, schedule.link_done, schedule.depth)
+            if best is None or key < best[0]:
+                best = (key, schedule)
+    if best is None:
+        raise ScheduleError(f"no table found for NUM_MAC = {num_mac}")
+    return best[1]
+
+
+def load_tables(path):
+    data = json.loads(Path(path).read_text())
+    return {int(n): Schedule.from_json(table) for n, table in data["tables"].items()}
+
+
+def save_tables(schedules, path):
+    lines = ['{"generated_by": "model/schedule.py --search",', ' "tables": {']
+    for index, n in enumerate(NUM_MACS):
+        comma = "," if index < len(NUM_MACS) - 1 else ""
+        lines.append(f'  "{n}": {json.dumps(schedules[n].to_json(), sort_keys=True)}{comma}')
+    lines.append(" }")
+    lines.append("}")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def sv_field(name):
@@ -414,12 +440,9 @@ def write_package(schedules, path):
         ("LINK_DONE", lambda s: s.link_done),
         ("RECIP_START", lambda s: s.recip_start),
         ("Q_UNIT", lambda s: s.placement["Q"][0]),
-        ("SWEEP_ESTIMATE", lambda s: s.sweep),
     ]
     for name, value in figures:
         array(name, [value(schedules[n]) for n in NUM_MACS])
-    emit("  localparam int MAX_FRAME = 20;")
-    emit(f"  localparam int MAX_DEPTH = {MAX_DEPTH};")
     emit("")
 
     emit("  typedef enum logic [5:0] {")
@@ -572,41 +595,36 @@ def listing(schedule):
 
 
 def main():
+    here = Path(__file__).resolve().parent
     parser = argparse.ArgumentParser(description="modulo schedule of the MAC array")
-    parser.add_argument("--package", default=str(Path(__file__).resolve().parent.parent
-                                                  / "rtl" / "csi_schedule_pkg.sv"))
-    parser.add_argument("--budget", type=int, default=200000,
-                        help="search steps allowed for each chain target")
-    parser.add_argument("--dump", metavar="DIR", help="write each table as JSON into DIR")
-    parser.add_argument("--check", metavar="TABLE", help="check one JSON table and stop")
+    parser.add_argument("--tables", default=str(here / "schedule_tables.json"))
+    parser.add_argument("--package", default=str(here.parent / "rtl" / "csi_schedule_pkg.sv"))
+    parser.add_argument("--search", action="store_true",
+                        help="search new tables and rewrite the tables file")
+    parser.add_argument("--iterations", type=int, default=60000)
+    parser.add_argument("--check", metavar="TABLES", help="check a tables file and stop")
     parser.add_argument("--list", action="store_true", help="print every sum's placement")
     args = parser.parse_args()
 
-    if args.check:
-        try:
-            schedule = Schedule.from_json(json.loads(Path(args.check).read_text()))
-            schedule.check()
-        except ScheduleError as error:
-            print(f"schedule: table {args.check} refused:\n{error}", file=sys.stderr)
-            return 1
-        print(report(schedule))
-        return 0
-
-    schedules = {}
-    for n in NUM_MACS:
-        try:
-            schedules[n] = search(n, args.budget)
+    try:
+        if args.search:
+            schedules = {n: search(n, args.iterations) for n in NUM_MACS}
+        else:
+            schedules = load_tables(args.check or args.tables)
+        for n in sorted(schedules):
             schedules[n].check()
-        except ScheduleError as error:
-            print(f"schedule: NUM_MAC {n} refused:\n{error}", file=sys.stderr)
-            return 1
+    except ScheduleError as error:
+        print(f"schedule: table refused\n{error}", file=sys.stderr)
+        return 1
+
+    for n in sorted(schedules):
         print(report(schedules[n]))
         if args.list:
             print(listing(schedules[n]))
-        if args.dump:
-            Path(args.dump).mkdir(parents=True, exist_ok=True)
-            Path(args.dump, f"table_{n}.json").write_text(
-                json.dumps(schedules[n].to_json(), indent=1) + "\n")
+    if args.check:
+        return 0
+    if args.search:
+        save_tables(schedules, args.tables)
     write_package(schedules, args.package)
     return 0
 
