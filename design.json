@@ -18,21 +18,61 @@
     "rtl/csi_predictor.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "csi_predictor_tb",
-    "files": ["tb/csi_predictor_tb.sv"],
+    "files": [
+      "tb/csi_predictor_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=config_queue +seed=2",
+      "+test=config_interlock +seed=3",
+      "+test=modes +seed=4",
+      "+test=links +seed=5",
+      "+test=same_link +seed=6",
+      "+test=constant +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=reset +seed=9",
+      "+test=reset +seed=12",
+      "+test=first_beat +seed=10"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/csi_model.py",
-  "macros": ["fakeram7_256x32", "fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sweep_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs the testbench's workload and modes runs on the RTL built for every accepted NUM_MAC.
 # The bench may not set parameters, so each build takes a copy of the top with its default changed.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -9,7 +8,12 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-rtl_files=$(ls rtl/*_pkg.sv 2>/dev/null; ls rtl/*.sv | grep -v '_pkg\.sv$' | grep -v '^rtl/csi_predictor\.sv$')
+# the design's files in their order, the top swapped for the copy below
+if ! rtl_files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/csi_predictor.sv"))'); then
+  echo "design.json not readable"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 model_files=$(ls sim/*.sv)
 
 for num_mac in 3 4 5 6; do
@@ -46,7 +50,8 @@ EOF
     name=${test%% *}
     log="$work/$name.log"
     "$work/obj/bench" +test=$test +period_ns=1.111 > "$log" 2>&1
-    verdict=$(tail -n 1 "$log")
+    # the simulator's closing statistics start with "- "
+    verdict=$(grep -v '^- ' "$log" | tail -n 1)
     sweep=$(sed -n 's/^FIGURE sweep_cycles //p' "$log")
     if [ "$verdict" != "BENCH PASS" ]; then
       echo "NUM_MAC=$num_mac $name: FAIL, $(grep -m 1 'BENCH FAIL' "$log" || echo "no verdict, see $log")"
