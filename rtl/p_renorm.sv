@@ -25,7 +25,7 @@ module p_renorm (
 
   // The imaginary parts of the diagonal are zero, so they get no register.
   function automatic logic is_zero_part(input int part);
-    return part % 2 == 1 && is_diagonal(part / 2);
+    is_zero_part = (part % 2 == 1) & is_diagonal(part / 2);
   endfunction
 
   // stage valid bits

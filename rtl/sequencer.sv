@@ -158,9 +158,10 @@ module sequencer #(
 
   // verilator lint_off TICKCOUNT
   for (genvar back = 1; back <= INTERLOCK_SLOTS; back++) begin : g_in_flight_check
+    localparam int DELAY = back * FRAME;
     always_ff @(posedge clk) begin
       if (rst_n && issue)
-        assert (!($past(issue, back * FRAME) && $past(issue_link, back * FRAME) == issue_link))
+        assert (!($past(issue, DELAY) && $past(issue_link, DELAY) == issue_link))
           else $error("link %0d issued again %0d cycles after its last issue", issue_link, back * FRAME);
     end
   end

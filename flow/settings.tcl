@@ -1,0 +1,128 @@
+# design and inputs
+set design csi_predictor
+set netlist build/synth/csi_predictor.v
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+set result_dir build/pnr
+foreach {name variable} {NETLIST netlist FUNC_SDC func_sdc SHIFT_SDC shift_sdc PNR_DIR result_dir} {
+  if {[info exists ::env($name)]} { set $variable $::env($name) }
+}
+set report_dir $result_dir/reports
+file mkdir $result_dir $report_dir
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} { set platform_dir $::env(PLATFORM_DIR) }
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L SL R}
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set history_macro fakeram7_256x32
+set state_macro fakeram7_256x256
+set macro_lefs [list $platform_dir/lef/$history_macro.lef $platform_dir/lef/$state_macro.lef]
+set macro_libs [list $lib_dir/$history_macro.lib $lib_dir/$state_macro.lib]
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# corners
+# the SRAM views are typical only, so every corner reads the same file
+set corners {ss tt ff}
+set corner_process {ss SS tt TT ff FF}
+set corner_volts {ss 0.63 tt 0.70 ff 0.77}
+set timing_corner ss
+set power_corner tt
+set vt_names {L LVT SL SLVT R RVT}
+set lib_groups {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
+  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
+proc corner_libs {corner} {
+  set process [dict get $::corner_process $corner]
+  set files {}
+  foreach tag $::vt_tags {
+    foreach group $::lib_groups {
+      lappend files $::lib_dir/asap7sc7p5t_[format $group [dict get $::vt_names $tag] $process]
+    }
+  }
+  return [concat $files $::macro_libs]
+}
+proc read_corners {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach file [corner_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# floorplan
+set target_utilization 54.0
+set utilization_tolerance 1.0
+# repair, clock tree and hold buffers on top of the scan swap, as a share of the cell area
+set growth_allowance 0.10
+set die_aspect 1.2
+set core_margin 2.16
+set macro_halo 5.0
+# between the two history columns, whose pins face each other
+set history_channel 10.0
+# between the two state macros, for the state read and write registers
+set state_column 30.0
+set min_row_piece 14.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set min_signal_layer M2
+set max_signal_layer M7
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_spacing_tracks 4
+set clock_port core_clk
+set reset_port core_rst_n
+set west_ports {in_valid in_ready in_data* in_link* in_type*}
+set east_ports {out_valid out_ready out_data* out_link* out_horizon*}
+set south_ports {scan_en scan_in* scan_out*}
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+# narrow history banks need several straps each to carry their current
+set sram_m5_pitch 1.44
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch 21.6
+set mesh_width 1.6
+set mesh_spacing 0.4
+set mesh_pitch 10.8
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+# ohm per um at minimum width, from the kit's extraction rules
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set ir_limit_pct 3.0
+# the floorplan's even spread leaves out clustering and growth, so it aims lower
+set ir_floorplan_pct 2.4
+# share of the limit kept for M1 to M7 and the vias below the mesh
+set lower_grid_pct 1.0
+# sign-off's power added to each macro on top of its own Liberty power
+set macro_extra_mw [dict create $state_macro 4.0 $history_macro 1.5]
+set feed_size 1.6
+set activity 0.1
+
+# placement
+set place_density 0.60
+set place_seed 1
+set scan_chains 8
+set scan_balance_pct 5.0
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# scan twin of each flop, pins SE and SI added; chains invert because SDFH has only QN
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set clock_wire_layer M5
