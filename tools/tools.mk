@@ -77,3 +77,6 @@ $(BENCH_DIR)/passed: $(STAMPS)/bench.sha256
 lint-rules:
 	$(SYNTH) lint --rules chip --top $(TOP) --clock core_clk --reset core_rst_n \
 	  $(addprefix --ours ,$(SIM_MODELS)) $(RTL_FILES)
+
+# unit tests of the arithmetic units in the simulator
+UNITS_OPTIONS = --simulator '$(SIM) sim -f {files} --top {top} --seed 1'
