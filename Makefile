@@ -4,9 +4,9 @@ DESIGN_JSON = design.json
 CONFIG = signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place model cases bench lint ci signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final eco gds picture views model cases tests units num-mac bench lint ci signoff clean FORCE
 
-all: place
+all: gds
 
 # build/ is a link into /var/cache here and a plain folder in a fresh checkout
 $(shell mkdir -p "$$(readlink -f build)")
@@ -47,7 +47,11 @@ $(eval $(call stamp,equiv,$(SYNTH_DIR)/reference.v $(EQUIV_NETLIST) tools/tools.
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,pdn,$(PNR_DIR)/2_scan.odb $(SDC_FILES) flow/settings.tcl flow/pdn.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/cts.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/finish.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,eco,$(PNR_DIR)/7_final.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/eco.tcl,$(PNR_VERSION)))
 
 # synthesis and equivalence
 synth: $(SYNTH_NETLIST)
@@ -58,6 +62,18 @@ equiv: $(EQUIV_DIR)/equivalent
 floorplan: $(PNR_DIR)/3_pdn.odb
 
 place: $(PNR_DIR)/4_place.odb
+
+cts: $(PNR_DIR)/5_cts.odb
+
+route: $(PNR_DIR)/6_route.odb
+
+final: $(PNR_DIR)/7_final.odb
+
+eco: $(PNR_DIR)/8_eco.odb
+
+gds: $(PNR_DIR)/8_eco.gds
+
+picture: runs/layout.png
 
 define pnr_stage
 @mkdir -p $(PNR_DIR)
@@ -77,12 +93,41 @@ $(PNR_DIR)/3_pdn.odb: $(STAMPS)/pdn.sha256
 $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: $(STAMPS)/place.sha256
 	$(call pnr_stage,place,4_place)
 
+$(PNR_DIR)/5_cts.odb: $(STAMPS)/cts.sha256
+	$(call pnr_stage,cts,5_cts)
+
+$(PNR_DIR)/6_route.odb: $(STAMPS)/route.sha256
+	$(call pnr_stage,route,6_route)
+
+$(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.spef &: $(STAMPS)/final.sha256
+	$(call pnr_stage,finish,7_final)
+
+$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def $(PNR_DIR)/8_eco.v $(PNR_DIR)/8_eco.spef &: $(STAMPS)/eco.sha256
+	$(call pnr_stage,eco,8_eco)
+
+$(PNR_DIR)/8_eco.gds: $(PNR_DIR)/8_eco.def flow/gds.py
+	$(PYTHON) flow/gds.py $(TOP) $< $@
+
+# the layout picture that the README shows
+runs/layout.png: $(PNR_DIR)/8_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
 # reference model and test cases
 model:
 	$(PYTHON) model/check_model.py
 
 cases:
 	$(PYTHON) model/make_cases.py
+
+# project tests: model, schedule, arithmetic units and every NUM_MAC
+tests: units num-mac
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_schedule.py
+
+units:
+	$(PYTHON) tests/units/run_units.py $(UNITS_OPTIONS)
+
+num-mac:
+	bash tests/num_mac/run.sh
 
 # testbench
 bench: $(BENCH_DIR)/passed
@@ -91,13 +136,18 @@ lint: lint-rules
 	verilator --lint-only -Wall --top-module $(TOP) $(RTL_FILES) $(SIM_MODELS)
 
 # continuous integration
-ci: lint
-	signoff run $(CONFIG) --only lock,design,bench
+ci: lint tests
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place equiv
+	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 
-signoff: place
+# the whole sign-off from a clean build, then the project's own checks
+signoff: gds
 	signoff run $(CONFIG)
+	$(MAKE) own-checks
+
+include scripts/checks.mk
 
 clean:
 	find build/ -mindepth 1 -delete

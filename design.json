@@ -51,7 +51,8 @@
       "+test=backpressure +seed=8",
       "+test=reset +seed=9",
       "+test=reset +seed=12",
-      "+test=first_beat +seed=10"
+      "+test=first_beat +seed=10",
+      "+test=rounding +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,9 +12,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def_file
 
-# cells, macros and the upper grid only
+# cells and macros only
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Signal false}

@@ -61,8 +61,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 # floorplan
 set target_utilization 54.0
 set utilization_tolerance 1.0
-# repair, clock tree and hold buffers on top of the scan swap, as a share of the cell area
-set growth_allowance 0.10
+# repair, clock tree and hold buffers on top of the scan swap, as a share of the cell area;
+# the first routed layout grew 6.7% from the scan netlist
+set growth_allowance 0.065
 set die_aspect 1.2
 set core_margin 2.16
 set macro_halo 5.0
@@ -98,7 +99,8 @@ set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 21.6
 set mesh_width 1.6
-set mesh_spacing 0.4
+# straps this wide need 1.0 um to their neighbours by the technology LEF's wide-metal rule
+set mesh_spacing 1.0
 set mesh_pitch 10.8
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
@@ -126,3 +128,44 @@ set scan_out_port scan_out
 # scan twin of each flop, pins SE and SI added; chains invert because SDFH has only QN
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set clock_wire_layer M5
+
+# clock and repair, shared by the stages after placement
+# hold in scan shift is repaired at these corners besides the mission mode's
+set shift_corners {ss ff}
+set insertion_limit 350
+set skew_limit 80
+set port_register_limit 30
+set clock_slew_limit 60
+set clock_slew_corner tt
+set hold_margin 5
+# the platform bars every *xp* cell, which takes the hold buffers out too
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 50
+set clock_trunk_rule clock_trunk
+set clock_trunk_layers M5:M7
+
+# routing
+set clock_trunk_range M5-M7
+set routing_adjustment 0.25
+set antenna_margin 10
+set route_seed 1
+set congestion_rounds 100
+
+# finishing
+# plain fill only, since decap cells put in after routing can break spacing to the wires, and one kind
+# for each threshold, since fill takes the implant of its neighbours
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# ECO
+set eco_rounds 2
+# parasitics of each corner, such as sign-off's: a file name with %s for the corner, or one file for all
+set eco_spef $result_dir/7_final.spef
+if {[info exists ::env(ECO_SPEF)]} { set eco_spef $::env(ECO_SPEF) }

@@ -215,7 +215,21 @@ def reset_b():
     return stream
 
 
-CASES = [workload, config_queue, modes, links, same_link, constant, reset_a, reset_b]
+def rounding():
+    # Samples on a grid of 2^-7 leave products with their low bits zero, so that exact
+    # ties at the narrowing steps are common rather than one in a few thousand.
+    stream = Stream(109)
+    channels = [Channel(stream.generator) for _ in range(40)]
+    for m in (3, 5, 7):
+        stream.config(FIELD_M, m)
+        for _ in range(6):
+            for link, channel in enumerate(channels):
+                real, imag = channel.sample()
+                stream.pilot(link, (real & ~0xff, imag & ~0xff))
+    return stream
+
+
+CASES = [workload, config_queue, modes, links, same_link, constant, reset_a, reset_b, rounding]
 
 
 def expected(beats):

@@ -482,7 +482,7 @@ module csi_predictor_tb;
       end
       "reset": case_name = "reset_a";
       "first_beat": case_name = "links";
-      "modes", "links", "same_link", "constant": case_name = test_name;
+      "modes", "links", "same_link", "constant", "rounding": case_name = test_name;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
