@@ -108,6 +108,21 @@ $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def $(PNR_DIR)/8_eco.v $(PNR_DIR)/8_eco.sp
 $(PNR_DIR)/8_eco.gds: $(PNR_DIR)/8_eco.def flow/gds.py
 	$(PYTHON) flow/gds.py $(TOP) $< $@
 
+# hand-off views, one corner a session so that each view carries its own corner's delays
+VIEW_DIR = build/views
+
+views: $(VIEW_DIR)/checked
+
+$(VIEW_DIR)/checked: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.gds flow/views.tcl scripts/check_views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)
+	@for corner in ss tt ff; do \
+	  CORNER=$$corner NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) \
+	    $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -30 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@openroad -no_init -exit -threads 4 scripts/check_views.tcl > $(VIEW_DIR)/check.log 2>&1; status=$$?; \
+	  grep "^miss\|^VIEWS" $(VIEW_DIR)/check.log; test $$status -eq 0 && grep -q "^VIEWS PASS" $(VIEW_DIR)/check.log
+	touch $@
+
 # the layout picture that the README shows
 runs/layout.png: $(PNR_DIR)/8_eco.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
@@ -143,7 +158,7 @@ ci: lint tests
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 
 # the whole sign-off from a clean build, then the project's own checks
-signoff: gds
+signoff: gds views
 	signoff run $(CONFIG)
 	$(MAKE) own-checks
 

@@ -69,8 +69,9 @@ set core_margin 2.16
 set macro_halo 5.0
 # between the two history columns, whose pins face each other
 set history_channel 10.0
-# between the two state macros, for the state read and write registers
-set state_column 30.0
+# between the two state macros, for the state read and write registers; at 30 um the
+# 512-bit buses overflowed M6 by one track along the top rows
+set state_column 36.0
 set min_row_piece 14.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
@@ -91,13 +92,16 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 # narrow history banks need several straps each to carry their current
+set sram_m5_width 0.12
+set sram_m5_spacing 0.072
 set sram_m5_pitch 1.44
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_spacing 0.096
-set m7_pitch 21.6
+# one strap pair under each M9 pair, so the M6 straps carry their current at most 5.4 um
+set m7_pitch 10.8
 set mesh_width 1.6
 # straps this wide need 1.0 um to their neighbours by the technology LEF's wide-metal rule
 set mesh_spacing 1.0
@@ -108,10 +112,9 @@ set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set ir_limit_pct 3.0
-# the floorplan's even spread leaves out clustering and growth, so it aims lower
-set ir_floorplan_pct 2.4
-# share of the limit kept for M1 to M7 and the vias below the mesh
-set lower_grid_pct 1.0
+# the even spread at the floorplan leaves out clustering and the cells that the later stages add,
+# and sign-off takes M8 and M9 about 15% more resistive than the extraction rules, so it aims lower
+set ir_floorplan_pct 2.0
 # sign-off's power added to each macro on top of its own Liberty power
 set macro_extra_mw [dict create $state_macro 4.0 $history_macro 1.5]
 set feed_size 1.6

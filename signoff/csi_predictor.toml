@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/csi_predictor.v"
-def = "build/pnr/7_final.def"
-gds = "build/pnr/7_final.gds"
+def = "build/pnr/8_eco.def"
+gds = "build/pnr/8_eco.gds"
 
 [[mode]]
 name = "func"
