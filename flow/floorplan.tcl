@@ -85,7 +85,7 @@ set east_column [expr {$core_left + $bank_width + $history_channel}]
 foreach inst $history_banks column [list $west_column $west_column $east_column $east_column] \
     row {1 2 1 2} orient {MY MY R0 R0} {
   place_macro -macro_name [$inst getName] -orientation $orient -exact \
-    -location [list $column [expr {$core_top - $row * $bank_height}]]
+    -location [list $column [expr {$core_top - $row * $bank_height - ($row - 1) * $history_row_gap}]]
 }
 
 # state macros
@@ -156,7 +156,7 @@ place_pin -pin_name $scan_enable -layer $pin_ver_layer -force_to_die_boundary \
 
 # stream pins by edge
 # west inputs stay below the history block, which sits flush with the west edge
-set west_top [expr {$core_top - 2 * $bank_height - $macro_halo}]
+set west_top [expr {$core_top - 2 * $bank_height - $history_row_gap - $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports $west_ports] \
   -region left:[format %.3f [expr {$clock_y + 2 * $pin_step}]]-[format %.3f $west_top]
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*

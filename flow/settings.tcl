@@ -69,6 +69,9 @@ set core_margin 2.16
 set macro_halo 5.0
 # between the two history columns, whose pins face each other
 set history_channel 10.0
+# between the two rows of history banks; with the rows touching, the router broke M4 spacing
+# to the pins at the shared corner (8 rows keep the lower row on the pin grid)
+set history_row_gap 2.16
 # between the two state macros, for the state read and write registers; at 30 um the
 # 512-bit buses overflowed M6 by one track along the top rows
 set state_column 36.0

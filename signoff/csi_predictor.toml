@@ -1,4 +1,4 @@
-include = "signoff/csi_predictor.limits.toml"
+include = ["signoff/csi_predictor.limits.toml", "signoff/feeds.toml"]
 design = "design.json"
 
 [files]
@@ -27,3 +27,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the feed points are fixed with the outline, and the power grid stage must still write the same ones
+[[rebuilt]]
+committed = "signoff/feeds.toml"
+built = "build/pnr/feeds.toml"
