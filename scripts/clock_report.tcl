@@ -6,7 +6,9 @@ set skew_limit 80.0
 set port_register_limit 30.0
 source [file join [file dirname [info script]] read_design.tcl]
 
-# sinks: register, clock gate and SRAM clock pins
+# sinks: register and SRAM clock pins, and clock gates for the record
+# A clock gate's clock pin is a node of the tree ahead of its registers, and its enable is held
+# by the gating check, so the gates are reported but left out of the skew.
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -64,10 +66,13 @@ dict for {name time} $late {
     set latest_name $name
   }
 }
-set times [dict values $arrival]
+set times {}
+dict for {name sink} $sinks {
+  if {[lindex $sink 1] ne "gate"} { lappend times [dict get $arrival $name] }
+}
 set earliest [tcl::mathfunc::min {*}$times]
 set skew [expr {[tcl::mathfunc::max {*}$times] - $earliest}]
-puts [format "insertion %.1f ps at %s (latest late arrival), skew %.1f ps over %d sinks" \
+puts [format "insertion %.1f ps at %s (latest late arrival), skew %.1f ps over %d register and SRAM clock pins" \
   $insertion $latest_name $skew [llength $times]]
 
 # registers on port paths
