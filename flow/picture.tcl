@@ -12,11 +12,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def_file
 
-# cells and macros only
+# macros and the upper signal routing, supplies hidden
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+foreach layer {M1 M2 M3 M4 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-lappend options -display_option {Nets/Signal false}
-lappend options -display_option {Nets/Clock false}
-save_image -width 800 {*}$options $image
+lappend options -display_option {Nets/Power false}
+lappend options -display_option {Nets/Ground false}
+save_image -width 480 {*}$options $image

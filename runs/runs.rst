@@ -66,3 +66,13 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 2
      - 8,417, 54.2%
      - flow-first-pass.rst
+   * - flow-3
+     - abcb759
+     - ECO and GDS
+     - +17.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,416, 54.2%
+     - signoff-2.rst
