@@ -31,14 +31,14 @@ Timing at the ports
 
 Port budgets count from the mean clock arrival at the registers, because the estimator and the report engine hang on the same clock spine. A budget applies to both directions across its edge.
 
-=============================  ==========  ===========  =======  ======
-ports                          mode        input delay  output   load
-=============================  ==========  ===========  =======  ======
-``in_*``, ``core_rst_n``       func        0.444 ns     0.444 ns  4 fF
-``out_*``                      func        0.555 ns     0.555 ns  12 fF
-``scan_*``                     func        0.444 ns     0.555 ns  4 fF
-every port                     shift       4.0 ns       5.0 ns   12 fF
-=============================  ==========  ===========  =======  ======
+=============================  ==========  ===========  ============  ======
+ports                          mode        input delay  output delay  load
+=============================  ==========  ===========  ============  ======
+``in_*``, ``core_rst_n``       func        0.444 ns     0.444 ns      4 fF
+``out_*``                      func        0.555 ns     0.555 ns      12 fF
+``scan_*``                     func        0.444 ns     0.555 ns      4 fF
+every port                     shift       4.0 ns       5.0 ns        12 fF
+=============================  ==========  ===========  ============  ======
 
 Minimum delays are zero. Inputs are driven by ``BUFx2_ASAP7_75t_L``. In the ``func`` mode ``scan_en`` is held at 0. In the ``shift`` mode the clock runs at 100 MHz and ``scan_en`` is free.
 

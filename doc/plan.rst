@@ -10,17 +10,17 @@ Function
 
 Every beat of the input stream is a pilot sample, a configuration word or a reserved beat. Beats act in stream order. A pilot h[n] for link L runs one RLS update on the state of link L and then produces the link's predictions for horizons 1 to H. With u = [h[n-1], h[n-2], h[n-3], h[n-4]] the regressor, w the four coefficients and P the inverse correlation matrix, the update is the textbook complex RLS step:
 
-================  ==========================================
-step              operation
-================  ==========================================
-prior error       e = h[n] - w\ :sup:`H` u
-filtered regressor  p = P u
-denominator       g = lambda + max(0, Re(u\ :sup:`H` p))
-reciprocal        r = 1/g
-gain              k = r p
-coefficients      w' = w + k e*
-inverse correlation  P' = (P - k p\ :sup:`H`) / lambda
-================  ==========================================
+====================  ==========================================
+step                  operation
+====================  ==========================================
+prior error           e = h[n] - w\ :sup:`H` u
+filtered regressor    p = P u
+denominator           g = lambda + max(0, Re(u\ :sup:`H` p))
+reciprocal            r = 1/g
+gain                  k = r p
+coefficients          w' = w + k e*
+inverse correlation   P' = (P - k p\ :sup:`H`) / lambda
+====================  ==========================================
 
 Here lambda = 1 - 2\ :sup:`-m` is the forgetting factor. The predictions run the model forward from the updated coefficients, each step feeding the next::
 
@@ -145,18 +145,19 @@ A value outside its range, or another field code, is dropped and every field kee
 Architecture
 ------------
 
-===========  ===================  ===========================================================
-unit         instance             function
-===========  ===================  ===========================================================
-decoder      ``u_decoder``        input skid buffer, input queue, type decode, configuration registers
-sequencer    ``u_sequencer``      init sweep, frame counter, operation table, link issue, same-link interlock, output credit
-history      ``u_history``        four history banks, ring addressing, regressor assembly, sample write
-state        ``u_state``          two state macros, read registers, unpack, forgetting, renormalization, diagonal load, reload, write-back
-MAC array    ``u_mac_array``      ``NUM_MAC`` ``mac_unit`` instances with operand select
-reciprocal   ``u_reciprocal``     steps 4a to 4e, 9 cycles from registered q to registered r
-output       ``u_output``         output buffer, ``out_*`` stream
-wrappers     ``sram_256x32``, ``sram_256x256``, ``clock_gate``   around ``fakeram7_256x32``, ``fakeram7_256x256`` and ``ICGx1_ASAP7_75t_L``
-===========  ===================  ===========================================================
+==========  =================================================  ========================================================================================================
+unit        instance                                           function
+==========  =================================================  ========================================================================================================
+unit        instance                                           function
+decoder     ``u_decoder``                                      input skid buffer, input queue, type decode, configuration registers
+sequencer   ``u_sequencer``                                    init sweep, frame counter, operation table, link issue, same-link interlock, output credit
+history     ``u_history``                                      four history banks, ring addressing, regressor assembly, sample write
+state       ``u_state``                                        two state macros, read registers, unpack, forgetting, renormalization, diagonal load, reload, write-back
+MAC array   ``u_mac_array``                                    ``NUM_MAC`` ``mac_unit`` instances with operand select
+reciprocal  ``u_reciprocal``                                   steps 4a to 4e, 9 cycles from registered q to registered r
+output      ``u_output``                                       output buffer, ``out_*`` stream
+wrappers    ``sram_256x32``, ``sram_256x256``, ``clock_gate``  around ``fakeram7_256x32``, ``fakeram7_256x256`` and ``ICGx1_ASAP7_75t_L``
+==========  =================================================  ========================================================================================================
 
 MAC unit
 ~~~~~~~~
@@ -189,7 +190,7 @@ operation       sums   terms  needs                       result
 prior error     1      4      w, u, h                     e
 filtered        4      4      M, u                        pm_i
 denominator     1      4      u, all pm                   q
-reciprocal      (own unit)    q                           rh, sr
+reciprocal      n/a    n/a    q                           rh, sr (own unit)
 gain            4      1      rh, pm_i                    km_i
 coefficients    4      1      km_i, e, w_i                w'_i
 inverse corr.   10     1      km_i, pm_j, M_ij            X_ij
