@@ -16,47 +16,47 @@ The plan was reviewed against the requirements before design work, by reading al
      - With operand, product and combine registers ahead of the accumulator, a link's chain is about 70 cycles, so two alternating links in 16-cycle frames cannot hold it and a sweep would take 6,656 cycles.
      - high
      - Modulo schedule with D links in flight, each with its own context; the table generator refuses a table that uses an operand before it is ready; the reciprocal stays at 9 cycles.
-     - The generator's readiness check (seen to refuse a broken table), ``bench_sweep_cycles``, and the project test of every ``NUM_MAC`` from 3 to 6 against the model.
+     - The generator's readiness check, which refuses a table with an operand moved one frame early (tests/test_schedule.py); ``bench_sweep_cycles`` of 3,911 in signoff-2; the test of every ``NUM_MAC`` from 3 to 6 against the model (make num-mac), which passes at all four sizes.
    * - R2
      - Measured between back-to-back sweeps the figure is 256 F whatever the latency; from idle at F = 16 the last prediction leaves after 4,096 cycles.
      - medium
      - ``sweep_cycles`` is one sweep from idle, first pilot taken to last prediction taken, with F = 15 at ``NUM_MAC`` = 4.
-     - The workload run and the sign-off goal on ``bench_sweep_cycles``.
+     - The workload run and the sign-off goal on ``bench_sweep_cycles`` (3,911 cycles, signoff-2).
    * - R3
      - A configuration word written at once overtook queued pilots: links 98 to 101 issued later with H = 2.
      - high
      - Configuration words pass through the input queue and take effect at its head.
-     - Bench run on the case ``config_queue``, with the queue held full by back-pressure and by the same-link interlock.
+     - Bench runs ``config_queue`` (queue held full by back-pressure, filled four times) and ``config_interlock`` (held by the same-link interlock), both bit-exact to the model.
    * - R4
      - At m = 3 rounding leaves an imaginary part on P's diagonal that 1/lambda grows to full scale in about 65 updates.
      - high
      - The diagonal entries are real: their update forms only the real part and writes zero to the imaginary part.
-     - Model check after every update over 10,000 updates per m, and the bench's bit-exact runs.
+     - Model check after every update over 10,000 updates per m (model/check_model.py), and the bench's bit-exact runs.
    * - R5
      - A constant channel excites one direction of P only; the others grow until u\ :sup:`H` P u is rounding noise and turns negative.
      - high
      - Renormalization with halving at the largest exponent, a diagonal load of 2\ :sup:`-8` of the largest entry at every update, and a reload of P when the update is invalid or a diagonal entry is not positive.
-     - Model runs of 2,000 updates on constant, rotating and full-scale channels at m = 3 and 7 against a double-precision RLS; bench case ``constant``.
+     - Model runs of 2,000 updates on constant, rotating and full-scale channels at m = 3 and 7 against a double-precision RLS, all within 3 dB or below -70 dB; bench case ``constant`` (2,602 pilots, 227 halvings at the largest exponent). The diagonal load was raised from 8 to 32 after the model check failed with 8.
    * - R6
      - A beat offered while ``core_rst_n`` falls was counted as taken by the estimator while the reset cleared the skid buffer.
      - medium
      - ``core_rst_n`` is registered once for the core, while ``in_ready`` and ``out_valid`` are reset straight from the port.
-     - Bench reset run with an assertion that no transfer completes at an edge where the reset is sampled, with the minimum reset in mid-transfer.
+     - Bench runs ``reset`` (seeds 9 and 12) with the minimum reset in mid-transfer, once with ``in_ready`` high and once with a beat waiting, and an RTL assertion that no beat is taken while the core is in reset; ``first_beat`` for the first cycle after the init sweep.
    * - R7
      - The IR budget counted 14 mW of macro power where sign-off counts about 29 mW, Liberty power included.
      - high
      - The grid and the feed-point pitch are sized for Liberty power plus the stated macro power; analysis feeds only at the modem grid's landing points.
-     - Grid analysis at the floorplan; sign-off's power and ir checks on the routed layout.
+     - Grid analysis at the floorplan (1.66% at a 43.2 um feed pitch with 83 mW); sign-off's power and ir checks on flow-3 fed at those points only (29.8 mW, 0.67%).
    * - R8
      - A skew of 80 ps does not bound the port registers beside the clock root, which arrive 71 ps before the mean.
      - medium
      - The tree balances port-path registers to within 30 ps of the mean arrival at every corner.
-     - The project's clock script with port registers flagged, and sign-off's clocks check.
+     - The project's clock script (port registers within 7.9, 5.9 and 5.0 ps of the mean at SS, TT and FF) and sign-off's clocks check, both on flow-3.
    * - R9
      - The limits' comment called the cell setting a ceiling, while sign-off allows 1.5 times it.
      - low
      - The comment states that the setting is twice the planned 50,000 cells; the value is unchanged.
-     - Sign-off's size check.
+     - Sign-off's size check (47,898 cells of 100,000).
    * - S1
      - On a constant channel at m = 3 the diagonal entries are always P's largest, so a floor relative to the largest entry never acts, and stopping the 1/lambda scale at the largest exponent lets the good direction shrink while the others stay.
      - high
@@ -66,9 +66,9 @@ The plan was reviewed against the requirements before design work, by reading al
      - Predictions of successive links overlapped at F = 15, so the output order depended on input timing and the output write port was not among the table's resources.
      - medium
      - Predictions leave in issue order, each link's horizons ascending. A link's beats are written in H consecutive cycles at a fixed chain cycle, and the generator checks the write port.
-     - Every bench run compares the exact output order; the generator's resource check.
+     - Every bench run compares the exact output order with the model's; the generator checks the output write port among its resources.
    * - S3
      - With a negative Re(u\ :sup:`H` p) the clamp gave g = lambda and a large wrong gain, and w absorbed about ten times the error before P was reloaded.
      - high
      - An invalid update forces the gain to zero, so w keeps its value, and P is reloaded.
-     - Model check on a constructed state with a negative sum.
+     - Model check on a constructed state with a negative sum: w unchanged and P reloaded. No stream at the ports was found to reach it (400 adversarial streams of 600 updates searched with the model), so the RTL's path is covered by the reload cases of the renormalization unit test and not by the top-level bench.

@@ -39,7 +39,7 @@ The west edge abuts the channel estimator, whose outputs must reach ``in_*`` wit
 Power
 -----
 
-The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points that ``signoff/feeds.toml`` lists. The pitch of those points is derived from the static drop limit of 3% on each rail, and it is a requirement on the modem grid: a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here; the top level's drop adds to it.
+The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points that ``signoff/feeds.toml`` lists. The points stand at most 43.2 um apart (four pitches of the block's mesh), a pitch derived from the static drop limit of 3% on each rail, and they are a requirement on the modem grid: a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here; the top level's drop adds to it.
 
 Scan
 ----

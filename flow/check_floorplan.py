@@ -174,15 +174,29 @@ def main():
         seen = set()
         while net is not None and net != end and net not in seen:
             seen.add(net)
+            # the next scan input or the chain's port, searched through buffers and inverters, since a
+            # flop's output may also drive functional loads through buffers of their own
             following = None
-            for component, pin in loads.get(net, []):
-                master = cells.get(component, (None, ""))[1]
-                if pin == "SI":
-                    length += 1
-                    following = drivers.get((component, "QN"))
+            frontier = [net]
+            reached = set(frontier)
+            while frontier and following is None:
+                branch = frontier.pop(0)
+                if branch == end and branch != net:
+                    following = end
                     break
-                if pin == "A" and master.startswith(("BUF", "INV", "HB")):
-                    following = drivers.get((component, "Y"))
+                for component, pin in loads.get(branch, []):
+                    master = cells.get(component, (None, ""))[1]
+                    if pin == "SI":
+                        length += 1
+                        following = drivers.get((component, "QN"))
+                        break
+                    if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                        output = drivers.get((component, "Y"))
+                        if output is not None and output not in reached:
+                            reached.add(output)
+                            frontier.append(output)
+                if following is None and end in reached:
+                    following = end
             net = following
         if net is None or net != end:
             faults.append("chain %d does not reach %s[%d]" % (chain, settings["scan_out_port"], chain))

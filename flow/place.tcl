@@ -89,6 +89,21 @@ report_checks -path_delay min -corner ff > $report_dir/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 report_design_area
 
+# every supply pin, taps and buffers included, must be on a supply net, and each net in one piece
+global_connect
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $floating]} { error "[llength $floating] supply pins on no net, such as [lindex $floating 0]" }
+foreach net_name {VDD VSS} {
+  if {![check_power_grid -net $net_name]} { error "supply net $net_name is not in one piece" }
+}
+
 write_db $result_dir/4_place.odb
 write_def $result_dir/4_place.def
 
