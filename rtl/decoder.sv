@@ -119,7 +119,7 @@ module decoder #(
 
   // queue rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       assert (!(beat_valid && queue_count == (POINTER_WIDTH + 1)'(QUEUE_DEPTH)))
         else $error("input queue written while full");
       assert (!(pop && !head_valid))

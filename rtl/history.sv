@@ -103,7 +103,7 @@ module history #(
 
   // one request a cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       assert (!(read_start && (sweep_write || wb_valid)))
         else $error("history read request meets a write");
       assert (!(sweep_write && wb_valid))

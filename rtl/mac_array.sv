@@ -203,8 +203,10 @@ module mac_array
               word[f] <= unit_result[CAPTURE_UNIT];
           end
 
+          // Checks also need the reset register high at the previous edge. At the first
+          // edge it still holds its power-up value, and $past gives 0 there.
           always_ff @(posedge clk) begin
-            if (rst_n && frame_hot[CAPTURE % F] && valid[CAPTURE / F])
+            if (rst_n && $past(rst_n) && frame_hot[CAPTURE % F] && valid[CAPTURE / F])
               assert (unit_result_valid[CAPTURE_UNIT])
               else $error("mac_array: result of %s missing in chain cycle %0d", FIELD.name(), CAPTURE);
           end
@@ -536,7 +538,7 @@ module mac_array
 
   // schedule rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       if (issue && (valid != '0))
         assert (frame_hot[0])
         else $error("mac_array: issue outside frame cycle 0 with links in flight");

@@ -260,7 +260,7 @@ module mac_unit (
 
   // shift range
   always_ff @(posedge clk) begin
-    if (rst_n && term_valid && term_last)
+    if (rst_n && $past(rst_n) && term_valid && term_last)
       assert (shift <= 6'd47)
       else $error("mac_unit: shift %0d above 47", shift);
   end

@@ -71,7 +71,7 @@ module output_buffer #(
   assign beat_taken = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && $past(rst_n))
       assert (!(pred_valid && fifo_count == (POINTER_WIDTH + 1)'(DEPTH)))
         else $error("output buffer written while full");
   end

@@ -152,7 +152,7 @@ module reciprocal (
 
   // start spacing and forgetting exponent range
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
+    if (rst_n && $past(rst_n) && start) begin
       assert (stage_valid[2:0] == 3'b000)
       else $error("reciprocal: start within 3 cycles of the previous one");
       assert (m >= 3'd3)

@@ -146,7 +146,7 @@ module sequencer #(
 
   // issue rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       assert (!issue || frame_cycle == '0)
         else $error("issue outside frame cycle 0");
       assert (!credit_next[CREDIT_WIDTH+1])
@@ -160,7 +160,7 @@ module sequencer #(
   for (genvar back = 1; back <= INTERLOCK_SLOTS; back++) begin : g_in_flight_check
     localparam int DELAY = back * FRAME;
     always_ff @(posedge clk) begin
-      if (rst_n && issue)
+      if (rst_n && $past(rst_n) && issue)
         assert (!($past(issue, DELAY) && $past(issue_link, DELAY) == issue_link))
           else $error("link %0d issued again %0d cycles after its last issue", issue_link, back * FRAME);
     end

@@ -96,7 +96,7 @@ module state_pipeline #(
       assign forgotten[32*entry +: 16] = 16'd0;
 
       always_ff @(posedge clk) begin
-        if (rst_n && wb_valid)
+        if (rst_n && $past(rst_n) && wb_valid)
           assert (wb_x[32*entry +: 16] == 16'd0)
             else $error("diagonal entry %0d written back with an imaginary part", entry);
       end
@@ -237,7 +237,7 @@ module state_pipeline #(
 
   // request and latency rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       assert (!(read_start && (sweep_write || renorm_done)))
         else $error("state read request meets a write");
       assert (!(sweep_write && (wb_valid || renorm_done)))
@@ -249,7 +249,7 @@ module state_pipeline #(
 
   for (genvar back = 1; back <= RENORM_LATENCY + 2; back++) begin : g_overlap_check
     always_ff @(posedge clk) begin
-      if (rst_n && wb_valid)
+      if (rst_n && $past(rst_n) && wb_valid)
         assert (!$past(wb_valid, back))
           else $error("write-back request %0d cycles after the previous one", back);
     end
