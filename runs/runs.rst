@@ -76,3 +76,13 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,416, 54.2%
      - signoff-2.rst
+   * - release (make signoff from empty)
+     - 781c6b0
+     - ECO, GDS, views, sign-off
+     - +17.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,416, 54.2%
+     - signoff-3.rst
