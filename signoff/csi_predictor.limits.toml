@@ -68,3 +68,8 @@ load_ff = 12.0
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 4096
+
+# the outline fixed at RTL freeze: die 187.164 x 159.840 um, 54% utilization at about 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 29917
