@@ -73,7 +73,7 @@ eco: $(PNR_DIR)/8_eco.odb
 
 gds: $(PNR_DIR)/8_eco.gds
 
-picture: runs/layout.png
+picture: runs/layout.png runs/placement.png runs/clock_tree.png
 
 define pnr_stage
 @mkdir -p $(PNR_DIR)
@@ -126,6 +126,13 @@ $(VIEW_DIR)/checked: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.gds flow/views.tcl sc
 # the layout picture that the README shows
 runs/layout.png: $(PNR_DIR)/8_eco.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+# standard cells by unit, and the clock tree over the placement
+runs/placement.png: $(PNR_DIR)/8_eco.def flow/picture.py
+	$(PYTHON) flow/picture.py placement $< $@ > $(PNR_DIR)/placement_picture.log 2>&1 || { cat $(PNR_DIR)/placement_picture.log; exit 1; }
+
+runs/clock_tree.png: $(PNR_DIR)/8_eco.def flow/picture.py
+	$(PYTHON) flow/picture.py clock $< $@ > $(PNR_DIR)/clock_picture.log 2>&1 || { cat $(PNR_DIR)/clock_picture.log; exit 1; }
 
 # reference model and test cases
 model:
