@@ -551,4 +551,155 @@ module mac_array
     end
   end
 
+  // sr against the exponent of the same link
+  // Depth first_depth(F_SR) holds the previous link's sr until the reciprocal is done.
+  function automatic logic [F-1:0] sr_loaded(int depth);
+    logic [F-1:0] mask;
+    for (int t = 0; t < F; t++)
+      mask[t] = depth * F + t > RECIP_DONE_AT;
+    return mask;
+  endfunction
+
+  for (genvar d = 0; d < D; d++) begin : g_sr_check
+    if (held(NUM_MAC, d, F_SR) && held(NUM_MAC, d, F_EXPONENT)) begin : g_held
+      localparam logic [F-1:0] LOADED = sr_loaded(d);
+
+      always_ff @(posedge clk) begin
+        if (rst_n && $past(rst_n) && valid[d] && |(frame_hot & LOADED))
+          assert (context_sr[d] <= context_exponent[d])
+          else $error("mac_array: sr %0d above the exponent %0d in depth %0d", context_sr[d], context_exponent[d], d);
+      end
+    end
+  end
+
+  // unbroken sums
+  // A unit qualifies when every term after the first of its sum has a term of the
+  // same operation, not the last, on the same unit one chain cycle earlier.
+  function automatic bit sums_unbroken(int unit);
+    int cycle;
+    for (int t = 0; t < F; t++) begin
+      if (term_at(NUM_MAC, t, unit).valid && !term_at(NUM_MAC, t, unit).first) begin
+        cycle = int'(term_at(NUM_MAC, t, unit).depth) * F + t - 1;
+        if (cycle < 0
+            || !term_at(NUM_MAC, cycle % F, unit).valid
+            || term_at(NUM_MAC, cycle % F, unit).last
+            || term_at(NUM_MAC, cycle % F, unit).op != term_at(NUM_MAC, t, unit).op
+            || int'(term_at(NUM_MAC, cycle % F, unit).depth) != cycle / F)
+          return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  for (genvar u = 0; u < NUM_MAC; u++) begin : g_sum_check
+    if (sums_unbroken(u)) begin : g_unbroken
+      always_ff @(posedge clk) begin
+        if (rst_n && $past(rst_n) && g_unit[u].u_mac.combine_valid && !g_unit[u].u_mac.combine_first)
+          assert ($past(g_unit[u].u_mac.combine_valid) && !$past(g_unit[u].u_mac.combine_last))
+          else $error("mac_array: unit %0d combines a term that follows no open term of its sum", u);
+      end
+    end
+  end
+
+  // context fields against the link that loaded them
+  // Nothing stalls once a link is issued, because the frame counter turns every cycle and
+  // the depths shift at every frame end. A field read in chain cycle c must therefore have
+  // been loaded for the same link exactly c minus its load cycle earlier.
+  function automatic int loaded_at(field_t field, int depth);
+    if (field == F_SAMPLE)
+      return 0;
+    if (field == F_SR || field == F_INVALID)
+      return RECIP_DONE_AT;
+    if (on_bus(int'(field)))
+      return depth == 0 ? -1 : F - 1;
+    return capture_cycle(NUM_MAC, field);
+  endfunction
+
+  function automatic field_t operand_field(int cycle, int unit, int index);
+    case (index)
+      0: return term_at(NUM_MAC, cycle, unit).a;
+      1: return term_at(NUM_MAC, cycle, unit).b;
+      2: return term_at(NUM_MAC, cycle, unit).addend;
+      default: return term_at(NUM_MAC, cycle, unit).shift inside {SHIFT_SW, SHIFT_SP} ? F_SR : F_NONE;
+    endcase
+  endfunction
+
+  // verilator lint_off TICKCOUNT
+  // operands
+  for (genvar u = 0; u < NUM_MAC; u++) begin : g_operand_check
+    for (genvar t = 0; t < F; t++) begin : g_cycle
+      localparam term_t ENTRY = term_at(NUM_MAC, t, u);
+      localparam int DEPTH_AT = int'(ENTRY.depth);
+      localparam int CYCLE = DEPTH_AT * F + t;
+
+      for (genvar k = 0; k < 4; k++) begin : g_field
+        localparam field_t FIELD = operand_field(t, u, k);
+        localparam int LOAD = loaded_at(FIELD, DEPTH_AT);
+        localparam int BACK = CYCLE - LOAD;
+
+        if (ENTRY.valid && LOAD >= 0 && BACK < 1) begin : g_order
+          $error("field %0d is read in chain cycle %0d, before its load in chain cycle %0d", int'(FIELD), CYCLE, LOAD);
+        end else if (ENTRY.valid && LOAD >= 0) begin : g_loaded
+          always_ff @(posedge clk) begin
+            if (rst_n && $past(rst_n) && $past(rst_n, BACK) && frame_hot[t] && valid[DEPTH_AT])
+              assert ($past(LOAD == 0 ? issue : frame_hot[LOAD % F] && valid[LOAD / F], BACK)
+                      && $past(LOAD == 0 ? issue_link : context_link[LOAD / F], BACK) == context_link[DEPTH_AT])
+              else $error("mac_array: %s read by unit %0d in chain cycle %0d was not loaded for its link in chain cycle %0d",
+                          FIELD.name(), u, CYCLE, LOAD);
+          end
+        end
+      end
+    end
+  end
+
+  // reciprocal input, every term of q
+  for (genvar t = 0; t < F; t++) begin : g_q_check
+    localparam term_t ENTRY = term_at(NUM_MAC, t, Q_AT);
+    localparam int CYCLE = int'(ENTRY.depth) * F + t;
+    localparam int BACK = RECIP_AT - CYCLE;
+
+    if (ENTRY.valid && ENTRY.op == OP_Q) begin : g_term
+      always_ff @(posedge clk) begin
+        if (rst_n && $past(rst_n) && $past(rst_n, BACK) && recip_start)
+          assert ($past(frame_hot[t] && valid[int'(ENTRY.depth)], BACK)
+                  && $past(context_link[int'(ENTRY.depth)], BACK) == context_link[RECIP_AT / F])
+          else $error("mac_array: q taken in chain cycle %0d without its term of chain cycle %0d", RECIP_AT, CYCLE);
+      end
+    end
+  end
+
+  // write-back fields
+  for (genvar f = 0; f < W + 2; f++) begin : g_write_check
+    localparam field_t FIELD = f == W ? F_INVALID : f == W + 1 ? F_SAMPLE : field_t'(f);
+    localparam int LOAD = loaded_at(FIELD, WB_DEPTH);
+    localparam int BACK = WB_AT - LOAD;
+
+    if (FIELD == F_INVALID || FIELD == F_SAMPLE || (FIELD >= F_WN0 && FIELD <= F_X33)) begin : g_stored
+      always_ff @(posedge clk) begin
+        if (rst_n && $past(rst_n) && $past(rst_n, BACK) && wb_valid)
+          assert ($past(LOAD == 0 ? issue : frame_hot[LOAD % F] && valid[LOAD / F], BACK)
+                  && $past(LOAD == 0 ? issue_link : context_link[LOAD / F], BACK) == wb_link)
+          else $error("mac_array: %s written back in chain cycle %0d was not loaded for its link in chain cycle %0d",
+                      FIELD.name(), WB_AT, LOAD);
+      end
+    end
+  end
+
+  // predictions
+  for (genvar k = 0; k < 4; k++) begin : g_beat_check
+    localparam int CYCLE = OUT_AT + k - 1;
+    localparam field_t FIELD = field_t'(int'(F_HAT1) + k);
+    localparam int LOAD = loaded_at(FIELD, CYCLE / F);
+    localparam int BACK = CYCLE - LOAD;
+
+    always_ff @(posedge clk) begin
+      if (rst_n && $past(rst_n) && $past(rst_n, BACK) && beat_valid[k])
+        assert ($past(frame_hot[LOAD % F] && valid[LOAD / F], BACK)
+                && $past(context_link[LOAD / F], BACK) == beat_link[k])
+        else $error("mac_array: %s sent in chain cycle %0d was not loaded for its link in chain cycle %0d",
+                    FIELD.name(), CYCLE, LOAD);
+    end
+  end
+  // verilator lint_on TICKCOUNT
+
 endmodule

@@ -164,4 +164,43 @@ module p_renorm (
       m_out[32 * entry +: 32] = {parts_out[2 * entry], is_diagonal(entry) ? 16'sd0 : parts_out[2 * entry + 1]};
   end
 
+  // OR of magnitudes against the largest magnitude
+  function automatic int highest_bit(input logic [16:0] value);
+    highest_bit = -1;
+    for (int k = 0; k < 17; k++)
+      if (value[k])
+        highest_bit = k;
+  endfunction
+
+  function automatic logic [16:0] largest_magnitude(input logic [319:0] row);
+    logic signed [16:0] part;
+    logic [16:0]        largest;
+    largest = '0;
+    for (int entry = 0; entry < PARTS / 2; entry++) begin
+      part = 17'($signed(row[32 * entry + 16 +: 16]));
+      if (part < 0)
+        part = -part;
+      if (17'(part) > largest)
+        largest = 17'(part);
+      if (!is_diagonal(entry)) begin
+        part = 17'($signed(row[32 * entry +: 16]));
+        if (part < 0)
+          part = -part;
+        if (17'(part) > largest)
+          largest = 17'(part);
+      end
+    end
+    return largest;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n) && start) begin
+      assert (largest_magnitude(y) == '0 || highest_bit(17'(magnitude_any)) == highest_bit(largest_magnitude(y)))
+      else $error("p_renorm: highest bit %0d of the magnitude OR, %0d of the largest magnitude",
+                  highest_bit(17'(magnitude_any)), highest_bit(largest_magnitude(y)));
+      assert ((magnitude_any == '0) == (largest_magnitude(y) == '0))
+      else $error("p_renorm: magnitude OR %0h with the largest magnitude %0d", magnitude_any, largest_magnitude(y));
+    end
+  end
+
 endmodule
