@@ -47,14 +47,19 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   incr shallow_bits $one_deep
   puts [format "%-50s %5d %10.1f %10s" $group [llength $cells] $slack "$one_deep/[llength $cells]"]
 }
-with_output_to_variable text {
-  report_checks -from [dict get $groups $worst_group] -to [dict get $groups $worst_group] -path_delay max \
-    -fields {slew capacitance fanout} -digits 1
-}
 set report_file $work_dir/acc_loop.txt
-set report [open $report_file w]
-puts $report $text
+report_checks -from [dict get $groups $worst_group] -to [dict get $groups $worst_group] -path_delay max \
+  -fields {slew capacitance fanout} -digits 1 > $report_file
+
+# the report's own lines, and a report without them fails
+set report [open $report_file]
+set text [read $report]
 close $report
+foreach label {Startpoint Endpoint "data arrival time" "data required time" slack} {
+  set lines [lsearch -all -inline -regexp [split $text \n] "^\\s*(\\S.*\\s)?$label"]
+  if {![llength $lines]} { check_fail "no '$label' line in $report_file" }
+  puts [string trim [lindex $lines 0]]
+}
 puts "worst loop path in $report_file"
 
 # verdict
