@@ -109,17 +109,40 @@ $(PNR_DIR)/8_eco.gds: $(PNR_DIR)/8_eco.def flow/gds.py
 	$(PYTHON) flow/gds.py $(TOP) $< $@
 
 # hand-off views, one corner a session so that each view carries its own corner's delays
+# The constraints are resolved and timed in OpenROAD, one mode and corner a session, because the router's
+# timer reads the reference pin of an output delay otherwise than sign-off does. Those sessions run for
+# all corners at once. The views are written one corner after the other, since each writes the same LEF,
+# netlist, SPEF and GDS.
 VIEW_DIR = build/views
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_ENV = NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR)
+
+# $(1) for each corner at once and each mode in turn, logged as $(2)_MODE_CORNER.log
+define view_sessions
+pids=""; \
+for corner in $(VIEW_CORNERS); do \
+  { for mode in $(VIEW_MODES); do \
+      log=$(VIEW_DIR)/$(2)_$${mode}_$$corner.log; \
+      CORNER=$$corner MODE=$$mode $(VIEW_ENV) $(1) > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+    done; } & \
+  pids="$$pids $$!"; \
+done; \
+status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+endef
 
 views: $(VIEW_DIR)/checked
 
-$(VIEW_DIR)/checked: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.gds flow/views.tcl scripts/check_views.tcl $(SDC_FILES)
+$(VIEW_DIR)/checked: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.gds flow/views.tcl flow/views_sdc.tcl \
+    scripts/check_views.tcl scripts/check_views_timing.tcl scripts/gds_outline.py $(SDC_FILES)
 	@mkdir -p $(VIEW_DIR)
-	@for corner in ss tt ff; do \
-	  CORNER=$$corner NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) \
-	    $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -30 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	@$(call view_sessions,$(OPENROAD) flow/views_sdc.tcl,constraints)
+	@for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner $(VIEW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	@openroad -no_init -exit -threads 4 scripts/check_views.tcl > $(VIEW_DIR)/check.log 2>&1; status=$$?; \
+	@$(call view_sessions,$(OPENROAD) scripts/check_views_timing.tcl,timing)
+	@$(VIEW_ENV) $(OPENROAD) scripts/check_views.tcl > $(VIEW_DIR)/check.log 2>&1; status=$$?; \
 	  grep "^miss\|^VIEWS" $(VIEW_DIR)/check.log; test $$status -eq 0 && grep -q "^VIEWS PASS" $(VIEW_DIR)/check.log
 	touch $@
 
