@@ -136,7 +136,12 @@ def reciprocal(q, E, m):
 class CsiModel:
     def __init__(self):
         self.events = Counter()
+        self.largest = {}
         self.reset()
+
+    def note(self, name, value):
+        """keep the largest value of a quantity, for coverage figures only"""
+        self.largest[name] = max(value, self.largest.get(name, value))
 
     def reset(self):
         self.m = DEFAULT_M
@@ -208,6 +213,12 @@ class CsiModel:
         else:
             self.events["invalid"] += 1
             km = [(0, 0)] * ORDER
+
+        self.note("q", q)
+        self.note("sr", sr)
+        self.note("sr_minus_e", sr - E)
+        self.note("shift_w", 30 + sr - E)
+        self.note("shift_p", 25 + sr - E)
 
         # coefficients
         shift_w = 30 + sr - E

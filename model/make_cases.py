@@ -229,7 +229,130 @@ def rounding():
     return stream
 
 
-CASES = [workload, config_queue, modes, links, same_link, constant, reset_a, reset_b, rounding]
+def shift():
+    # White full-scale corner pilots put the largest energy into every direction of the
+    # regressor, which drives P and its exponent E to their floor and the coefficient
+    # shift Sw = 30 + sr - E to its largest value. The floor is lowest at m = 7, which
+    # also needs the most updates to reach it.
+    stream = Stream(110)
+    corners = (-32768, 32767)
+    for m, rounds in ((3, 24), (4, 24), (5, 24), (6, 32), (7, 40)):
+        stream.config(FIELD_M, m)
+        links = [32 + 4 * m + k for k in range(4)]
+        for horizon in (4, 3, 2, 1):
+            stream.config(FIELD_H, horizon)
+            for _ in range(rounds):
+                for link in links:
+                    stream.pilot(link, (stream.generator.choice(corners), stream.generator.choice(corners)))
+    return stream
+
+
+# frame and LINK_DONE of the default NUM_MAC = 4 (CSI channel predictor, Schedule)
+FRAME = 15
+LINK_DONE = 54
+INTERLOCK_FRAMES = (LINK_DONE + FRAME - 1) // FRAME - 1
+DEPTHS = 5
+
+
+def occupancy_steps(history):
+    """the issue steps open after a history of occupied frames, as (empty frames, windows)"""
+    steps = []
+    for empty in range(INTERLOCK_FRAMES + 1):
+        frame = len(history) + empty
+        if empty > 0 and (frame - INTERLOCK_FRAMES - 1 < 0 or not history[frame - INTERLOCK_FRAMES - 1]):
+            continue
+        trial = history + [False] * empty + [True]
+        steps.append((empty, [occupancy_window(trial, index) for index in range(len(history), len(trial))]))
+    return steps
+
+
+def occupancy_window(frames, index):
+    """occupied depths in frame index as a number, depth 0 in bit 0"""
+    window = 0
+    for depth in range(DEPTHS):
+        if index - depth >= 0 and frames[index - depth]:
+            window |= 1 << depth
+    return window
+
+
+def occupancy_reachable():
+    """patterns that the same-link interlock alone can give, with the input queue never empty"""
+    windows = set()
+    states = {()}
+    frontier = [[]]
+    while frontier:
+        following = []
+        for history in frontier:
+            for empty, stepped in occupancy_steps(history):
+                windows.update(stepped)
+                state = (history + [False] * empty + [True])[-DEPTHS:]
+                if tuple(state) not in states:
+                    states.add(tuple(state))
+                    following.append(state)
+        frontier = following
+    return windows
+
+
+def occupancy_plan(rounds):
+    """issued links frame by frame (None for an empty frame), stepping through the patterns of occupied depths"""
+    # With the input queue never empty, a pilot is issued at the first frame start at
+    # which its link has been out of flight, so giving it the link issued four frames
+    # before its wanted frame leaves one to three empty frames ahead of it. A pattern
+    # whose empty depth is closed by an issue whose depth four frames back is empty
+    # needs an empty queue instead, and so do four empty frames in a row.
+    pool = list(range(128, 144))
+    last_issue = {link: -100 for link in pool}
+    reachable = occupancy_reachable()
+    frames = []
+    plans = []
+    for _ in range(rounds):
+        plan = []
+        wanted = {window for window in reachable if "0000" not in f"{window:05b}"}
+        while wanted:
+            # shortest run of steps that reaches a wanted pattern
+            history = [link is not None for link in frames[-DEPTHS:]]
+            queue = [(history, [])]
+            path = None
+            while path is None:
+                following = []
+                for state, steps in queue:
+                    for empty, windows in occupancy_steps(state):
+                        if wanted & set(windows):
+                            path = steps + [empty]
+                            break
+                        following.append(((state + [False] * empty + [True])[-DEPTHS:], steps + [empty]))
+                    if path is not None:
+                        break
+                queue = following
+
+            for empty in path:
+                frame = len(frames) + empty
+                if empty == 0:
+                    link = min(pool, key=lambda candidate: last_issue[candidate])
+                else:
+                    link = frames[frame - INTERLOCK_FRAMES - 1]
+                assert frame - last_issue[link] > INTERLOCK_FRAMES
+                frames.extend([None] * empty + [link])
+                last_issue[link] = frame
+                plan.append(link)
+                wanted -= {occupancy_window(frames, index) for index in range(frame - empty, frame + 1)}
+        plans.append(plan)
+    return frames, plans
+
+
+def occupancy():
+    # Same-link stalls alone set which frames issue, so the patterns do not depend on
+    # the testbench's gaps as long as the input queue stays filled.
+    stream = Stream(111)
+    _, plans = occupancy_plan(4)
+    for horizon, plan in zip((4, 3, 2, 1), plans):
+        stream.config(FIELD_H, horizon)
+        for link in plan:
+            stream.pilot(link)
+    return stream
+
+
+CASES = [workload, config_queue, modes, links, same_link, constant, reset_a, reset_b, rounding, shift, occupancy]
 
 
 def expected(beats):
@@ -237,7 +360,7 @@ def expected(beats):
     outputs = []
     for kind, link, data in beats:
         outputs.extend(model.beat(kind, link, data))
-    return outputs
+    return outputs, model.largest
 
 
 def write(path, words):
@@ -255,12 +378,14 @@ def main():
 
     for case in CASES:
         beats = case().beats
-        outputs = expected(beats)
+        outputs, largest = expected(beats)
         write(arguments.out / f"{case.__name__}.in.hex",
               [(kind << 40) | (link << 32) | data for kind, link, data in beats])
         write(arguments.out / f"{case.__name__}.out.hex",
               [(link << 34) | (step << 32) | data for link, step, data in outputs])
-        print(f"{case.__name__:14s} {len(beats):5d} beats in  {len(outputs):6d} beats out")
+        print(f"{case.__name__:14s} {len(beats):5d} beats in  {len(outputs):6d} beats out"
+              f"  largest Sw {largest.get('shift_w', '-'):>2}  SP {largest.get('shift_p', '-'):>2}"
+              f"  sr - E {largest.get('sr_minus_e', '-'):>3}")
 
 
 if __name__ == "__main__":

@@ -128,6 +128,11 @@ module csi_predictor_tb;
   // first beat after the init sweep
   bit first_beat_wait = 1'b0;
 
+  // cases read after the first, each after a minimum-length reset, with their own policies
+  string follow_case [$];
+  int follow_in_policy [$];
+  int follow_out_policy [$];
+
   // workload figures
   int first_pilot_edge = -1;
   int sweep_edge [3] = '{-1, -1, -1};
@@ -427,6 +432,17 @@ module csi_predictor_tb;
       fail($sformatf("case %s: %0d output beats, expected %0d", current_case, out_index, out_count));
   endtask
 
+  task automatic follow_on(string name, int in_next, int out_next);
+    reset_left = RESET_CYCLES;
+    in_policy = in_next;
+    out_policy = out_next;
+    ready_low_left = 0;
+    ready_high_left = 0;
+    $display("reset for %0d cycles, then case %s", RESET_CYCLES, name);
+    load_case(name);
+    run_to_end();
+  endtask
+
   task automatic report_workload();
     int sweep_cycles;
     int steady_cycles;
@@ -482,14 +498,27 @@ module csi_predictor_tb;
       end
       "reset": case_name = "reset_a";
       "first_beat": case_name = "links";
-      "modes", "links", "same_link", "constant", "rounding": case_name = test_name;
+      "same_link": begin
+        case_name = "same_link";
+        follow_case = '{"occupancy", "occupancy"};
+        follow_in_policy = '{IN_BACK_TO_BACK, IN_SLOW};
+        follow_out_policy = '{OUT_ALWAYS, OUT_RANDOM};
+      end
+      "rounding": begin
+        case_name = "rounding";
+        follow_case = '{"shift"};
+        follow_in_policy = '{IN_RANDOM};
+        follow_out_policy = '{OUT_RANDOM};
+      end
+      "modes", "links", "constant": case_name = test_name;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
         $finish;
       end
     endcase
-    void'($value$plusargs("case=%s", case_name));
+    if ($value$plusargs("case=%s", case_name))
+      follow_case.delete();
     $display("test %s, case %s, seed %0d, period %0.3f ns", test_name, case_name, seed, period_ns);
 
     // reset from time zero
@@ -517,6 +546,8 @@ module csi_predictor_tb;
       end
     end else begin
       run_to_end();
+      foreach (follow_case[index])
+        follow_on(follow_case[index], follow_in_policy[index], follow_out_policy[index]);
     end
 
     if (test_name == "workload")

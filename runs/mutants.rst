@@ -1,0 +1,97 @@
+Stimulus attempts at the mutant survivors
+=========================================
+
+Sign-off 3 caught 25 of the 30 drawn mutants, where 26 are needed. The survivors, from its mutants.csv::
+
+    14,all,survived,,"rtl/mac_unit.sv:130: bit 32 of a constant inverted in 'if (!product_valid) begin', in the logic of u_mac_array.g_unit[1].u_mac.combine_re_next ..."
+    17,all,survived,,"rtl/mac_unit.sv:213: 'k + 1 < 32'(amount)' stuck at 0, in the logic of u_mac_array.g_unit[2].u_mac.narrow_im"
+    19,all,survived,,"rtl/mac_unit.sv:213: u_mac_array.g_unit[3].u_mac.sum_shift[4] inverted in 'k + 1 < 32'(amount)', in the logic of u_mac_array.g_unit[3].u_mac.narrow_im ..."
+    22,all,survived,,"rtl/p_renorm.sv:56: bit 0 of '-parts_in[part]' stuck at 1, in the logic of u_state.u_renorm.magnitude_any ..."
+    25,all,survived,,"rtl/mac_array.sv:367: u_mac_array.frame_hot[6] stuck at 1 in 'frame_hot[t] & valid[DEPTH_AT]', in the logic of u_mac_array.g_unit[0].select_valid"
+
+Two new cases and a probe were aimed at them. The draw, the RTL and the sign-off configuration were left as they were. The new stimulus is read by existing runs, so the bench keeps its twelve plusargs entries. The rounding run now reads rounding and then shift, and the same_link run reads same_link and then occupancy twice, each case after a 4-cycle reset.
+
+Attempt 1, largest narrowing shift
+----------------------------------
+
+Mutants 17 and 19 change the sticky mask of the narrowing only for shifts of 32 or more. The model now keeps the largest Sw, SP, sr - E, sr and q of every case without changing any result, and the case generator prints them. Sw can only grow through a low exponent E, because sr > E is out of reach (q is at most 2^33) and sr of 2 or more bounds Sw by 21. E in turn stays at or above 16 - m, since the regressor's energy bounds P from below. White full-scale corner pilots fill every direction of the regressor, so the shift case drives them on four links at each m from 3 to 7, at every H. The model's figures:
+
+=====  ========  ==========  ==========  ======
+m      lowest E  largest Sw  largest SP  sr - E
+=====  ========  ==========  ==========  ======
+3      13        19          14          -11
+4      12        19          14          -11
+5      11        20          15          -10
+6      10        21          16          -9
+7      9         22          17          -8
+=====  ========  ==========  ==========  ======
+
+Before this case the largest shift in any case was Sw = 20 (constant). No case reaches 32, nor any shift above 22, which is the bound at m = 7. The largest q in any case is 1,672,796,325 (shift), about 0.1 of 2^34, and the largest sr is 10. Unit 2, where mutant 17 sits, narrows only with SP and the fixed shifts, so its largest shift is 17.
+
+Attempt 2, occupancy patterns
+-----------------------------
+
+Mutant 25 adds terms of depths 0 and 1 while depth 2 holds a link. The occupancy case steps the five depths of the MAC array through their patterns. With the input queue full, a pilot is issued at the first frame start at which its link is out of flight, so giving a pilot the link issued four frames before its wanted frame leaves one to three frames empty. The generator plans the links so that four rounds each reach the 26 patterns that the interlock can give with at most three empty depths in a row. The same_link run reads the case once with the input back to back and the output always ready, which keeps the queue full, and once with 5 to 44 cycles between input beats, which empties it and gives 00101, 01001 and 01101 (depth 4 first).
+
+The probe (tests/mutants/run_probe.py) counts, in every cycle, the frame cycle against the occupied depths, and the idle terms that a unit adds inside an open sum. Depth 0 is loaded at the end of frame cycle 0, so 464 of the 480 pairs can occur. From its output::
+
+    +test=same_link +seed=6                  BENCH PASS   pairs 464  patterns 32  idle terms 0
+    +test=constant +seed=7                   BENCH PASS   pairs 464  patterns 32  idle terms 0
+    pairs of frame cycle and occupied depths reached: 464 of 464 reachable (480 in all)
+    frame cycles with depth 2 occupied and depths 0 and 1 empty: 15 of 15
+    idle terms inside a sum, by unit: 0: 0, 1: 0, 2: 0, 3: 0
+    PROBE PASS
+
+========================================  ===============  ===============
+pairs reached (of 464)                    before           after
+========================================  ===============  ===============
+same_link run                             235              464
+rounding run                              393              407
+all twelve runs together                  464              464
+========================================  ===============  ===============
+
+The "before" figures come from the same probe built on the bench of commit 9bd928a, before these cases. The constant run had already reached every pair, so mutant 25's condition was met in every frame cycle before this attempt and the mutant still survived. The attempt makes that coverage designed rather than incidental.
+
+Attempt 3, gaps inside a sum
+----------------------------
+
+Mutant 14 can only show when unit 1 adds an idle combine value inside a sum. The probe counted no such term on any unit in any of the twelve runs. To see that it counts, the probe was built once on a scratch copy of the RTL with the second term of unit 1's HAT2 removed: it counted 26 idle terms on unit 1 in the links run (the bench failed on the predictions, as it should). No stimulus was found for 14 or for 22, whose change is also invisible at the outputs for every input (Testbench, Mutants).
+
+Reruns on the sign-off's mutant binary
+--------------------------------------
+
+Each survivor's command from mutants/runs/NUMBER.log.cmd was rerun from the project's root with every one of the twelve plusargs entries and ``+case=shift`` or ``+case=occupancy``, with ``+signoff_mutant`` set to the survivor and without it. That binary holds the previous bench, which reads one case per run, so the new bench's passes were approximated: config_interlock gives the back-to-back pass, and reset seed 9 gives slow input up to its reset at input beat 72 of 107. The probe on that bench reached 436 pairs in the same_link run with the occupancy case, 422 in config_interlock and 464 over the four reruns of both cases.
+
+======  ================================  ================================  ========
+mutant  shift, runs passed                occupancy, runs passed            verdict
+======  ================================  ================================  ========
+none    12 of 12                          11 of 11                          passes
+14      12 of 12                          11 of 11                          survives
+17      12 of 12                          11 of 11                          survives
+19      12 of 12                          11 of 11                          survives
+22      12 of 12                          11 of 11                          survives
+25      12 of 12                          11 of 11                          survives
+======  ================================  ================================  ========
+
+The workload run with the occupancy case fails with and without a mutant (``BENCH FAIL at cycle 3587: workload: sweep not measured, 266 output beats``), because the workload run needs 1,024 output beats, so it is left out of the table. No survivor was caught, so the score from the reruns stays at 25 of 30 and the mutants row stays open. The sign-off figure comes from the next whole sign-off.
+
+Bench time
+----------
+
+The twelve runs were built with the command of the testbench's Running section and timed at least eight times on this machine, each time from the project's root with ``+period_ns=1.111``.
+
+===================  ==============  ==============
+figure               before          after
+===================  ==============  ==============
+wall time, 12 runs   1.10 to 1.27 s  1.35 to 1.60 s
+same_link cycles     7,258           14,550
+rounding cycles      12,879          49,135
+cycles, 12 runs      112,451         155,999
+===================  ==============  ==============
+
+The four-state simulator ran the changed same_link and rounding runs to ``BENCH PASS`` in the same 14,550 and 49,135 cycles. The gate-level simulations of sign-off repeat each run from four starts on two netlists. In sign-off 3 their runs took 93 s on the final netlist and 52 s on the synthesized one. Scaled by the cycles, they will take about 129 s and 72 s (estimate). The Running section's command stopped on Verilator 5.046's ZERODLY warning for the clock's variable half period, so it now carries ``-Wno-ZERODLY``.
+
+What was not checked
+--------------------
+
+The lower bound on E holds for the exact recursion. The fixed-point model meets it exactly in the shift case but is not proved to keep it. The new bench's passes were not run with a mutant, since the only mutant binary holds the previous bench. The probe's pattern check was seen to fail on a run that misses pairs (the workload run alone: 316 reachable pairs missing).
