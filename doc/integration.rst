@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. This note gives what the top level must provide and what it receives. The ports and their protocol are specified in the interface specification, and the function in the plan.
+The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 900 MHz. This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
 
 Deliverables
 ------------
@@ -27,12 +27,36 @@ Each constraint file stands alone and reads no other file. The port budgets coun
 
 Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views give every port slack of the final layout within 0.7 ps at each corner (views of the sign-off 3 layout). The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
 
+The views are made and checked as follows. Every file comes from the database after the ECO stage (8_eco), which is the layout that sign-off judges.
+
+==========================  ======================================================  ==========================================================
+files                       made by                                                 checked by
+==========================  ======================================================  ==========================================================
+GDS                         flow/gds.py, the kit's cell and SRAM layouts merged     sign-off's DRC and LVS; the view check compares its top cell and size with the LEF
+LEF                         flow/views.tcl (abstract of the final layout)           the view check: outline equal to the die, pin edges and layers as the floorplan places them, supply pins carrying every feed point
+Liberty, SS, TT and FF      flow/views.tcl, one corner a session                    the view check: each view's port timing under its corner's constraints against the layout's slack at every port (within 0.7 ps) and against the budgets
+netlist                     the ECO stage (8_eco.v), copied                         sign-off's gate-level simulation of the final layout's netlist; the view check compares its ports with the LEF and Liberty
+SPEF                        the ECO stage's extraction (8_eco.spef), copied         the view check: every net with a load is annotated
+constraints                 flow/views_sdc.tcl, one mode and corner a session       the view check: no file reads another, and every port slack equals the committed constraints' (within 0.001 ps)
+feed points                 flow/views.tcl from the power grid stage's points       the view check: every point lies on an M9 supply pin of its net in the LEF
+==========================  ======================================================  ==========================================================
+
 Clock and reset
 ---------------
 
-``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The block's tree has an insertion delay of at most 350 ps and a skew of at most 80 ps at every corner, and the top level balances the estimator and the report engine against it on the same spine. Port budgets count from the mean clock arrival at the block's registers, so the top level must deliver ``core_clk`` to the block's port with the latency that the timing views assume.
+``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check, sign-off 3 layout), measured from the ``core_clk`` port.
 
-``core_rst_n`` is synchronous and must be low for at least 4 cycles. It may be driven from a register of the ``core_clk`` domain without a synchronizer.
+======  ====================  ======================  ==============  =====================
+corner  mean arrival (ps)     register arrivals (ps)  insertion (ps)  skew (ps)
+======  ====================  ======================  ==============  =====================
+SS      267.4                 257.2 to 279.4          299.9           24.2
+TT      198.9                 191.2 to 208.7          223.8           17.5
+FF      160.3                 153.6 to 169.5          181.6           15.8
+======  ====================  ======================  ==============  =====================
+
+Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,632 register and 6 SRAM clock pins. The limits are 350 ps and 80 ps at every corner. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
+
+``core_rst_n`` is synchronous, active low, and must be held low for at least 4 cycles. It may be driven from a register of the ``core_clk`` domain without a synchronizer. After the reset ends the block clears every link and raises ``in_ready`` after edge 258, counting the first edge that samples the reset high as edge 1. The interface specification gives what a reset drops and what it keeps.
 
 Placement at the top level
 --------------------------
@@ -57,3 +81,14 @@ Scan
 ----
 
 Eight chains run between ``scan_in[i]`` and ``scan_out[i]``, with lengths within 5% of each other. ASAP7's scan flip-flop has only an inverting output, so the data on a chain alternates polarity from one flip-flop to the next, and the pattern at ``scan_out[i]`` is the shifted pattern inverted once for each flip-flop on the chain. ``scan_en`` also drives the clock gates' test enable. Shift runs at 100 MHz.
+
+Estimates
+---------
+
+The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (47,898 cells before scan, clock tree and repair).
+
+Open items
+----------
+
+The block is not signed off. Its whole sign-off is SIGNOFF OPEN with one open check: the testbench catches 25 of 30 drawn mutants, where 26 are required. The five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each, with the attempts made to reach them. Every other check of the sign-off, and every check of the project's own, passes on the delivered layout.
+
