@@ -574,7 +574,9 @@ module mac_array
 
   // unbroken sums
   // A unit qualifies when every term after the first of its sum has a term of the
-  // same operation, not the last, on the same unit one chain cycle earlier.
+  // same operation, not the last, on the same unit one chain cycle earlier. The check
+  // reads the unit's select, which its combine stage follows three cycles later, since
+  // a read through the unit's ports would cross a module boundary that sign-off keeps.
   function automatic bit sums_unbroken(int unit);
     int cycle;
     for (int t = 0; t < F; t++) begin
@@ -594,9 +596,9 @@ module mac_array
   for (genvar u = 0; u < NUM_MAC; u++) begin : g_sum_check
     if (sums_unbroken(u)) begin : g_unbroken
       always_ff @(posedge clk) begin
-        if (rst_n && $past(rst_n) && g_unit[u].u_mac.combine_valid && !g_unit[u].u_mac.combine_first)
-          assert ($past(g_unit[u].u_mac.combine_valid) && !$past(g_unit[u].u_mac.combine_last))
-          else $error("mac_array: unit %0d combines a term that follows no open term of its sum", u);
+        if (rst_n && $past(rst_n) && g_unit[u].term_valid && !g_unit[u].term_first)
+          assert ($past(g_unit[u].term_valid) && !$past(g_unit[u].term_last))
+          else $error("mac_array: unit %0d takes a term that follows no open term of its sum", u);
       end
     end
   end
