@@ -524,7 +524,7 @@ def clock_tree(layout, png_path, note):
         x, y = canvas.point((left + right) / 2, (bottom + top) / 2)
         leaf = name.startswith("clkbuf_leaf_")
         canvas.marker(x, y, 3 if leaf else 4, LEAF_BUFFER if leaf else BRANCH_BUFFER)
-    for name in gates:
+    for name in sorted(gates):
         left, bottom, right, top = by_name[name]
         canvas.gate(*canvas.point((left + right) / 2, (bottom + top) / 2))
 
