@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and hold are the worst slack over the corners that the run's own timing reports (setup at SS, hold at FF, both modes), with 5% OCV and the propagated clock from the clock tree on. Area is the standard-cell area without fill, taps included, and utilization counts the macros too. Runs that decided something have a record beside this table.
+Each row is one run of the flow on the full design. WNS and hold are the worst slack over the corners that the run's own timing reports (setup at SS, hold at FF, both modes), with 5% OCV and the propagated clock from the clock tree on. Area is the standard-cell area without fill, taps included, and utilization counts the macros too. Runs that decided something have a record beside this table. The testbench runs aimed at the mutant survivors are recorded in mutants.rst.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,23 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,416, 54.2%
      - signoff-3.rst
+   * - sign-off 4 (make signoff from empty)
+     - e695129
+     - ECO, GDS, views, sign-off (rtl check failed)
+     - +17.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,416, 54.2%
+     - signoff-4.rst
+   * - release-1.0 (make signoff from empty)
+     - 173a2fe
+     - ECO, GDS, views, sign-off
+     - +17.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,416, 54.2%
+     - release-1.0.rst, acc-loop.rst, handoff-views.rst
