@@ -551,6 +551,27 @@ module mac_array
     end
   end
 
+  // narrowing shift of every sum
+  // Sw and SP stay at or under 30 and 25 because sr never exceeds E, so no sum reaches
+  // the sticky mask bits for shifts of 31 and more. A unit takes the shift with the last
+  // term of its sum. The units themselves accept any shift, so the check sits here.
+  for (genvar u = 0; u < NUM_MAC; u++) begin : g_shift_check
+    always_ff @(posedge clk) begin
+      if (rst_n && $past(rst_n) && g_unit[u].term_valid && g_unit[u].term_last)
+        assert (g_unit[u].shift <= 6'd30)
+        else $error("mac_array: unit %0d narrows a sum by %0d, above 30", u, g_unit[u].shift);
+    end
+  end
+
+  // reciprocal result against the exponent that formed G
+  // sr > E needs G of at least 2^(20+E), so q of at least 2^36, while q stays below 2^33.
+  // The reciprocal registers its inputs at the start and is done 10 cycles later.
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n) && $past(rst_n, 10) && recip_done)
+      assert (recip_sr <= $past(recip_exponent, 10))
+      else $error("mac_array: sr %0d above the exponent %0d", recip_sr, $past(recip_exponent, 10));
+  end
+
   // sr against the exponent of the same link
   // Depth first_depth(F_SR) holds the previous link's sr until the reciprocal is done.
   function automatic logic [F-1:0] sr_loaded(int depth);

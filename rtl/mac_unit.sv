@@ -265,13 +265,4 @@ module mac_unit (
       else $error("mac_unit: shift %0d above 47", shift);
   end
 
-  // narrowing shift of a finished sum
-  // Sw and SP stay at or under 30 and 25 because sr never exceeds E, so a sum never
-  // reaches the sticky mask bits for shifts of 31 and more.
-  always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n) && sum_done)
-      assert (sum_shift <= 6'd30)
-      else $error("mac_unit: sum narrowed by %0d, above 30", sum_shift);
-  end
-
 endmodule

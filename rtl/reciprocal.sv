@@ -160,13 +160,4 @@ module reciprocal (
     end
   end
 
-  // result exponent against the block exponent
-  // sr > E needs G of at least 2^(20+E), so q of at least 2^36, and q stays below 2^33.
-  // The exponent that formed G sat in the input register 9 cycles before done.
-  always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n) && $past(rst_n, 9) && done)
-      assert (sr <= $past(in_exponent, 9))
-      else $error("reciprocal: sr %0d above the exponent %0d", sr, $past(in_exponent, 9));
-  end
-
 endmodule
