@@ -1,7 +1,7 @@
 Accumulate loops on the final layout
 ====================================
 
-Each MAC unit holds two accumulate loops, ``acc_re`` and ``acc_im``: a 40-bit add with saturation that feeds its own register, so that the products of a link's sum accumulate in back-to-back cycles. The specification asks for their worst slack on its own, positive at SS with OCV, with every loop still one register deep in the final netlist. The figures come from the project's accumulate-loop check (``make own-acc-loop``, scripts/acc_loop.tcl) in run release-1.0 at commit 173a2fe, on the final layout (8_eco) with its extracted parasitics at SS, 5% OCV on cells and wires, 33 ps setup uncertainty and the propagated clock.
+Each MAC unit holds two accumulate loops, ``acc_re`` and ``acc_im``: a 40-bit add with saturation that feeds its own register, so that the products of a link's sum accumulate in back-to-back cycles. The specification asks for their worst slack on its own, positive at SS with OCV, with every loop still one register deep in the final netlist. The figures come from the project's accumulate-loop check (``make own-acc-loop``, scripts/acc_loop.tcl) in run release-1.0 at commit 22adb55, on the final layout (8_eco) with its extracted parasitics at SS, 5% OCV on cells and wires, 33 ps setup uncertainty and the propagated clock.
 
 =========  ==================  ==================  ====================
 MAC unit   acc_re slack (ps)   acc_im slack (ps)   bits one deep

@@ -1,9 +1,9 @@
 Release 1.0, from an empty build folder
 =======================================
 
-``make signoff`` ran at commit 173a2fe with an empty build folder: synthesis, the whole flow to GDS, the hand-off views and their check, the whole sign-off in both modes at SS, TT and FF, and the project's own checks, in 24 minutes. Since sign-off 3 the locked limits gained the outline as a goal, the RTL gained assertions only, the testbench reads two more cases in existing runs, and the views step writes stand-alone constraints and checks every delivered file.
+``make signoff`` ran at commit 22adb55 with an empty build folder: synthesis, the whole flow to GDS, the hand-off views and their check, the whole sign-off in both modes at SS, TT and FF, and the project's own checks, in 26 minutes. Since sign-off 3 the locked limits gained the outline as a goal, the RTL gained assertions only, the testbench reads two more cases in existing runs, and the views step writes stand-alone constraints and checks every delivered file.
 
-The synthesized netlist (47,898 cells) and the routed layout came out the same as sign-off 3's, so every layout figure repeats. The verdict was SIGNOFF OPEN with 29 checks passed, both goals met, the record within its band, and only mutants open: 25 of 30 caught, with the same draw and the same five survivors. Sign-off 4 at commit e695129 had failed the rtl check on an assertion's hierarchical reference, which commit 173a2fe removed (signoff-4.rst).
+The synthesized netlist (47,898 cells) and the routed layout came out the same as sign-off 3's, so every layout figure repeats. The verdict was SIGNOFF OPEN with 29 checks passed, both goals met, the record within its band, and only mutants open: 25 of 30 caught, with the same draw and the same five survivors. Sign-off 4 at commit e695129 had failed the rtl check on an assertion's hierarchical reference, which commit 173a2fe removed (signoff-4.rst). Sign-off 5 at 173a2fe gave this same result, but the project's unit tests failed on two assertions placed inside the units, which commit 22adb55 moved into the MAC array (signoff-5.rst).
 
 ====================================  =====================  =====================
 figure                                sign-off 3             release-1.0

@@ -96,8 +96,18 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,416, 54.2%
      - signoff-4.rst
-   * - release-1.0 (make signoff from empty)
+   * - sign-off 5 (make signoff from empty)
      - 173a2fe
+     - ECO, GDS, views, sign-off
+     - +17.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 8,416, 54.2%
+     - signoff-5.rst
+   * - release-1.0 (make signoff from empty)
+     - 22adb55
      - ECO, GDS, views, sign-off
      - +17.0
      - 0
