@@ -4,7 +4,7 @@ DESIGN_JSON = design.json
 CONFIG = signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place cts route final eco gds picture views model cases tests units num-mac bench lint ci signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final eco gds picture views model cases tests units num-mac mutant-proofs bench lint ci signoff clean FORCE
 
 all: gds
 
@@ -165,8 +165,12 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # project tests: model, schedule, arithmetic units and every NUM_MAC
-tests: units num-mac
+tests: units num-mac mutant-proofs
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_schedule.py
+
+# proofs that three mutant survivors change nothing within the range the block reaches
+mutant-proofs:
+	$(PYTHON) tests/mutants/prove_survivors.py --work build/mutant_proofs
 
 units:
 	$(PYTHON) tests/units/run_units.py $(UNITS_OPTIONS)

@@ -57,6 +57,19 @@ Attempt 3, gaps inside a sum
 
 Mutant 14 can only show when unit 1 adds an idle combine value inside a sum. The probe counted no such term on any unit in any of the twelve runs. To see that it counts, the probe was built once on a scratch copy of the RTL with the second term of unit 1's HAT2 removed: it counted 26 idle terms on unit 1 in the links run (the bench failed on the predictions, as it should). No stimulus was found for 14 or for 22, whose change is also invisible at the outputs for every input (Testbench, Mutants).
 
+Proofs of three arguments
+-------------------------
+
+Stimulus cannot show an unreachable change, so the arguments for 17, 19 and 22 were also proved with SymbiYosys and z3 (tests/mutants/prove_survivors.py, run by ``make mutant-proofs`` and in CI). The script reads the rounding function and the renormalization from the RTL, applies each mutant's change as the sign-off's mutants.csv describes it, and proves the pair equal. Each proof has a twin that must fail, which shows that the proof can fail::
+
+    sticky mask, shifts up to 30 (17, 19)         pass   (must pass)
+    sticky mask, every shift (17, 19)             fail   (must fail)
+    magnitude OR, bit 0 of part 17 (22)           pass   (must pass)
+    magnitude OR, bit 12 of part 17 (live)        fail   (must fail)
+    MUTANT PROOFS PASS: mutants 17 and 19 change no narrowing with shifts up to 30, and mutant 22 no output of the renormalization
+
+The first proof needs every shift to stay at or under 30. That rests on sr never exceeding E (q stays under 2^34) and is asserted in the MAC array in every run. The sign-off's own equivalence analysis works on the whole block, and it left these mutants undecided. Mutants 14 and 25 were not proved: each needs an invariant of the whole MAC array (unbroken sums, and fields read only for the link that loaded them), which the RTL asserts in every run instead.
+
 Reruns on the sign-off's mutant binary
 --------------------------------------
 
