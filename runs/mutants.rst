@@ -68,7 +68,7 @@ Stimulus cannot show an unreachable change, so the arguments for 17, 19 and 22 w
     magnitude OR, bit 12 of part 17 (live)        fail   (must fail)
     MUTANT PROOFS PASS: mutants 17 and 19 change no narrowing with shifts up to 30, and mutant 22 no output of the renormalization
 
-The first proof needs every shift to stay at or under 30. That rests on sr never exceeding E (q stays under 2^34) and is asserted in the MAC array in every run. The sign-off's own equivalence analysis works on the whole block, and it left these mutants undecided. Mutants 14 and 25 were not proved: each needs an invariant of the whole MAC array (unbroken sums, and fields read only for the link that loaded them), which the RTL asserts in every run instead.
+The first proof needs every shift to stay at or under 30. That rests on sr never exceeding E (q stays under 2^34) and is asserted in the MAC array in every run. The sign-off's own equivalence analysis works on the whole block, and it left these mutants undecided. Mutants 14 and 25 were not proved: each needs an invariant of the whole MAC array (unbroken sums, and fields read only for the link that loaded them), which the RTL asserts in every run instead. A proof of 14 on one MAC unit, with unbroken sums assumed at its inputs and the gated clock modelled, was tried once: k-induction failed at 12 steps (6 cycles) on accumulator states that no reset reaches, and the attempt was not carried further.
 
 Reruns on the sign-off's mutant binary
 --------------------------------------
