@@ -38,3 +38,5 @@ Coverage rose because the shift and occupancy cases reach more of the narrowing 
 The project's own checks all passed: every chain shifts (8 of 1,204), no unknown control output after reset, utilization 54.18% at 1.171:1, insertion 299.9/223.8/181.6 ps and skew 24.2/17.5/15.8 ps at SS/TT/FF with port registers within 7.9 ps of the mean, SLVT 10.4%, and the accumulate loops at +39.8 ps with all 320 bits one register deep (acc-loop.rst). The full summary is in release-1.0.txt.
 
 The one open item is the mutant score. The survivors change logic whose result reaches no output, the RTL now asserts the claims on which each argument rests (none fired in any run), and three stimulus attempts did not reach them (mutants.rst). Because an item is open, ``signoff run --release`` was not run.
+
+Weaknesses found along the way, none of which fails a check: the output buffer is placed at the south middle of the die rather than beside its east pins, which its port budgets absorb (output setup +181 ps at SS); ``make signoff`` does not run the project's tests, so a commit can pass it while CI fails (signoff-5.rst); and flow/views_sdc.tcl and scripts/check_views_timing.tcl repeat a 17-line port-slack procedure.
