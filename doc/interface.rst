@@ -47,7 +47,7 @@ Streams
 
 Both streams use a valid/ready handshake: a beat moves at a rising edge of ``core_clk`` at which valid and ready are both high. Once valid is high, the beat must be held unchanged until it moves. ``in_ready`` and ``out_valid`` may fall or rise in any cycle, except as stated below.
 
-An input beat is a pilot (``in_type`` 0), a configuration word (1) or a reserved beat (2, 3). Every beat offered is eventually taken. A configuration word carries a field code in ``in_data[31:16]`` and a value in ``in_data[15:0]``, as the specification's Configuration section gives; its ``in_link`` is ignored.
+An input beat is a pilot (``in_type`` 0), a configuration word (1) or a reserved beat (2, 3). Every beat offered is eventually taken. A configuration word carries a field code in ``in_data[31:16]`` and a value in ``in_data[15:0]``, as the specification's Configuration section gives; its ``in_link`` is ignored. Field code 4 restarts the link that its value names (the specification's Restart section): the link's model and history return to their state after reset, as after a beam switch or a handover has given the link index to a new channel, and the other links keep theirs.
 
 Each valid pilot for link L (L below the link count N that stands when the pilot reaches the head of the input queue) gives exactly H output beats, where H stands at that same moment. They carry ``out_link`` = L and ``out_horizon`` = 0 to H - 1 in that order. The beats of different pilots leave in the order in which the pilots were taken at the input. The output stream is therefore a function of the input beats alone, whatever the gaps in ``in_valid`` and ``out_ready``.
 
@@ -65,6 +65,12 @@ pilot with ``in_link`` at or above N               taken and dropped, N being th
 reserved beat                                      taken and dropped
 output buffer full (``out_ready`` low)              new pilots wait in the input queue and then hold ``in_ready`` low; no frame stops and no beat is lost
 pilot for a link whose state is being reloaded     not possible: a reload is part of the update and ends before write-back
+restart behind queued pilots of the same link      the pilots ahead of it use and update the old state and deliver their predictions; the restart acts after the last one's write-back
+restart of a link with a pilot in flight           waits at the head until that pilot's write-back, and beats behind it wait too
+two restarts back to back                          each takes the issue slot of one frame; a second restart of the same link writes the same reset state again
+restart with a value at or above N                 taken and dropped, N being the value at the head of the queue; no state change
+restart directly followed by a pilot of its link   the pilot issues one frame later at the earliest and starts from the state after reset
+restart inside a reset                             dropped with every other queued beat; the init sweep clears every link anyway
 =================================================  =================================================================
 
 The order between the input stream and the output stream is fixed by the rules above. The number of cycles between a pilot and its predictions is not part of the interface.

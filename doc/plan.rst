@@ -138,9 +138,19 @@ field code  field        valid range  default   effect
 1           m            3 to 7       4         lambda = 1 - 2^-m
 2           H            1 to 4       4         predictions per pilot
 3           N            1 to 256     256       pilots for links N and above are dropped
+4           restart      0 to N - 1   none      link L = value returns to its state after reset
 ==========  ===========  ===========  ========  ===============================
 
 A value outside its range, or another field code, is dropped and every field keeps its value. Configuration words travel through the input queue with the pilots and take effect when they reach its head, so they act in stream order. Each pilot takes m and H as they stand when it leaves the queue and carries them through its whole update.
+
+Restart
+~~~~~~~
+
+A restart (field code 4) names a link L in its value. When it reaches the head of the input queue and L is below N as N stands then, link L returns to its state after reset: w = 0, M = 8192 I, E = 25, count 0 and zero history in all four banks, the row that the init sweep writes. A value of N or more is taken and dropped, like any value out of range. A restart gives no output beat and changes no configuration field; the other links keep their state.
+
+A restart keeps stream order as the other words do. Pilots for L ahead of it use and update the old state and deliver their predictions; pilots behind it start from the reset state. A restart of a link whose pilot is still in flight waits at the head of the queue until that pilot's write-back has completed, as a second pilot for the same link does, and everything behind it waits too. A reset drops a queued restart with every other beat in the queue.
+
+A restart of a link below N is acted on at the start of a frame and takes that frame's issue slot: no pilot issues in that frame, and the reset row of link L is written into all six macros in chain cycle 0, through the request that the init sweep uses and in the slot of the read that no pilot makes. The restart does not put L in flight, takes no output credit and returns none. Its cost is therefore one frame of issue (F = 15 cycles at ``NUM_MAC`` = 4), plus the wait for the next frame start (at most F - 1 cycles) and, if a pilot of L is in flight, the wait for its write-back (at most LINK_DONE cycles from that pilot's issue, rounded up to a frame start). A pilot of L directly behind the restart issues at the next frame start at the earliest and reads the new row.
 
 Architecture
 ------------
@@ -148,9 +158,8 @@ Architecture
 ==========  =================================================  ========================================================================================================
 unit        instance                                           function
 ==========  =================================================  ========================================================================================================
-unit        instance                                           function
 decoder     ``u_decoder``                                      input skid buffer, input queue, type decode, configuration registers
-sequencer   ``u_sequencer``                                    init sweep, frame counter, operation table, link issue, same-link interlock, output credit
+sequencer   ``u_sequencer``                                    init sweep, restart, frame counter, operation table, link issue, same-link interlock, output credit
 history     ``u_history``                                      four history banks, ring addressing, regressor assembly, sample write
 state       ``u_state``                                        two state macros, read registers, unpack, forgetting, renormalization, diagonal load, reload, write-back
 MAC array   ``u_mac_array``                                    ``NUM_MAC`` ``mac_unit`` instances with operand select
@@ -216,8 +225,9 @@ Issue rules
 
 At the start of every frame the sequencer looks at the head of the input queue:
 
-- A configuration word, a reserved beat or a pilot for a link at or above N is removed from the queue in one cycle whenever it is at the head, frame or not. A configuration word updates its field there.
+- A configuration word other than a restart, a restart of a link at or above N, a reserved beat or a pilot for a link at or above N is removed from the queue in one cycle whenever it is at the head, frame or not. A configuration word updates its field there.
 - A pilot for a valid link is issued only when its link is not in flight and the output credit covers H predictions. Otherwise it waits at the head, and everything behind it waits too.
+- A restart of a link below N is acted on only when that link is not in flight, and takes the frame's issue slot (see Restart). Otherwise it waits at the head, and everything behind it waits too.
 
 A link is in flight from its issue until its state and history write-back has completed. A pilot on a link that is in flight therefore sees the fully updated state, and a single active link runs at one update per chain. The output credit starts at the depth of the output buffer (32 beats), falls by H at each issue and rises by one at each beat taken at the output. So back-pressure on ``out_ready`` stops issue, never a frame.
 

@@ -36,22 +36,30 @@ module sequencer #(
   localparam int INTERLOCK_SLOTS = (LINK_DONE + FRAME - 1) / FRAME - 1;
   localparam int SLOTS = INTERLOCK_SLOTS > 0 ? INTERLOCK_SLOTS : 1;
   localparam logic [1:0] TYPE_PILOT = 2'd0;
+  localparam logic [1:0] TYPE_CONFIG = 2'd1;
+  localparam logic [15:0] FIELD_RESTART = 16'd4;
 
   // init sweep
-  logic sweeping;
+  logic       sweeping;
+  logic [7:0] sweep_counter;
+  logic       restart_next;
+  logic [7:0] restart_link;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
-      sweep_address <= 8'd0;
+      sweep_counter <= 8'd0;
     end else if (sweeping) begin
-      sweep_address <= sweep_address + 8'd1;
-      if (sweep_address == 8'd255)
+      sweep_counter <= sweep_counter + 8'd1;
+      if (sweep_counter == 8'd255)
         sweeping <= 1'b0;
     end
   end
 
-  assign sweep_write = sweeping;
+  // The init sweep and a restart write the same reset row; a restart writes it in the read slot of
+  // a frame in which no pilot issues.
+  assign sweep_write = sweeping || restart_next;
+  assign sweep_address = sweeping ? sweep_counter : restart_link;
   assign accept_enable = !sweeping;
 
   // frame counter
@@ -69,6 +77,20 @@ module sequencer #(
       frame_cycle <= frame_cycle + 1'b1;
   end
 
+  // head of the input queue
+  logic head_pilot;
+  logic head_in_range;
+  logic head_restart;
+  logic head_discard;
+
+  assign head_pilot = head_valid && head_type == TYPE_PILOT;
+  assign head_in_range = {1'b0, head_link} < config_n;
+  // a restart names a link below N in its value; any other value is dropped like a value out of range
+  assign head_restart = head_valid && head_type == TYPE_CONFIG && head_data[31:16] == FIELD_RESTART
+    && head_data[15:9] == 7'd0 && head_data[8:0] < config_n;
+  assign restart_link = head_data[7:0];
+  assign head_discard = head_valid && !(head_pilot && head_in_range) && !head_restart;
+
   // same-link interlock
   logic [SLOTS-1:0] slot_valid;
   logic [7:0]       slot_link [SLOTS];
@@ -76,8 +98,13 @@ module sequencer #(
   logic             link_in_flight;
   logic             issue_next;
 
+  logic [7:0]       head_target;
+
+  // the link that the head acts on: a pilot's own link, or the link that a restart names
+  assign head_target = head_restart ? restart_link : head_link;
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    assign slot_match[slot] = slot < INTERLOCK_SLOTS && slot_valid[slot] && slot_link[slot] == head_link;
+    assign slot_match[slot] = slot < INTERLOCK_SLOTS && slot_valid[slot] && slot_link[slot] == head_target;
   end
 
   assign link_in_flight = |slot_match;
@@ -113,16 +140,10 @@ module sequencer #(
       credit <= credit_next[CREDIT_WIDTH-1:0];
   end
 
-  // head of the input queue
-  logic head_pilot;
-  logic head_in_range;
-  logic head_discard;
-
-  assign head_pilot = head_valid && head_type == TYPE_PILOT;
-  assign head_in_range = {1'b0, head_link} < config_n;
-  assign head_discard = head_valid && !(head_pilot && head_in_range);
+  // issue and restart at the start of a frame
   assign issue_next = head_pilot && head_in_range && frame_last && !sweeping && !link_in_flight && credit >= CREDIT_WIDTH'(config_h);
-  assign pop = head_discard || issue_next;
+  assign restart_next = head_restart && frame_last && !sweeping && !link_in_flight;
+  assign pop = head_discard || issue_next || restart_next;
 
   assign read_start = issue_next;
   assign read_link = head_link;
@@ -163,6 +184,10 @@ module sequencer #(
       if (rst_n && $past(rst_n) && issue)
         assert (!($past(issue, DELAY) && $past(issue_link, DELAY) == issue_link))
           else $error("link %0d issued again %0d cycles after its last issue", issue_link, back * FRAME);
+      // a restart's row is written in the cycle after the frame start, as a pilot's read is requested
+      if (rst_n && $past(rst_n) && $past(restart_next))
+        assert (!($past(issue, DELAY) && $past(issue_link, DELAY) == $past(restart_link)))
+          else $error("link %0d restarted %0d cycles after its last issue", $past(restart_link), back * FRAME);
     end
   end
   // verilator lint_on TICKCOUNT
