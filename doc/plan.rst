@@ -246,6 +246,8 @@ The reference model (model/csi_model.py) implements this specification at the le
 - ``NAME.in.hex``: the first line is the number of beats in hex, then one beat a line as 11 hex digits, ``{2'b0, type[1:0], link[7:0], data[31:0]}``.
 - ``NAME.out.hex``: the first line is the number of output beats in hex, then one beat a line as 11 hex digits, ``{2'b0, link[7:0], horizon_minus_one[1:0], data[31:0]}``, in the order in which they must leave the block.
 
+An input line with bit 42 set, ``{2'b01, 2'b0, beats[7:0], outputs[31:0]}``, is a reset mark and not a beat. The testbench waits until ``outputs`` beats of the expected stream have left, holds ``out_ready`` low, offers the next ``beats`` beats back to back and applies a minimum reset once the last of them is taken. The model starts again from reset after the marked beats, which give no output. Only the restart case holds marks.
+
 Every case starts from reset. The expected output depends only on the input beats, never on their timing, because beats act in stream order and predictions leave in stream order.
 
 Clocks, resets and test

@@ -9,6 +9,7 @@ CONFIG = 1
 FIELD_M = 1
 FIELD_H = 2
 FIELD_N = 3
+FIELD_RESTART = 4
 
 DEFAULT_M = 4
 DEFAULT_H = 4
@@ -166,6 +167,8 @@ class CsiModel:
             self.horizon = value
         elif field == FIELD_N and 1 <= value <= LINKS:
             self.link_count = value
+        elif field == FIELD_RESTART and value < self.link_count:
+            self.links[value].clear()
 
     def narrow(self, value, shift, tag, addend=(0, 0), subtract=False):
         sign = -1 if subtract else 1

@@ -6,9 +6,12 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from csi_model import CONFIG, FIELD_H, FIELD_M, FIELD_N, PILOT, CsiModel, pack  # noqa: E402
+from csi_model import CONFIG, FIELD_H, FIELD_M, FIELD_N, FIELD_RESTART, PILOT, CsiModel, pack  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# a reset mark is no beat, and bit 42 of its word tells the testbench to apply a reset
+RESET_MARK = 4
 
 
 def to_word(value):
@@ -55,6 +58,14 @@ class Stream:
 
     def reserved(self, kind):
         self.beats.append((kind, self.generator.randrange(256), self.generator.getrandbits(32)))
+
+    def restart(self, value):
+        # in_link is ignored, so give it a live link that the restart must not touch
+        self.config(FIELD_RESTART, value, link=self.generator.choice(sorted(self.channels) or [0]))
+
+    def reset_mark(self, beats):
+        """the next beats are offered with the output held and then cut by a reset"""
+        self.beats.append((RESET_MARK, beats, 0))
 
 
 def workload():
@@ -247,6 +258,71 @@ def shift():
     return stream
 
 
+def restart():
+    # One block for each pair of m and H. Every block ends with a reset mark that
+    # cuts a restart waiting behind an in-flight pilot of its link, and the next
+    # block starts with two pilots of that link, so a restart that outlived the
+    # reset would show in the second one's predictions.
+    stream = Stream(112)
+    counts = [1, 256, 2, 100, 255, 7, 256, 64, 3, 200, 128, 16, 254, 256, 31, 129, 192, 5, 99, 256]
+    pairs = [(m, horizon) for m in range(3, 8) for horizon in (4, 1, 3, 2)]
+    first = [8 + 11 * index for index in range(len(pairs) + 1)]
+    for index, ((m, horizon), count) in enumerate(zip(pairs, counts)):
+        a = first[index]
+        b, c, d = a + 1, a + 2, a + 3
+        e = count if count < 256 else a + 4
+        assert e not in (a, b, c, d)
+        links = (a, b, c, d, e)
+
+        stream.config(FIELD_M, m, link=stream.generator.randrange(256))
+        stream.config(FIELD_H, horizon, link=stream.generator.randrange(256))
+        for _ in range(2):
+            for link in links:
+                stream.pilot(link)
+
+        # behind queued pilots of its link, the last in flight when it reaches the head, then a pilot of its link
+        stream.pilot(a)
+        stream.pilot(a)
+        stream.restart(a)
+        stream.pilot(a)
+        stream.pilot(b)
+        stream.pilot(c)
+
+        # back to back on one link and on two links
+        stream.restart(b)
+        stream.restart(b)
+        stream.pilot(b)
+        stream.restart(c)
+        stream.restart(d)
+        stream.pilot(d)
+        stream.pilot(c)
+
+        # values at and above N, one of them a live link
+        stream.config(FIELD_N, count, link=e)
+        stream.restart(count)
+        stream.restart(count + 1 if count < 255 else 0xFFFF)
+        stream.restart(0xFFFF)
+        stream.pilot(0 if count > 1 else 1)
+        stream.config(FIELD_N, 256)
+
+        for _ in range(2):
+            for link in links:
+                stream.pilot(link)
+
+        # cut a restart that waits behind a pilot of its link in flight
+        following = first[index + 1]
+        stream.reset_mark(2)
+        stream.pilot(following)
+        stream.restart(following)
+
+    # after the last cut
+    following = first[len(pairs)]
+    for _ in range(3):
+        for link in (following, following + 1):
+            stream.pilot(link)
+    return stream
+
+
 # frame and LINK_DONE of the default NUM_MAC = 4 (CSI channel predictor, Schedule)
 FRAME = 15
 LINK_DONE = 54
@@ -352,15 +428,30 @@ def occupancy():
     return stream
 
 
-CASES = [workload, config_queue, modes, links, same_link, constant, reset_a, reset_b, rounding, shift, occupancy]
+CASES = [workload, config_queue, modes, links, same_link, constant, reset_a, reset_b, rounding, shift, occupancy,
+         restart]
 
 
 def expected(beats):
+    """the input words and the expected output beats"""
     model = CsiModel()
+    words = []
     outputs = []
+    skip = 0
     for kind, link, data in beats:
+        if kind == RESET_MARK:
+            # the beats behind a mark are lost in the reset that follows them
+            words.append((1 << 42) | (link << 32) | len(outputs))
+            skip = link
+            continue
+        words.append((kind << 40) | (link << 32) | data)
+        if skip > 0:
+            skip -= 1
+            if skip == 0:
+                model.reset()
+            continue
         outputs.extend(model.beat(kind, link, data))
-    return outputs, model.largest
+    return words, outputs, model.largest
 
 
 def write(path, words):
@@ -378,12 +469,11 @@ def main():
 
     for case in CASES:
         beats = case().beats
-        outputs, largest = expected(beats)
-        write(arguments.out / f"{case.__name__}.in.hex",
-              [(kind << 40) | (link << 32) | data for kind, link, data in beats])
+        words, outputs, largest = expected(beats)
+        write(arguments.out / f"{case.__name__}.in.hex", words)
         write(arguments.out / f"{case.__name__}.out.hex",
               [(link << 34) | (step << 32) | data for link, step, data in outputs])
-        print(f"{case.__name__:14s} {len(beats):5d} beats in  {len(outputs):6d} beats out"
+        print(f"{case.__name__:14s} {len(words):5d} beats in  {len(outputs):6d} beats out"
               f"  largest Sw {largest.get('shift_w', '-'):>2}  SP {largest.get('shift_p', '-'):>2}"
               f"  sr - E {largest.get('sr_minus_e', '-'):>3}")
 

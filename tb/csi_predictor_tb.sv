@@ -15,6 +15,21 @@ module csi_predictor_tb;
   localparam int FULL_WAIT = 64;
   localparam int FILL_TIMEOUT = 2000;
 
+  // smallest LINK_DONE of the schedule table, and a window 4 cycles shorter for the input
+  // register and the queue
+  localparam int LINK_DONE_MIN = 52;
+  localparam int QUEUED_WINDOW = LINK_DONE_MIN - 4;
+
+  // restart rows
+  localparam int ROW_QUEUED = 0;
+  localparam int ROW_IN_FLIGHT = 1;
+  localparam int ROW_TWO_SAME = 2;
+  localparam int ROW_TWO_OTHER = 3;
+  localparam int ROW_DROPPED = 4;
+  localparam int ROW_PILOT_BEHIND = 5;
+  localparam int ROW_RESET = 6;
+  localparam int ROWS = 7;
+
   // policies
   localparam int IN_BACK_TO_BACK = 0;
   localparam int IN_RANDOM = 1;
@@ -133,6 +148,32 @@ module csi_predictor_tb;
   int follow_in_policy [$];
   int follow_out_policy [$];
 
+  // stream order as the block must see it
+  localparam int KIND_OTHER = 0;
+  localparam int KIND_PILOT = 1;
+  localparam int KIND_RESTART = 2;
+  int stream_m = 4;
+  int stream_h = 4;
+  int stream_n = 256;
+  int pilot_last [256];
+  int pilot_before_last [256];
+  int previous_kind = KIND_OTHER;
+  int previous_link = 0;
+
+  // reset marks
+  int mark_beats = 0;
+  bit mark_hold = 1'b0;
+  int marks_applied = 0;
+  int cut_link = -1;
+  bit cut_queued = 1'b0;
+  int cut_m = 0;
+  int cut_h = 0;
+  int cut_pilots = 0;
+
+  // restart rows reached, by m and H
+  int restart_rows [ROWS][8][5];
+  bit restart_read = 1'b0;
+
   // workload figures
   int first_pilot_edge = -1;
   int sweep_edge [3] = '{-1, -1, -1};
@@ -167,6 +208,8 @@ module csi_predictor_tb;
     in_gap = 0;
     in_moved = 1'b0;
     current_case = name;
+    if (name == "restart")
+      restart_read = 1'b1;
     $display("case %s: %0d input beats, %0d output beats", name, in_count, out_count);
   endtask
 
@@ -235,7 +278,21 @@ module csi_predictor_tb;
     if (first_beat_wait || in_index >= in_count || reset_left > 0)
       return;
 
-    if (in_gap > 0) begin
+    // at a reset mark drain the output, then hold it and offer the marked beats back to back
+    if (in_memory[1 + in_index][42]) begin
+      if (out_index < int'(in_memory[1 + in_index][31:0]))
+        return;
+      mark_beats = int'(in_memory[1 + in_index][39:32]);
+      mark_hold = 1'b1;
+      in_gap = 0;
+      in_index++;
+      if (mark_beats == 0 || in_index + mark_beats > in_count) begin
+        fail($sformatf("case %s: reset mark before input beat %0d holds %0d beats", current_case, in_index, mark_beats));
+        mark_beats = 0;
+      end
+    end
+
+    if (in_gap > 0 && mark_beats == 0) begin
       in_gap--;
       return;
     end
@@ -245,7 +302,7 @@ module csi_predictor_tb;
     in_type = word[41:40];
     in_link = word[39:32];
     in_data = word[31:0];
-    in_gap = draw_gap();
+    in_gap = mark_beats > 0 ? 0 : draw_gap();
   endtask
 
   task automatic drive_reset();
@@ -262,17 +319,19 @@ module csi_predictor_tb;
     if (reset_left > 0) begin
       core_rst_n = 1'b0;
       reset_left--;
+      stream_defaults();
     end else begin
       if (!core_rst_n) begin
         release_edge = cycle;
         init_measured = 1'b0;
+        mark_hold = 1'b0;
       end
       core_rst_n = 1'b1;
     end
   endtask
 
   task automatic drive_output_ready();
-    if (!reset_seen) begin
+    if (!reset_seen || mark_hold) begin
       out_ready = 1'b0;
       return;
     end
@@ -324,6 +383,129 @@ module csi_predictor_tb;
     if (in_index == 0 && release_edge >= 0)
       $display("first beat of %s taken %0d cycles after the reset ended", current_case, cycle - release_edge);
     in_index++;
+    if (core_rst_n)
+      classify_input();
+
+    if (mark_beats > 0) begin
+      mark_beats--;
+      if (mark_beats == 0)
+        cut_at_mark();
+    end
+  endtask
+
+  task automatic stream_defaults();
+    stream_m = 4;
+    stream_h = 4;
+    stream_n = 256;
+    previous_kind = KIND_OTHER;
+    foreach (pilot_last[link]) begin
+      pilot_last[link] = -1;
+      pilot_before_last[link] = -1;
+    end
+  endtask
+
+  // a pilot cannot issue before the write-back of the pilot of its link ahead of it, which
+  // comes LINK_DONE cycles after that one's issue at the earliest, so the last pilot of a link
+  // is still queued inside the window after the pilot of the link before it was taken
+  function automatic bit pilot_queued(int link);
+    return pilot_before_last[link] >= 0 && cycle - pilot_before_last[link] < QUEUED_WINDOW;
+  endfunction
+
+  task automatic count_row(int row);
+    restart_rows[row][stream_m][stream_h]++;
+  endtask
+
+  // rows of the interface's table that a restart meets, from the stream order and the times at the input
+  task automatic classify_input();
+    int field;
+    int value;
+    int kind;
+    int link;
+
+    kind = KIND_OTHER;
+    link = int'(in_link);
+    field = int'(in_data[31:16]);
+    value = int'(in_data[15:0]);
+
+    if (in_type == 2'd0 && link < stream_n) begin
+      kind = KIND_PILOT;
+      if (previous_kind == KIND_RESTART && previous_link == link)
+        count_row(ROW_PILOT_BEHIND);
+      pilot_before_last[link] = pilot_last[link];
+      pilot_last[link] = cycle;
+      if (link == cut_link) begin
+        cut_pilots++;
+        if (cut_pilots == 2) begin
+          if (cut_queued)
+            restart_rows[ROW_RESET][cut_m][cut_h]++;
+          cut_link = -1;
+        end
+      end
+    end
+
+    if (in_type == 2'd1) begin
+      if (field == 1 && value >= 3 && value <= 7)
+        stream_m = value;
+      if (field == 2 && value >= 1 && value <= 4)
+        stream_h = value;
+      if (field == 3 && value >= 1 && value <= 256)
+        stream_n = value;
+      if (field == 4 && value >= stream_n)
+        count_row(ROW_DROPPED);
+      if (field == 4 && value < stream_n) begin
+        kind = KIND_RESTART;
+        link = value;
+        if (pilot_queued(link))
+          count_row(ROW_QUEUED);
+        if (previous_kind == KIND_PILOT && previous_link == link && pilot_queued(link))
+          count_row(ROW_IN_FLIGHT);
+        if (previous_kind == KIND_RESTART)
+          count_row(previous_link == link ? ROW_TWO_SAME : ROW_TWO_OTHER);
+      end
+    end
+
+    previous_kind = kind;
+    previous_link = link;
+  endtask
+
+  // the marked beats end with a restart behind a pilot of its link, which is still queued at
+  // the reset's first edge if that edge falls inside the window after the pilot was taken
+  task automatic cut_at_mark();
+    reset_left = RESET_CYCLES;
+    marks_applied++;
+    cut_link = -1;
+    if (previous_kind == KIND_RESTART && pilot_last[previous_link] >= 0) begin
+      cut_link = previous_link;
+      cut_queued = cycle + 1 - pilot_last[previous_link] < QUEUED_WINDOW;
+      cut_m = stream_m;
+      cut_h = stream_h;
+      cut_pilots = 0;
+    end
+    $display("reset mark: reset asserted behind input beat %0d of %s, restart of link %0d queued %b",
+             in_index, current_case, cut_link, cut_queued);
+  endtask
+
+  task automatic report_restart_rows();
+    string names [ROWS] = '{"behind queued pilots of its link", "its link in flight", "two back to back, one link",
+                            "two back to back, two links", "value at or above N", "pilot of its link behind",
+                            "queued at a reset"};
+    string line;
+    int missing;
+
+    $display("restart rows reached, by m (3 to 7) and H (1 to 4):");
+    for (int row = 0; row < ROWS; row++) begin
+      line = "";
+      missing = 0;
+      for (int m = 3; m <= 7; m++)
+        for (int horizon = 1; horizon <= 4; horizon++) begin
+          line = {line, $sformatf("%3d", restart_rows[row][m][horizon])};
+          if (restart_rows[row][m][horizon] == 0)
+            missing++;
+        end
+      $display("%s  %s", line, names[row]);
+      if (missing > 0)
+        fail($sformatf("restart row '%s' not reached at %0d of the 20 pairs of m and H", names[row], missing));
+    end
   endtask
 
   task automatic take_output();
@@ -491,6 +673,9 @@ module csi_predictor_tb;
         case_name = "config_queue";
         in_policy = IN_BACK_TO_BACK;
         out_policy = OUT_ALWAYS;
+        follow_case = '{"restart"};
+        follow_in_policy = '{IN_BACK_TO_BACK};
+        follow_out_policy = '{OUT_ALWAYS};
       end
       "backpressure": begin
         case_name = "modes";
@@ -552,6 +737,10 @@ module csi_predictor_tb;
 
     if (test_name == "workload")
       report_workload();
+    if (restart_read) begin
+      $display("%0d reset marks applied", marks_applied);
+      report_restart_rows();
+    end
     if (test_name == "config_queue" && fill_events == 0)
       fail("the input queue never filled behind the held output");
     if (test_name == "config_queue")
