@@ -165,8 +165,12 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # project tests: model, schedule, arithmetic units and every NUM_MAC
-tests: units num-mac mutant-proofs
+tests: units num-mac mutant-proofs release-compare
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_schedule.py
+
+# release 1.0's testbench on release 1.0's RTL and on this one, port by port and cycle by cycle
+release-compare:
+	$(PYTHON) tests/release_compare/compare.py --work build/release_compare $(COMPARE_OPTIONS)
 
 # proofs that three mutant survivors change nothing within the range the block reaches
 mutant-proofs:
