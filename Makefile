@@ -4,7 +4,7 @@ DESIGN_JSON = design.json
 CONFIG = signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place cts route final eco gds picture views model cases tests units num-mac mutant-proofs bench lint ci signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final eco gds picture views start outline model cases tests units num-mac mutant-proofs release-compare bench lint ci signoff clean FORCE
 
 all: gds
 
@@ -44,10 +44,10 @@ include tools/tools.mk
 
 $(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
 $(eval $(call stamp,equiv,$(SYNTH_DIR)/reference.v $(EQUIV_NETLIST) tools/tools.mk,$(EQUIV_VERSION)))
-$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/outline.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,pdn,$(PNR_DIR)/2_scan.odb $(SDC_FILES) flow/settings.tcl flow/pdn.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/cts.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/finish.tcl,$(PNR_VERSION)))
@@ -133,7 +133,7 @@ endef
 
 views: $(VIEW_DIR)/checked
 
-$(VIEW_DIR)/checked: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.gds flow/views.tcl flow/views_sdc.tcl \
+$(VIEW_DIR)/checked: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.gds flow/views.tcl flow/views_sdc.tcl flow/port_slacks.tcl \
     scripts/check_views.tcl scripts/check_views_timing.tcl scripts/gds_outline.py $(SDC_FILES)
 	@mkdir -p $(VIEW_DIR)
 	@$(call view_sessions,$(OPENROAD) flow/views_sdc.tcl,constraints)
@@ -195,8 +195,29 @@ ci: lint tests
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 
-# the whole sign-off from a clean build, then the project's own checks
-signoff: gds views
+# release 1.0's routed layout, rebuilt from its own commit, is the start of sign-off's frozen check
+# and the source of the outline
+RELEASE_START = 22adb55fd3c849101991f8c4d3e14518986ea7d2
+START_DIR = build/start
+
+start: $(START_DIR)/8_eco.def
+
+$(START_DIR)/8_eco.def:
+	rm -rf $(START_DIR)
+	mkdir -p $(START_DIR)/tree
+	git archive $(RELEASE_START) | tar -x -C $(START_DIR)/tree
+	@begin=$$(date +%s); \
+	$(MAKE) -C $(START_DIR)/tree eco > $(START_DIR)/make.log 2>&1 || { tail -30 $(START_DIR)/make.log; exit 1; }; \
+	echo "release 1.0 rebuilt in $$(( $$(date +%s) - begin )) s"
+	cp $(START_DIR)/tree/build/pnr/8_eco.def $@
+
+outline: $(START_DIR)/8_eco.def
+	$(PYTHON) scripts/freeze_outline.py $< flow/outline.tcl \
+	  --source "release 1.0's routed layout (8_eco.def of make eco at commit $(RELEASE_START))"
+
+# the project's tests, then the whole sign-off from a clean build and the project's own checks
+signoff: lint tests
+	$(MAKE) gds views start
 	signoff run $(CONFIG)
 	$(MAKE) own-checks
 

@@ -35,6 +35,8 @@ MACRO_COLOR = "#ffffff"
 BACKGROUND = "#ffffff"
 INK = "#202020"
 CLOCK_PIN_COLOR = "#c00000"
+SPARE_COLOR = "#00c000"
+SPARE = re.compile(r"^spare_(\d+)_")
 
 # clock picture: free-running tree in reds, gated subtrees in blues, trunks wider than leaf nets
 FREE_TRUNK = "#b2182b"
@@ -356,6 +358,8 @@ class Canvas:
                 self.rect(x, y + 4, x + 12, y + 4 + LEAF_WIDTH, color)
             elif style == "gate":
                 self.gate(x + 6, y + 5)
+            elif style == "spare":
+                self.spare(x + 6, y + 5)
             else:
                 self.marker(x + 6, y + 5, style, color)
             self.text(title, x + 16, y + 5, "left", font=NAME_FONT)
@@ -363,6 +367,10 @@ class Canvas:
     def marker(self, x, y, size, color):
         half = size / 2
         self.rect(x - half, y - half, x + half, y + half, color)
+
+    def spare(self, x, y):
+        self.marker(x, y, 7, INK)
+        self.marker(x, y, 5, SPARE_COLOR)
 
     def gate(self, x, y):
         self.marker(x, y, 6, GATED_TRUNK)
@@ -468,13 +476,25 @@ def placement(layout, png_path, note):
 
     # picture
     entries = [(title, "swatch", color) for _, title, color in UNITS]
-    entries += [("clock tree, buffers", "swatch", OTHER_COLOR), ("fill and taps", "box", CORE_COLOR), ("SRAM macro", "box", MACRO_COLOR)]
+    entries += [("clock tree, buffers", "swatch", OTHER_COLOR), ("fill and taps", "box", CORE_COLOR), ("SRAM macro", "box", MACRO_COLOR),
+                ("spare cell cluster", "spare", SPARE_COLOR)]
     canvas = Canvas(layout, len(entries))
     canvas.core()
     colors = {number: color for number, (_, _, color) in enumerate(UNITS)}
     colors["other"] = OTHER_COLOR
     canvas.tiles(kinds, colors)
     canvas.macros()
+
+    # spare clusters at the middle of their cells
+    clusters = defaultdict(list)
+    for name, _, (left, bottom, right, top) in layout.cells:
+        match = SPARE.match(name)
+        if match:
+            clusters[match.group(1)].append(((left + right) / 2, (bottom + top) / 2))
+    print(f"spare clusters {len(clusters)}, spare cells {sum(len(members) for members in clusters.values())}")
+    for members in clusters.values():
+        x, y = canvas.point(sum(m[0] for m in members) / len(members), sum(m[1] for m in members) / len(members))
+        canvas.spare(x, y)
     canvas.outline()
     canvas.sides()
     canvas.legend(entries)

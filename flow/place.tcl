@@ -15,8 +15,9 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 write_db $result_dir/4_1_global.odb
 
-# scan chains
+# scan chains, then the spare cells, which stay off them
 source [file dirname [info script]]/scan_stitch.tcl
+source [file dirname [info script]]/spares.tcl
 
 # repair
 estimate_parasitics -placement

@@ -64,17 +64,8 @@ set utilization_tolerance 1.0
 # repair, clock tree and hold buffers on top of the scan swap, as a share of the cell area;
 # the first routed layout grew 6.7% from the scan netlist
 set growth_allowance 0.065
-set die_aspect 1.2
 set core_margin 2.16
 set macro_halo 5.0
-# between the two history columns, whose pins face each other
-set history_channel 10.0
-# between the two rows of history banks; with the rows touching, the router broke M4 spacing
-# to the pins at the shared corner (8 rows keep the lower row on the pin grid)
-set history_row_gap 2.16
-# between the two state macros, for the state read and write registers; at 30 um the
-# 512-bit buses overflowed M6 by one track along the top rows
-set state_column 36.0
 set min_row_piece 14.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
@@ -82,7 +73,6 @@ set min_signal_layer M2
 set max_signal_layer M7
 set pin_hor_layer M4
 set pin_ver_layer M5
-set pin_spacing_tracks 4
 set clock_port core_clk
 set reset_port core_rst_n
 set west_ports {in_valid in_ready in_data* in_link* in_type*}
@@ -134,6 +124,15 @@ set scan_out_port scan_out
 # scan twin of each flop, pins SE and SI added; chains invert because SDFH has only QN
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set clock_wire_layer M5
+# spare cells for metal-only changes: per cluster a scan flop, a mux from NAND2s and an inverter,
+# a compare from XNOR2 and NOR2, AOI and OAI, and a buffer, all tied low
+set spare_prefix spare_
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_cells {SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+  XNOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set spare_clusters 24
+set spare_rounds 20
 
 # clock and repair, shared by the stages after placement
 # hold in scan shift is repaired at these corners besides the mission mode's

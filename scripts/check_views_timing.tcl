@@ -28,23 +28,8 @@ read_spef $view_dir/$design.spef
 read_sdc $sdc
 
 # port slacks
-proc worst_slack {port direction side} {
-  set option [expr {$direction eq "input" ? "-from" : "-to"}]
-  set slacks {}
-  foreach path [find_timing_paths $option $port -path_delay $side -group_path_count 1] {
-    lappend slacks [get_property $path slack]
-  }
-  if {![llength $slacks]} { return none }
-  return [format %.3f [tcl::mathfunc::min {*}$slacks]]
-}
-set file [open $work_dir/ports_${mode}_$corner.txt w]
-puts $file "# port direction setup_slack_ps hold_slack_ps"
-foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
-  foreach port $ports {
-    puts $file "[get_full_name $port] $direction [worst_slack $port $direction max] [worst_slack $port $direction min]"
-  }
-}
-close $file
+source [file dirname [info script]]/../flow/port_slacks.tcl
+write_port_slacks $work_dir/ports_${mode}_$corner.txt
 
 # parasitics of every net that has a load
 # A net whose driver has no load is not routed and has no parasitics, so the unannotated drivers are

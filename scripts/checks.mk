@@ -4,7 +4,7 @@ OWN_DIR = build/owncheck
 OWN_DEF = build/pnr/8_eco.def
 OWN_SPEF = build/pnr/8_eco.spef
 OWN_NETLIST = build/pnr/8_eco.v
-OWN_CHECKS = scan-shift xprop utilization clock-ss clock-tt clock-ff vt-share acc-loop
+OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-share acc-loop
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -34,6 +34,9 @@ own-xprop:
 
 own-utilization:
 	$(call own_check,utilization,$(PYTHON) scripts/utilization.py $(OWN_DEF),UTILIZATION)
+
+own-spares:
+	$(call own_check,spares,$(PYTHON) scripts/spares.py $(OWN_DEF),SPARES)
 
 own-clock-ss own-clock-tt own-clock-ff: own-clock-%:
 	$(call own_check,clock_$*,CORNER=$* DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/clock_report.tcl,CLOCK $*)

@@ -14,6 +14,7 @@ BALANCE_PCT = 5.0
 SCAN_ENABLE = "scan_en"
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
+SPARE_PREFIX = "spare_"
 SIM_MODELS = ["sim/ICGx1_ASAP7_75t_L.sv", "sim/fakeram7_256x32.sv", "sim/fakeram7_256x256.sv"]
 LIB_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 VT_LIBRARIES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
@@ -569,7 +570,20 @@ def main():
     on_chains = [name for chain in chains for name in chain["members"]]
     if len(set(on_chains)) != len(on_chains):
         fail("a flop sits on two chains")
-    off_chains = scan_flops - set(on_chains)
+    # spare flops stay off the chains, with every input on a tie cell
+    tie_nets = {connection for master, name, pins in netlist["instances"]
+                if master in cells and master.startswith("TIE") for connection in pins.values()}
+    spares = set()
+    for master, name, pins in netlist["instances"]:
+        if name not in scan_flops or not name.startswith(SPARE_PREFIX):
+            continue
+        for pin, data in cells[master]["pins"].items():
+            if data["direction"] == "input" and pins.get(pin) not in tie_nets:
+                fail(f"spare flop {name} has input {pin} on {pins.get(pin)}, which no tie cell drives")
+        if name in on_chains:
+            fail(f"spare flop {name} sits on a chain")
+        spares.add(name)
+    off_chains = scan_flops - set(on_chains) - spares
     other_flops = [name for master, name, _ in netlist["instances"]
                    if master in cells and (cells[master]["ff"] or cells[master]["latch"]) and name not in scan_flops]
     for chain, data in enumerate(chains):
@@ -611,7 +625,7 @@ def main():
         fail(f"simulation ended without its summary (exit {ran.returncode}), see {log_path}")
     broken = [chain for chain, (compared, mismatches) in results.items() if mismatches or compared == 0]
     summary = (f"{len(on_chains)} flops in {CHAINS} chains of {min(lengths)} to {max(lengths)}, "
-               f"spread {spread:.1f}% (limit {BALANCE_PCT:.0f}%)")
+               f"spread {spread:.1f}% (limit {BALANCE_PCT:.0f}%), {len(spares)} tied spare flops off the chains")
     if broken:
         named = "chain" if len(broken) == 1 else "chains"
         fail(f"{named} {', '.join(map(str, broken))} did not shift ({summary})")

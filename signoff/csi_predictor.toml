@@ -28,6 +28,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# release 1.1 changes the function at release 1.0's outline, pins and feed points
+[frozen]
+start = "build/start/8_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a functional change (the link restart) placed and routed again inside release 1.0's outline, with its pins and feed points"
+
 # the feed points are fixed with the outline, and the power grid stage must still write the same ones
 [[rebuilt]]
 committed = "signoff/feeds.toml"
