@@ -109,7 +109,9 @@ if {!$changed} {
   detailed_route -check_only -output_drc $report_dir/8_eco_drc.rpt
   write_db $result_dir/8_eco.odb
   write_def $result_dir/8_eco.def
+  # a copy keeps the source's date, which would leave the stage out of date for make
   file copy -force $result_dir/7_final.spef $result_dir/8_eco.spef
+  file mtime $result_dir/8_eco.spef [clock seconds]
 }
 
 # netlist for the record, without fill and taps
