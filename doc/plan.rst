@@ -281,7 +281,14 @@ Floorplan
 
 The layout follows the data flow from west to east. The two state macros stand against the north edge about the middle of the die, pins facing each other (the west one mirrored, MY). The state pipeline and the MAC array fill the column between them and the band below it, so the 512-bit state buses run only across that column. The four history banks stand in a 2 by 2 block at the north-west corner with their pins facing the history writer, and the decoder sits below them near the input pins. The reciprocal sits under the MAC array and the output buffer at the east edge by its pins. Macros sit flush with the core edge with a 5 um halo, on the placement grid, in R0 or MY. Channels between macros carry soft placement blockages.
 
-Utilization is the area of the standard cells (taps included, fill and decap excluded) plus the macros, over the core area, on the final routed database, and must be 54%. The die is a rectangle about 1.2 times as wide as tall. The RTL is frozen at commit abcb759, and the outline is fixed from its routed layout: die 187.164 by 159.840 um (29,916 um2, 1.171:1) and core 182.844 by 155.520 um (28,436 um2), which gives 54.18% with 8,329 um2 of standard cells, their taps and 6,990 um2 of macros. The core height is a whole number of 8-row groups, so the macros sit on the pin grid flush with the core top. Signals are routed on M2 to M7; M8 and M9 carry power only.
+Utilization is the area of the standard cells (taps included, fill and decap excluded) plus the macros, over the core area, on the final routed database, and must be 54%. The die is a rectangle about 1.2 times as wide as tall. The RTL was frozen at commit abcb759 for release 1.0, and the outline was fixed from its routed layout: die 187.164 by 159.840 um (29,916 um2, 1.171:1) and core 182.844 by 155.520 um (28,436 um2), which gave 54.18% with 8,416 um2 of standard cells and taps and 6,990 um2 of macros. The core height is a whole number of 8-row groups, so the macros sit on the pin grid flush with the core top. Signals are routed on M2 to M7; M8 and M9 carry power only.
+
+From release 1.1 the outline is fixed as numbers rather than derived from the netlist. The die, the core, the six macros' places and orientations and every signal pin's layer, shape and place are taken from release 1.0's routed layout into flow/outline.tcl, which scripts/freeze_outline.py generates from that layout as ``make start`` rebuilds it from the release commit. The power grid and its feed points follow from the outline and stay as release 1.0 has them. Sign-off's frozen check compares the ports, pin shapes, pin order and outline of the final layout with release 1.0's.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 24 clusters of spare cells for metal-only changes. Each cluster has one scan flip-flop (SDFHx1), three NAND2x1, one NOR2x1, two INVx1, one AOI21x1, one OAI21x1, one XNOR2x1 and one BUFx2, from which a register with an enable, a 2:1 mux and a small compare can be built, and one TIELOx1 that ties every input of the cluster low. Outputs are left open. The cells are named ``spare_N_*`` by cluster, stay off the scan chains, and are added after the first global placement, so synthesis never sees them. The 24 clusters hold 288 cells and 31.8 um2, 0.11% of the core. Each cluster is placed at a point chosen over the registers' places (the register farthest from every earlier cluster, then each point moved to the middle of the registers nearest to it), and every register of the logic must lie within 30 um (Manhattan) of a cluster's centre. The gates carry dont_touch; the flip-flops do not, because the clock tree builder stops on a dont_touch flip-flop, and their clock pins are tied, so they are no clock sinks.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps over them. Power enters on the M9 straps at landing points of the modem grid, whose pitch is derived from the 3% static drop limit on each of VDD and VSS and is stated in the integration notes. The drop is computed with Liberty power plus 4 mW for each ``fakeram7_256x256`` and 1.5 mW for each ``fakeram7_256x32``, about 45 to 55 mW in all (estimate, on typical-only SRAM views).
 

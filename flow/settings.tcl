@@ -142,7 +142,9 @@ set skew_limit 80
 set port_register_limit 30
 set clock_slew_limit 60
 set clock_slew_corner tt
-set hold_margin 5
+# hold repair's target in ps; at 5 the release 1.1 placement ended at +5.7 ps at FF in sign-off,
+# below release 1.0's +7.5, and 8 ended at +8.6 in the flow at no cost in utilization
+set hold_margin 8
 # the platform bars every *xp* cell, which takes the hold buffers out too
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
