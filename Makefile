@@ -216,10 +216,14 @@ outline: $(START_DIR)/8_eco.def
 	  --source "release 1.0's routed layout (8_eco.def of make eco at commit $(RELEASE_START))"
 
 # the project's tests, then the whole sign-off from a clean build and the project's own checks
+# A failed view check does not stop the sign-off and the own checks; the target fails at the end.
 signoff: lint tests
-	$(MAKE) gds views start
-	signoff run $(CONFIG)
-	$(MAKE) own-checks
+	$(MAKE) gds start
+	@status=0; \
+	$(MAKE) views || { echo "view check failed"; status=1; }; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 include scripts/checks.mk
 
