@@ -9,10 +9,20 @@ source [file join [file dirname [info script]] read_design.tcl]
 # sinks: register and SRAM clock pins, and clock gates for the record
 # A clock gate's clock pin is a node of the tree ahead of its registers, and its enable is held
 # by the gating check, so the gates are reported but left out of the skew.
+# The spare flip-flops' clock pins are tied low by design, so they are left out once the tie is seen.
 set sinks {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_clock_gate]} { continue }
+  if {[string match spare_* [get_full_name $cell]]} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      check_fail "spare flop [get_full_name $cell] has a clock pin that no tie cell holds low"
+    }
+    incr spares
+    continue
+  }
   set kind register
   if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} { set kind sram }
   dict set sinks [get_full_name $cell] [list $pin $kind]
@@ -57,6 +67,7 @@ foreach kind {register gate sram} {
     puts [format "%-8s %6d sinks" $kind 0]
   }
 }
+puts "spare    $spares flip-flops with their clock tied low, left out"
 
 set latest_name ""
 set insertion -1e9
