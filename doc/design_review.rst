@@ -72,3 +72,24 @@ The plan was reviewed against the requirements before design work, by reading al
      - high
      - An invalid update forces the gain to zero, so w keeps its value, and P is reloaded.
      - Model check on a constructed state with a negative sum: w unchanged and P reloaded. No stream at the ports was found to reach it (400 adversarial streams of 600 updates searched with the model), so the RTL's path is covered by the reload cases of the renormalization unit test and not by the top-level bench.
+   * - T1
+     - A link index that the modem gives to a new channel after a beam switch or a handover kept the old channel's model and history, and only ``core_rst_n``, which clears all 256 links and drops every beat in flight, could clear it.
+     - medium
+     - Configuration field 4 restarts one link in stream order (release 1.1).
+     - Bench run ``config_interlock``, which reads the restart case and fails unless every restart row of the interface's table is reached at every m and H; the model's restart test.
+   * - T2
+     - A restart written while a pilot of the same link was in flight would be overwritten by that pilot's write-back, so the link would keep the old model.
+     - high
+     - A restart waits at the head of the queue behind the same-link interlock, as a second pilot does.
+     - The restart case's in-flight rows, which fail on a sequencer whose restart does not wait; the sequencer's assertion that no restart's row is written within its link's flight.
+   * - T3
+     - A restart's row write could meet a write-back on the single port of a state or history macro.
+     - medium
+     - The restart takes the frame's issue slot and writes in the read slot, which the schedule keeps free of write-backs.
+     - The state pipeline's and the history's assertions that no row write of the init sweep or a restart meets a write-back, in every run.
+   * - T4
+     - The old unknown-field case of config_queue held field code 4 with value 1, which is now a restart.
+     - low
+     - None needed: link 1 has no pilot in that case, so the expected output is unchanged; the case README says so.
+     - ``make release-compare``: the two runs that read config_queue give the same 223 output beats on release 1.0's RTL and on release 1.1's.
+

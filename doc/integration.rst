@@ -25,7 +25,7 @@ file                              content
 
 Each constraint file stands alone and reads no other file. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so each file holds the arrival at its own corner inside its port delays and keeps the clock propagated. On the final netlist and SPEF, every port slack under these files equals the one under the committed constraints within 0.5 ps. scripts/check_views.tcl checks every file in the table, and ``make views`` fails on any miss.
 
-Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views give every port slack of the final layout within 0.7 ps at each corner (views of the release-1.0 layout at commit 22adb55). The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
+Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.1 layout (commit ce61fcd) give every port slack of the final layout within 0.4 ps at TT and FF. At SS the largest difference is the hold slack of ``out_ready``, which the view puts 2.4 ps below the layout's (41.8 against 44.3 ps), over the view check's tolerance of 2.0 ps and on the pessimistic side; the release-1.0 views were within 0.7 ps at every corner. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
 
 The views are made and checked as follows. Every file comes from the database after the ECO stage (8_eco), which is the layout that sign-off judges.
 
@@ -44,19 +44,24 @@ feed points                 flow/views.tcl from the power grid stage's points   
 Clock and reset
 ---------------
 
-``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.0 at commit 22adb55), measured from the ``core_clk`` port.
+``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.1 at commit ce61fcd), measured from the ``core_clk`` port.
 
 ======  ====================  ======================  ==============  =====================
 corner  mean arrival (ps)     register arrivals (ps)  insertion (ps)  skew (ps)
 ======  ====================  ======================  ==============  =====================
-SS      267.4                 257.2 to 279.4          299.9           24.2
-TT      198.9                 191.2 to 208.7          223.8           17.5
-FF      160.3                 153.6 to 169.5          181.6           15.8
+SS      252.6                 243.8 to 263.6          283.1           21.8
+TT      189.1                 180.2 to 199.3          213.4           19.1
+FF      153.2                 144.1 to 162.6          173.9           18.4
 ======  ====================  ======================  ==============  =====================
 
-Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,632 register and 6 SRAM clock pins. The limits are 350 ps and 80 ps at every corner. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
+Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,632 register and 6 SRAM clock pins; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
 
 ``core_rst_n`` is synchronous, active low, and must be held low for at least 4 cycles. It may be driven from a register of the ``core_clk`` domain without a synchronizer. After the reset ends the block clears every link and raises ``in_ready`` after edge 258, counting the first edge that samples the reset high as edge 1. The interface specification gives what a reset drops and what it keeps.
+
+Link restart
+------------
+
+Release 1.1 adds one configuration field and changes nothing at the pins, the outline, the power grid or the feed points. A configuration word with field code 4 in ``in_data[31:16]`` and a link index L in ``in_data[15:0]`` returns link L to its state after reset: zero coefficients and history, the initial inverse correlation and a pilot count of zero. The modem sends it when it gives a link index to a new channel, after a beam switch or a handover, instead of ``core_rst_n``, which clears all 256 links and drops every beat in flight. The word travels through the input queue like any other, so pilots of L ahead of it still use the old model and deliver their predictions, and pilots behind it start from the cleared state. A value of N or more is dropped. The restart gives no output beat. It takes the issue slot of one frame (15 cycles) and waits behind a pilot of the same link that is still in flight, so a burst of restarts costs 15 cycles each. The interface specification lists the cases where a restart meets other requests.
 
 Placement at the top level
 --------------------------
@@ -68,7 +73,7 @@ Power
 
 The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points below, which ``csi_predictor_feeds.toml`` also lists one by one. The points stand at most 43.2 um apart (four pitches of the block's mesh), a pitch derived from the static drop limit of 3% on each rail. They are a requirement on the modem grid, because a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here, and the top level's drop adds to it.
 
-A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.0 layout at commit 22adb55. The points equal signoff/feeds.toml.
+A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.1 layout at commit ce61fcd. The points equal signoff/feeds.toml and are the same as release 1.0's.
 
 ===  =====  ========================================  ================================
 net  layer  x (um)                                    y (um)
@@ -76,6 +81,11 @@ net  layer  x (um)                                    y (um)
 VDD  M9     17.560, 60.760, 93.160, 125.560, 168.760  17.560, 60.760, 103.960, 136.360
 VSS  M9     25.760, 58.160, 90.560, 133.760, 166.160  25.760, 58.160, 101.360, 133.760
 ===  =====  ========================================  ================================
+
+Spare cells
+-----------
+
+The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), three NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre. The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters.
 
 Scan
 ----
@@ -85,10 +95,9 @@ Eight chains run between ``scan_in[i]`` and ``scan_out[i]``, with lengths within
 Estimates
 ---------
 
-The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (47,898 cells before scan, clock tree and repair).
+The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (48,774 cells before scan, clock tree and repair, in release 1.1).
 
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.0 at commit 22adb55) is SIGNOFF OPEN with one open check: the testbench catches 25 of 30 drawn mutants, where 26 are required. The five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, and three stimulus attempts did not reach them. Every other check of the sign-off, and every check of the project's own, passes on the delivered layout.
-
+The block is not signed off. Its whole sign-off (release-1.1 at commit ce61fcd) is SIGNOFF OPEN with one open check: the testbench catches 25 of 30 drawn mutants, where 26 are required. The five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. The hand-off view check fails on ``out_ready``'s hold at SS, as above. Every other check of the sign-off, and every check of the project's own, passes on the delivered layout.

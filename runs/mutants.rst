@@ -108,3 +108,24 @@ What was not checked
 --------------------
 
 The lower bound on E holds for the exact recursion. The fixed-point model meets it exactly in the shift case but is not proved to keep it. The new bench's passes were not run with a mutant, since the only mutant binary holds the previous bench. The probe's pattern check was seen to fail on a run that misses pairs (the workload run alone: 316 reachable pairs missing).
+
+Release 1.1: the restart's RTL and the equivalence screen
+---------------------------------------------------------
+
+The restart changed only the sequencer, and the draw depends on each expression's own text, so the same draw (no seed, no kept mutants) gave the same 30 mutants over all modules as release 1.0, with the same verdicts. Three of them sit in the sequencer's issue condition, whose text the restart left as it was, and the reset run catches them as before. The score on release 1.1's RTL is 25 of 30 with the same five survivors (14, 17, 19, 22 and 25). The control draw moved from its 95th mutant on: two new draws sit in the restart's own logic (the in-flight term of the restart condition and the restart decode) and are caught by config_queue and config_interlock, and the former control survivor at ``u_state.request_write`` is no longer drawn, so control rose from 17 to 18 of 20.
+
+The sign-off's screen proves a mutant equivalent when it changes no output from a start of zeros, and replaces it by another draw. Its note on release 1.0 read "0 others proved equivalent", and its help says that the analysis may not finish on a large design and that ``patience`` multiplies every tool's time-out. The mutants check was therefore run alone with ``patience`` at the top of a scratch copy of the configuration, each run in its own output folder:
+
+=================  ============  ========  ============================  =====================================
+RTL                patience      run time  survivors proved equivalent   limit in each proof's command line
+=================  ============  ========  ============================  =====================================
+release 1.0        1 (default)   477 s     0 of 5                        ``--cpu=20`` and ``--cpu=17``
+release 1.0        30            130 s     0 of 5                        ``--cpu=20`` and ``--cpu=17``
+release 1.0        3             136 s     0 of 5                        ``--cpu=20`` and ``--cpu=17``
+release 1.1        1 (default)   166 s     0 of 5                        ``--cpu=20`` and ``--cpu=17``
+release 1.1        100           138 s     0 of 5                        ``--cpu=20`` and ``--cpu=17``
+=================  ============  ========  ============================  =====================================
+
+The first row is the mutants check inside release 1.0's whole sign-off, which shared the machine with the other checks. The screen runs two proofs on each survivor, ABC's ``dprove`` under ``prlimit --cpu=20`` and ``pdr`` under ``prlimit --cpu=17``, and these limits stayed the same at every patience tried. The ``dprove`` logs of the five survivors are empty, since the process was stopped at its limit, and each ``pdr`` log ends in its frame list after 12 to 15 s. No survivor was decided and none was replaced, so the replacements have no verdict to record. Patience 100 was the last value tried, since 30 times and 100 times the limit gave the same command lines as the default.
+
+Because no value decided anything, the configuration carries no ``patience`` setting. The mutants row in tb/pending now starts with "tool:": the help says that patience raises every time-out, but the screen's limits stay fixed, so it cannot finish on this design. ``make mutant-proofs`` stands in for mutants 17, 19 and 22. Its proof for 22 is the screen's own rule (no output changes from a zero start, at the renormalization, which holds the whole change), so a screen that finished could replace 22 with a new draw. Mutants 14 and 25 need invariants of the whole MAC array and remain unproved.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. WNS and hold are the worst slack over the corners that the run's own timing reports (setup at SS, hold at FF, both modes), with 5% OCV and the propagated clock from the clock tree on. Area is the standard-cell area without fill, taps included, and utilization counts the macros too. Runs that decided something have a record beside this table. The testbench runs aimed at the mutant survivors are recorded in mutants.rst.
+Each row is one run of the flow on the full design. WNS and hold are the worst slack over the corners that the run's own timing reports (setup at SS, hold at FF, both modes), with 5% OCV and the propagated clock from the clock tree on. Area is the standard-cell area without fill, taps included, and utilization counts the macros too. Runs that decided something have a record beside this table. For the release-1.1 development runs whose layouts were overwritten, the area is worked back from the utilization that the own check printed, so it may be off by a few um2. The testbench runs aimed at the mutant survivors are recorded in mutants.rst.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +116,73 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,416, 54.2%
      - release-1.0.rst, acc-loop.rst, handoff-views.rst
+   * - flow-r11-grid (18 spare clusters on a 30 um grid)
+     - 21fb6ce with the outline and spare scripts not yet committed
+     - ECO, GDS
+     - +28.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 8,484, 54.42%
+     - release-1.1.rst
+   * - flow-r11-k20 (20 clusters at farthest-point centres)
+     - 21fb6ce with the outline and spare scripts not yet committed
+     - ECO, GDS
+     - +14.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 8,444, 54.28%
+     - release-1.1.rst
+   * - flow-r11-k24, sign-off probe of slack, clocks, power and drop
+     - 866b31a
+     - ECO, GDS, partial sign-off
+     - +27.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 8,456, 54.32%
+     - release-1.1.rst
+   * - flow-r11-hold8 (hold target 8 ps, scratch copy of the flow)
+     - b204aea with hold_margin 8
+     - ECO
+     - +17.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,449, 54.30%
+     - release-1.1.rst
+   * - release-1.1, first attempt (make signoff from empty)
+     - fbbd9d0
+     - ECO, GDS, views (view check failed, sign-off not reached)
+     - +17.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,449, 54.30%
+     - release-1.1.rst
+   * - release-1.1, second attempt (make signoff from empty)
+     - 44b20b6
+     - ECO, GDS, views (one miss), sign-off, own checks (clock check failed on the spare flops)
+     - +17.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,449, 54.30%
+     - release-1.1.rst
+   * - release-1.1 (make signoff from empty)
+     - ce61fcd
+     - ECO, GDS, views (one miss), sign-off, own checks
+     - +17.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,449, 54.30%
+     - release-1.1.rst, mutants.rst
