@@ -62,7 +62,7 @@ The mutant score is 25 of 30, as in release 1.0, and control rose to 18 of 20 be
 View check
 ----------
 
-The view check failed on one port. At SS the Liberty view gives ``out_ready`` 41.8 ps of hold slack where the layout has 44.3 ps, a difference of 2.4 ps against the check's 2.0 ps. Timed directly on the layout with the same input and clock slews, a rising ``out_ready`` has 48.8 ps and a falling one 44.3 ps. The view's falling constraint matches the layout within 0.1 ps, and its rising constraint is 6.6 ps pessimistic, so the view errs on the safe side. The release-1.0 view of the same port was within 0.7 ps, where the port's hold path ran to the output buffer at the south middle. OpenROAD's own timing model writer was tried on the same layout and gave a single scalar constraint per arc, with no slew tables, so it cannot stand in. The check's tolerance was left as it was, and the miss is listed in the README.
+The view check failed on one port. At SS the Liberty view gives ``out_ready`` 41.8 ps of hold slack where the layout has 44.3 ps, a difference of 2.4 ps against the check's 2.0 ps. Timed directly on the layout in OpenROAD, as sign-off times it, with the same input and clock slews, a rising ``out_ready`` has 48.8 ps and a falling one 44.3 ps. The view's falling constraint matches within 0.1 ps, and its rising constraint is 6.6 ps pessimistic, so the view errs on the safe side. The router, which writes the views, times the same rising path at 44.2 ps: its data arrival at ``u_output.out_link[3]`` is 4.6 ps earlier than OpenROAD's, on a path through a repair buffer that drives 12.9 fF at a 71 ps slew, and the view inherits that. The release-1.0 view of the same port was within 0.7 ps, when the output buffer stood at the south middle and the path was different. OpenROAD's own timing model writer was tried as a stand-in on the same layout for all three corners: its views were up to 29.9 ps off the layout (``out_ready`` setup at SS) and optimistic, and they carry the supply pins as ports, so the router's views were kept. The check's tolerance was left as it was, and the miss is listed in the README.
 
 Summary lines (release-1.1.txt holds the full sign-off summary)::
 
