@@ -54,6 +54,11 @@ Function
 
 The change is the restart alone. ``make release-compare`` ran release 1.0's testbench and cases on release 1.0's RTL and on release 1.1's and compared every port at every edge: ten runs were equal cycle for cycle, and the two runs that read config_queue, whose former unknown field code 4 is now a restart of link 1 (a link with no pilot in that case), gave equal output beats. Sign-off's equiv and rtl checks passed on the new netlist. The restart case reaches each of the six restart rows of the interface's table at every m and H in the config_interlock run.
 
+Spare cells and sign-off
+------------------------
+
+Before the release, sign-off's size, structure, crossings, frozen, constrained, clocks, equiv and rtl checks were run alone on the first layout with spare cells (flow-r11-grid, 18 clusters on a 30 um grid), to see whether any of them could not read the spares. All eight passed with no configuration entry for the spares. The mutants and gatesim checks, run alone on the same RTL as the release, gave 25 of 30 and passed. The own clock check was not run then, and it was the one that failed on the spares in the second release attempt.
+
 Mutants and the equivalence screen
 ----------------------------------
 
