@@ -59,7 +59,10 @@ case                                               outcome
 =================================================  =================================================================
 two pilots for one link back to back               the second waits until the first's state is written back, then sees the updated state and history; its outputs follow the first's
 configuration word behind queued pilots            takes effect only when it reaches the head of the queue; pilots ahead of it use the old values, pilots behind it the new ones
-configuration word with a value out of range       taken and dropped; the field keeps its value
+configuration word with H or N out of range        taken and dropped; the field keeps its value
+m word with value 0, 1 or 2                        taken; m becomes 3 when the word reaches the head of the queue
+m word with value 8, or any value up to 0xFFFF     taken; m becomes 7 when the word reaches the head of the queue
+clamped m word directly behind queued pilots       the pilots ahead of it keep the old m; the first pilot behind it takes the clamped m
 configuration word with an unknown field code      taken and dropped
 pilot with ``in_link`` at or above N               taken and dropped, N being the value at the head of the queue; no output, no state change
 reserved beat                                      taken and dropped

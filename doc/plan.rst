@@ -135,13 +135,15 @@ A configuration word (in_type 1) carries a field code in in_data[31:16] and a va
 ==========  ===========  ===========  ========  ===============================
 field code  field        valid range  default   effect
 ==========  ===========  ===========  ========  ===============================
-1           m            3 to 7       4         lambda = 1 - 2^-m
+1           m            3 to 7 [#]_  4         lambda = 1 - 2^-m
 2           H            1 to 4       4         predictions per pilot
 3           N            1 to 256     256       pilots for links N and above are dropped
 4           restart      0 to N - 1   none      link L = value returns to its state after reset
 ==========  ===========  ===========  ========  ===============================
 
-A value outside its range, or another field code, is dropped and every field keeps its value. Configuration words travel through the input queue with the pilots and take effect when they reach its head, so they act in stream order. Each pilot takes m and H as they stand when it leaves the queue and carries them through its whole update.
+.. [#] An m below 3 is taken as 3 and an m above 7 as 7 (release 1.2); every value of field code 1 is acted on.
+
+A value of m below 3 is taken as 3 and a value above 7 as 7, in stream order like any other word, and the pilots behind the word take the clamped m. The estimator that sends m derives it from its Doppler estimate, which can fall outside 3 to 7; a dropped word would leave the link on its previous factor, where the nearest supported one tracks better. For H, N and restart, a value outside the range, and any other field code, is dropped and every field keeps its value. Configuration words travel through the input queue with the pilots and take effect when they reach its head, so they act in stream order. Each pilot takes m and H as they stand when it leaves the queue and carries them through its whole update.
 
 Restart
 ~~~~~~~

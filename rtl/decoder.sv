@@ -108,8 +108,9 @@ module decoder #(
       config_h <= 3'd4;
       config_n <= 9'd256;
     end else if (config_pop) begin
-      if (field_code == 16'd1 && field_value >= 16'd3 && field_value <= 16'd7)
-        config_m <= field_value[2:0];
+      // m is clamped to the supported 3 to 7, where the other fields drop a value out of range
+      if (field_code == 16'd1)
+        config_m <= field_value > 16'd7 ? 3'd7 : field_value < 16'd3 ? 3'd3 : field_value[2:0];
       if (field_code == 16'd2 && field_value >= 16'd1 && field_value <= 16'd4)
         config_h <= field_value[2:0];
       if (field_code == 16'd3 && field_value >= 16'd1 && field_value <= 16'd256)
@@ -118,6 +119,12 @@ module decoder #(
   end
 
   // queue rules
+  always_ff @(posedge clk) begin
+    if (rst_n && !$past(rst_n))
+      assert (queue_count == '0)
+        else $error("input queue holds %0d beats as the reset ends", queue_count);
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && $past(rst_n)) begin
       assert (!(beat_valid && queue_count == (POINTER_WIDTH + 1)'(QUEUE_DEPTH)))
