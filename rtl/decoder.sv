@@ -119,6 +119,7 @@ module decoder #(
   end
 
   // queue rules
+  // a reset drops every queued beat, so the queue is empty when the reset ends
   always_ff @(posedge clk) begin
     if (rst_n && !$past(rst_n))
       assert (queue_count == '0)
