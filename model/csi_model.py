@@ -12,6 +12,8 @@ FIELD_N = 3
 FIELD_RESTART = 4
 
 DEFAULT_M = 4
+MIN_M = 3
+MAX_M = 7
 DEFAULT_H = 4
 DEFAULT_N = 256
 
@@ -161,8 +163,8 @@ class CsiModel:
         return [(link, step, pack(predictions[step])) for step in range(self.horizon)]
 
     def configure(self, field, value):
-        if field == FIELD_M and 3 <= value <= 7:
-            self.m = value
+        if field == FIELD_M:
+            self.m = min(max(value, MIN_M), MAX_M)
         elif field == FIELD_H and 1 <= value <= 4:
             self.horizon = value
         elif field == FIELD_N and 1 <= value <= LINKS:

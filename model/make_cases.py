@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import math
 import random
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from csi_model import CONFIG, FIELD_H, FIELD_M, FIELD_N, FIELD_RESTART, PILOT, CsiModel, pack  # noqa: E402
+from csi_model import CONFIG, FIELD_H, FIELD_M, FIELD_N, FIELD_RESTART, MAX_M, MIN_M, PILOT, CsiModel, pack  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -76,6 +77,10 @@ def workload():
     return stream
 
 
+def clamp_m(value):
+    return min(max(value, MIN_M), MAX_M)
+
+
 def config_queue():
     stream = Stream(102)
     for link in range(96, 104):
@@ -107,10 +112,32 @@ def config_queue():
     for link in (100, 101, 255, 99):
         stream.pilot(link)
 
+    # m clamped at every H, each word changing m; m is 7 here
+    trained = itertools.cycle(range(96, 104))
+    m = 7
+    for horizon, large, queued in ((1, 0x8000, 2), (2, 0x0103, 0x8000), (3, 0x7FFF, 0), (4, 0x000B, 9)):
+        stream.config(FIELD_H, horizon)
+        low = (0, 1, 2)
+        high = (8, large, 0xFFFF)
+        for value in itertools.chain(*zip(*((low, high) if m == 7 else (high, low)))):
+            assert clamp_m(value) != m
+            stream.config(FIELD_M, value)
+            m = clamp_m(value)
+            stream.pilot(next(trained))
+            stream.pilot(next(trained))
+
+        # directly behind two queued pilots of one link
+        link = next(trained)
+        stream.pilot(link)
+        stream.pilot(link)
+        assert clamp_m(queued) != m
+        stream.config(FIELD_M, queued, link=link)
+        m = clamp_m(queued)
+        stream.pilot(next(trained))
+        stream.pilot(link)
+    stream.config(FIELD_H, 2)
+
     # values out of range
-    for value in (0, 2, 8, 0xFFFF):
-        stream.config(FIELD_M, value)
-    stream.pilot(101)
     for value in (0, 5, 0x8004):
         stream.config(FIELD_H, value)
     stream.pilot(102)
@@ -319,6 +346,19 @@ def restart():
     following = first[len(pairs)]
     for _ in range(3):
         for link in (following, following + 1):
+            stream.pilot(link)
+
+    # Cut a restart that waits for its link in flight with an m word, an H word and a pilot queued
+    # behind it. A block that kept its queue across the reset would act on them after the init sweep.
+    kept = following + 2
+    stream.reset_mark(5)
+    stream.pilot(kept)
+    stream.restart(kept)
+    stream.config(FIELD_M, 0, link=kept)
+    stream.config(FIELD_H, 1, link=kept)
+    stream.pilot(following + 1)
+    for _ in range(3):
+        for link in (following + 1, kept):
             stream.pilot(link)
     return stream
 

@@ -30,6 +30,12 @@ module csi_predictor_tb;
   localparam int ROW_RESET = 6;
   localparam int ROWS = 7;
 
+  // m clamp rows
+  localparam int CLAMP_LOW = 0;
+  localparam int CLAMP_HIGH = 1;
+  localparam int CLAMP_QUEUED = 2;
+  localparam int CLAMP_ROWS = 3;
+
   // policies
   localparam int IN_BACK_TO_BACK = 0;
   localparam int IN_RANDOM = 1;
@@ -152,6 +158,7 @@ module csi_predictor_tb;
   localparam int KIND_OTHER = 0;
   localparam int KIND_PILOT = 1;
   localparam int KIND_RESTART = 2;
+  localparam int KIND_CLAMP = 3;
   int stream_m = 4;
   int stream_h = 4;
   int stream_n = 256;
@@ -173,6 +180,13 @@ module csi_predictor_tb;
   // restart rows reached, by m and H
   int restart_rows [ROWS][8][5];
   bit restart_read = 1'b0;
+
+  // m clamp rows reached, by H
+  int clamp_rows [CLAMP_ROWS][5];
+  bit clamp_read = 1'b0;
+  bit clamp_queued_required = 1'b0;
+  int clamp_row = 0;
+  bit clamp_queued = 1'b0;
 
   // workload figures
   int first_pilot_edge = -1;
@@ -210,6 +224,12 @@ module csi_predictor_tb;
     current_case = name;
     if (name == "restart")
       restart_read = 1'b1;
+    // a held output can stall the input past the queued window, so the queued row is required only
+    // where the output is always ready
+    if (name == "config_queue") begin
+      clamp_read = 1'b1;
+      clamp_queued_required |= out_policy == OUT_ALWAYS;
+    end
     $display("case %s: %0d input beats, %0d output beats", name, in_count, out_count);
   endtask
 
@@ -415,12 +435,14 @@ module csi_predictor_tb;
     restart_rows[row][stream_m][stream_h]++;
   endtask
 
-  // rows of the interface's table that a restart meets, from the stream order and the times at the input
+  // rows of the interface's table that a restart or a clamped m meets, from the stream order and the
+  // times at the input
   task automatic classify_input();
     int field;
     int value;
     int kind;
     int link;
+    int clamped;
 
     kind = KIND_OTHER;
     link = int'(in_link);
@@ -431,6 +453,12 @@ module csi_predictor_tb;
       kind = KIND_PILOT;
       if (previous_kind == KIND_RESTART && previous_link == link)
         count_row(ROW_PILOT_BEHIND);
+      // a link without a pilot since the reset would not show the new m
+      if (previous_kind == KIND_CLAMP && pilot_last[link] >= 0) begin
+        clamp_rows[clamp_row][stream_h]++;
+        if (clamp_queued)
+          clamp_rows[CLAMP_QUEUED][stream_h]++;
+      end
       pilot_before_last[link] = pilot_last[link];
       pilot_last[link] = cycle;
       if (link == cut_link) begin
@@ -444,8 +472,15 @@ module csi_predictor_tb;
     end
 
     if (in_type == 2'd1) begin
-      if (field == 1 && value >= 3 && value <= 7)
-        stream_m = value;
+      if (field == 1) begin
+        clamped = value < 3 ? 3 : value > 7 ? 7 : value;
+        if (clamped != value && clamped != stream_m) begin
+          kind = KIND_CLAMP;
+          clamp_row = value < 3 ? CLAMP_LOW : CLAMP_HIGH;
+          clamp_queued = previous_kind == KIND_PILOT && pilot_queued(previous_link);
+        end
+        stream_m = clamped;
+      end
       if (field == 2 && value >= 1 && value <= 4)
         stream_h = value;
       if (field == 3 && value >= 1 && value <= 256)
@@ -474,6 +509,7 @@ module csi_predictor_tb;
     reset_left = RESET_CYCLES;
     marks_applied++;
     cut_link = -1;
+    cut_queued = 1'b0;
     if (previous_kind == KIND_RESTART && pilot_last[previous_link] >= 0) begin
       cut_link = previous_link;
       cut_queued = cycle + 1 - pilot_last[previous_link] < QUEUED_WINDOW;
@@ -505,6 +541,26 @@ module csi_predictor_tb;
       $display("%s  %s", line, names[row]);
       if (missing > 0)
         fail($sformatf("restart row '%s' not reached at %0d of the 20 pairs of m and H", names[row], missing));
+    end
+  endtask
+
+  task automatic report_clamp_rows();
+    string names [CLAMP_ROWS] = '{"m of 0 to 2 taken as 3", "m of 8 or more taken as 7", "clamped m behind a queued pilot"};
+    string line;
+    int missing;
+
+    $display("m clamp rows reached, by H (1 to 4):");
+    for (int row = 0; row < CLAMP_ROWS; row++) begin
+      line = "";
+      missing = 0;
+      for (int horizon = 1; horizon <= 4; horizon++) begin
+        line = {line, $sformatf("%3d", clamp_rows[row][horizon])};
+        if (clamp_rows[row][horizon] == 0)
+          missing++;
+      end
+      $display("%s  %s", line, names[row]);
+      if (missing > 0 && (row != CLAMP_QUEUED || clamp_queued_required))
+        fail($sformatf("m clamp row '%s' not reached at %0d of the 4 values of H", names[row], missing));
     end
   endtask
 
@@ -741,6 +797,8 @@ module csi_predictor_tb;
       $display("%0d reset marks applied", marks_applied);
       report_restart_rows();
     end
+    if (clamp_read)
+      report_clamp_rows();
     if (test_name == "config_queue" && fill_events == 0)
       fail("the input queue never filled behind the held output");
     if (test_name == "config_queue")

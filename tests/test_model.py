@@ -1,3 +1,4 @@
+import math
 import subprocess
 import sys
 from pathlib import Path
@@ -58,3 +59,29 @@ def test_restart():
     config(trained, FIELD_RESTART, 5)
     assert trained.links[5].row() == Link().row()
     assert trained.links[6].row() == other
+
+
+def test_m_clamp():
+    sys.path.insert(0, str(ROOT / "model"))
+    from csi_model import CONFIG, FIELD_M, PILOT, CsiModel, pack
+
+    # a path rotating by 0.3 rad per pilot at about -10 dBFS
+    pilots = [pack((round(10000 * math.cos(0.3 * n)), round(10000 * math.sin(0.3 * n)))) for n in range(8)]
+    clamped = {0: 3, 1: 3, 2: 3, 3: 3, 7: 7, 8: 7, 0x8000: 7, 0xFFFF: 7}
+    for value, m in clamped.items():
+        # start from m = 5 so that every word changes m
+        models = []
+        for word in (value, m, 5):
+            model = CsiModel()
+            model.beat(CONFIG, 0, (FIELD_M << 16) | 5)
+            for data in pilots[:-1]:
+                model.beat(PILOT, 9, data)
+            assert model.beat(CONFIG, 0x5A, (FIELD_M << 16) | word) == []
+            models.append(model)
+        clamp, direct, unchanged = models
+        assert clamp.m == m, hex(value)
+        assert (clamp.horizon, clamp.link_count) == (4, 256)
+        outputs = [model.beat(PILOT, 9, pilots[-1]) for model in models]
+        assert outputs[0] == outputs[1], hex(value)
+        assert clamp.links[9].row() == direct.links[9].row(), hex(value)
+        assert clamp.links[9].row() != unchanged.links[9].row(), hex(value)
