@@ -1,18 +1,23 @@
 #!/usr/bin/env python3
-"""Port traces of release 1.0's testbench runs on release 1.0's RTL and on the current RTL."""
+"""Port traces of a release's testbench runs on that release's RTL and on the current RTL."""
 import argparse
+import io
 import json
 import shlex
+import shutil
 import subprocess
 import sys
 import tarfile
-import io
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
-RELEASE = "22adb55fd3c849101991f8c4d3e14518986ea7d2"
+# release name, commit, and whether its RTL knows the restart word (field code 4)
+RELEASES = {"1.1": ("ce61fcd59b019a881b4aec378342e3de75920c68", True),
+            "1.0": ("22adb55fd3c849101991f8c4d3e14518986ea7d2", False)}
 TRACE = ROOT / "tests" / "release_compare" / "stream_trace.sv"
 SIM_MODELS = ["sim/ICGx1_ASAP7_75t_L.sv", "sim/fakeram7_256x32.sv", "sim/fakeram7_256x256.sv"]
+M_FIELD = 1
+M_RANGE = range(3, 8)
 RESTART_FIELD = 4
 
 # compiles and runs a testbench; the make include passes the team's simulator instead
@@ -20,11 +25,49 @@ VERILATOR = ("sh -c 'verilator --binary --timing --assert -Wno-fatal -O2 -j 4 --
              "--Mdir obj -o run > /dev/null && obj/run \"$@\"' sh")
 
 
-def release_tree(folder):
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", RELEASE, "rtl", "sim", "tb", "tests/cases",
+def release_tree(commit, folder):
+    shutil.rmtree(folder, ignore_errors=True)
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "rtl", "sim", "tb", "tests/cases",
                               "design.json"], capture_output=True, check=True).stdout
     with tarfile.open(fileobj=io.BytesIO(archive)) as tar:
         tar.extractall(folder)
+
+
+def m_out_of_range(field, value):
+    return field == M_FIELD and value not in M_RANGE
+
+
+def filter_case(source, target):
+    # a word removed from the beats of a reset mark shortens the mark, so the reset still follows the same beat
+    lines = source.read_text().split()
+    kept = []
+    mark = None
+    removed = 0
+    for line in lines[1:]:
+        word = int(line, 16)
+        if word >> 42 & 1:
+            mark = len(kept)
+            kept.append(word)
+            continue
+        if word >> 40 & 3 == 1 and m_out_of_range(word >> 16 & 0xFFFF, word & 0xFFFF):
+            removed += 1
+            if mark is not None and len(kept) - mark <= kept[mark] >> 32 & 0xFF:
+                kept[mark] -= 1 << 32
+            continue
+        kept.append(word)
+    target.write_text("".join(f"{value:011x}\n" for value in [len(kept), *kept]))
+    return removed
+
+
+def filter_cases(source, target):
+    target.mkdir(parents=True, exist_ok=True)
+    removed = {}
+    for path in sorted(source.glob("*.hex")):
+        if path.name.endswith(".in.hex"):
+            removed[path.name[:-len(".in.hex")]] = filter_case(path, target / path.name)
+        else:
+            (target / path.name).write_text(path.read_text())
+    return removed
 
 
 def run(simulator, folder, sources, words, trace, cases):
@@ -34,17 +77,22 @@ def run(simulator, folder, sources, words, trace, cases):
     command = (shlex.split(simulator.format(files=files, top="csi_predictor_tb")) + words
                + [f"+trace={trace}", f"+cases={cases}", "+period_ns=1.111"])
     result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=1800)
-    passed = result.returncode == 0 and "BENCH PASS" in result.stdout
+    passed = result.returncode == 0 and "BENCH PASS" in result.stdout and "BENCH FAIL" not in result.stdout
     return passed, result.stdout + result.stderr
 
 
-def restarts(trace):
-    found = 0
+def cases_read(output):
+    return [line.split()[1].rstrip(":") for line in output.splitlines() if line.startswith("case ")]
+
+
+def words_taken(trace):
+    """Configuration words taken at the input, as (field code, value)."""
+    found = []
     for line in trace:
         fields = line.split()
-        in_valid, in_ready, in_type, data = fields[2], fields[3], fields[4], fields[6]
-        if in_valid == "1" and in_ready == "1" and in_type == "1" and int(data[:4], 16) == RESTART_FIELD:
-            found += 1
+        core_rst_n, in_valid, in_ready, in_type, data = fields[1], fields[2], fields[3], fields[4], fields[6]
+        if core_rst_n == "1" and in_valid == "1" and in_ready == "1" and in_type == "1":
+            found.append((int(data, 16) >> 16, int(data, 16) & 0xFFFF))
     return found
 
 
@@ -52,55 +100,109 @@ def beats(trace):
     return [line.split()[9:] for line in trace if line.split()[7:9] == ["1", "1"]]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--work", type=Path, default=ROOT / "build" / "release_compare")
-    parser.add_argument("--simulator", default=VERILATOR,
-                        help="command that compiles and runs a testbench, with {files} and {top} in it")
-    args = parser.parse_args()
-    work = args.work.resolve()
+def compare_release(release, args):
+    commit, knows_restart = RELEASES[release]
+    work = args.work.resolve() / f"release-{release}"
     old = work / "release"
-    if not (old / "design.json").exists():
-        release_tree(old)
+    release_tree(commit, old)
     old_design = json.loads((old / "design.json").read_text())
     new_design = json.loads((ROOT / "design.json").read_text())
     bench = [old / name for name in old_design["bench"]["files"]]
     designs = {"release": [old / name for name in old_design["files"]] + [old / name for name in SIM_MODELS],
                "current": [ROOT / name for name in new_design["files"]] + [ROOT / name for name in SIM_MODELS]}
+    runs = old_design["bench"]["plusargs"]
+    if not runs:
+        print(f"FAIL  release {release}: its design.json lists no testbench runs")
+        return 1, 0
+
+    # the same cases go to both RTLs
+    if args.unfiltered:
+        cases = old / "tests" / "cases"
+        removed = {}
+        print(f"release {release} ({commit[:7]}): its cases as they are, from {cases}")
+    else:
+        cases = work / "cases_filtered"
+        removed = filter_cases(old / "tests" / "cases", cases)
+        listed = ", ".join(f"{name} {count}" for name, count in removed.items() if count) or "none"
+        print(f"release {release} ({commit[:7]}): m words out of range removed from its cases ({listed}), "
+              f"filtered copies in {cases}")
 
     failures = 0
-    for index, words in enumerate(old_design["bench"]["plusargs"]):
+    for index, words in enumerate(runs):
         traces = {}
+        verdicts = {}
+        read = []
         for name, rtl in designs.items():
             folder = work / name
             trace = folder / f"trace{index}.txt"
             log = folder / f"run{index}.log"
-            passed, output = run(args.simulator, folder, [TRACE, *rtl, *bench], words.split(), trace,
-                                 old / "tests" / "cases")
+            trace.unlink(missing_ok=True)
+            passed, output = run(args.simulator, folder, [TRACE, *rtl, *bench], words.split(), trace, cases)
             log.write_text(output)
-            if not passed or not trace.exists():
-                print(f"FAIL  {words}: release 1.0's bench did not pass on the {name} RTL, see {log}")
-                failures += 1
-                break
-            traces[name] = trace.read_text().splitlines()
-        if len(traces) != 2:
+            verdicts[name] = passed
+            if name == "release":
+                read = cases_read(output)
+            if trace.exists():
+                traces[name] = trace.read_text().splitlines()
+
+        count = sum(removed.get(name, 0) for name in read)
+        what = f"{release} {words}: cases {' '.join(read) or 'none'}, {count} m words removed"
+        problems = [f"the bench failed on the {name} RTL (see {work / name / f'run{index}.log'})"
+                    for name, passed in verdicts.items() if not passed]
+        problems += [f"no trace from the {name} RTL" for name in designs if name not in traces]
+        if len(traces) < 2:
+            print(f"FAIL  {what}; " + "; ".join(problems))
+            failures += 1
             continue
+
         old_trace, new_trace = traces["release"], traces["current"]
-        count = restarts(old_trace)
+        taken = words_taken(old_trace)
+        m_taken = sum(m_out_of_range(field, value) for field, value in taken)
+        restarts = sum(field == RESTART_FIELD for field, _ in taken)
+        if m_taken and not args.unfiltered:
+            problems.append(f"{m_taken} m words out of range taken at the input")
+        equal_beats = beats(old_trace) == beats(new_trace)
         if old_trace == new_trace:
-            print(f"same  {words}: {len(old_trace)} cycles equal at every port, {len(beats(old_trace))} output beats")
-            continue
-        first = next((n for n, (a, b) in enumerate(zip(old_trace, new_trace)) if a != b), min(len(old_trace), len(new_trace)))
-        if count and beats(old_trace) == beats(new_trace):
-            print(f"beats {words}: {count} restart words, so the cycles differ from cycle {first}, "
-                  f"and the {len(beats(old_trace))} output beats are equal")
-            continue
-        print(f"FAIL  {words}: traces differ from cycle {first} with {count} restart words in the stream")
-        failures += 1
+            result = f"{len(old_trace)} cycles equal at every port, {len(beats(old_trace))} output beats"
+        elif restarts and not knows_restart and equal_beats:
+            result = (f"{restarts} restart words, which release {release} drops, so only the "
+                      f"{len(beats(old_trace))} output beats are compared and are equal")
+        else:
+            first = next((n for n, (a, b) in enumerate(zip(old_trace, new_trace)) if a != b),
+                         min(len(old_trace), len(new_trace)))
+            result = (f"traces differ from cycle {first} ({len(old_trace)} and {len(new_trace)} cycles), output beats "
+                      f"{'equal' if equal_beats else 'different'}, {m_taken} m words out of range taken")
+            problems.append(result)
+        if m_taken and args.unfiltered:
+            result += f", {m_taken} m words out of range taken"
+        if problems:
+            print(f"FAIL  {what}; " + "; ".join(problems))
+            failures += 1
+        else:
+            print(f"same  {what}; {result}")
+    return failures, len(runs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "release_compare")
+    parser.add_argument("--simulator", default=VERILATOR,
+                        help="command that compiles and runs a testbench, with {files} and {top} in it")
+    parser.add_argument("--release", nargs="+", choices=RELEASES, default=list(RELEASES))
+    parser.add_argument("--unfiltered", action="store_true",
+                        help="give both RTLs the release's cases as they are, m words out of range included")
+    args = parser.parse_args()
+
+    failures = 0
+    total = 0
+    for release in args.release:
+        failed, runs = compare_release(release, args)
+        failures += failed
+        total += runs
     if failures:
-        print(f"RELEASE COMPARE FAIL: {failures} runs")
+        print(f"RELEASE COMPARE FAIL: {failures} of {total} runs")
         sys.exit(1)
-    print("RELEASE COMPARE PASS")
+    print(f"RELEASE COMPARE PASS: {total} runs")
 
 
 if __name__ == "__main__":
