@@ -80,4 +80,4 @@ lint-rules:
 
 # unit tests of the arithmetic units in the simulator
 UNITS_OPTIONS = --simulator '$(SIM) sim -f {files} --top {top} --seed 1'
-COMPARE_OPTIONS = --simulator '$(SIM) sim -f {files} --top {top} --seed 1'
+COMPARE_OPTIONS = --simulator '$(SIM) sim -f {files} --top {top} --seed 1 --threads 1 --build-threads 3'
