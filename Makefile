@@ -4,7 +4,7 @@ DESIGN_JSON = design.json
 CONFIG = signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place cts route final eco gds picture views start outline model cases tests units num-mac mutant-proofs release-compare bench lint ci signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final eco fix gds picture views start release-1.0 outline model cases tests units num-mac mutant-proofs release-compare bench lint ci signoff clean FORCE
 
 all: gds
 
@@ -29,6 +29,8 @@ EQUIV_DIR = build/equiv
 EQUIV_NETLIST = $(SYNTH_NETLIST)
 BENCH_DIR = build/bench
 PNR_DIR = build/pnr
+RELEASE_1_1 = ce61fcd59b019a881b4aec378342e3de75920c68
+START_DIR = build/start
 
 # stage stamps
 # A stamp holds the checksums of its stage's inputs and the tool's version, and is rewritten only when
@@ -52,6 +54,7 @@ $(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) flow/settings.tcl fl
 $(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/finish.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,eco,$(PNR_DIR)/7_final.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/eco.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,fix,$(START_DIR)/8_eco.odb $(START_DIR)/8_eco.spef $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/fix.tcl,$(PNR_VERSION)))
 
 # synthesis and equivalence
 synth: $(SYNTH_NETLIST)
@@ -71,7 +74,12 @@ final: $(PNR_DIR)/7_final.odb
 
 eco: $(PNR_DIR)/8_eco.odb
 
-gds: $(PNR_DIR)/8_eco.gds
+# the layout handed over: release 1.1's routed layout with the metal-only fix
+FINAL = $(PNR_DIR)/9_fix
+
+fix: $(FINAL).odb
+
+gds: $(FINAL).gds
 
 picture: runs/layout.png runs/placement.png runs/clock_tree.png
 
@@ -105,7 +113,16 @@ $(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.spef &: $(STAMPS)/final.sha256
 $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def $(PNR_DIR)/8_eco.v $(PNR_DIR)/8_eco.spef &: $(STAMPS)/eco.sha256
 	$(call pnr_stage,eco,8_eco)
 
-$(PNR_DIR)/8_eco.gds: $(PNR_DIR)/8_eco.def flow/gds.py
+# The fix starts from release 1.1's layout (make start) and runs after its last stage.
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(STAMPS)/fix.sha256
+	@mkdir -p $(PNR_DIR)
+	@begin=$$(date +%s); \
+	FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) FIX_START=$(START_DIR)/8_eco \
+	  $(PNR_RUN) flow/fix.tcl > $(PNR_DIR)/9_fix.log 2>&1 || { tail -30 $(PNR_DIR)/9_fix.log; exit 1; }; \
+	echo "fix stage: $$(( $$(date +%s) - begin )) s"
+	@grep "^fix: [0-9]" $(PNR_DIR)/9_fix.log
+
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
 	$(PYTHON) flow/gds.py $(TOP) $< $@
 
 # hand-off views, one corner a session so that each view carries its own corner's delays
@@ -133,7 +150,7 @@ endef
 
 views: $(VIEW_DIR)/checked
 
-$(VIEW_DIR)/checked: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.gds flow/views.tcl flow/views_sdc.tcl flow/port_slacks.tcl \
+$(VIEW_DIR)/checked: $(FINAL).odb $(FINAL).gds flow/views.tcl flow/views_sdc.tcl flow/port_slacks.tcl \
     scripts/check_views.tcl scripts/check_views_timing.tcl scripts/gds_outline.py $(SDC_FILES)
 	@mkdir -p $(VIEW_DIR)
 	@$(call view_sessions,$(OPENROAD) flow/views_sdc.tcl,constraints)
@@ -147,14 +164,14 @@ $(VIEW_DIR)/checked: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.gds flow/views.tcl fl
 	touch $@
 
 # the layout picture that the README shows
-runs/layout.png: $(PNR_DIR)/8_eco.def flow/picture.tcl
+runs/layout.png: $(FINAL).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 # standard cells by unit, and the clock tree over the placement
-runs/placement.png: $(PNR_DIR)/8_eco.def flow/picture.py
+runs/placement.png: $(FINAL).def flow/picture.py
 	$(PYTHON) flow/picture.py placement $< $@ > $(PNR_DIR)/placement_picture.log 2>&1 || { cat $(PNR_DIR)/placement_picture.log; exit 1; }
 
-runs/clock_tree.png: $(PNR_DIR)/8_eco.def flow/picture.py
+runs/clock_tree.png: $(FINAL).def flow/picture.py
 	$(PYTHON) flow/picture.py clock $< $@ > $(PNR_DIR)/clock_picture.log 2>&1 || { cat $(PNR_DIR)/clock_picture.log; exit 1; }
 
 # reference model and test cases
@@ -168,7 +185,8 @@ cases:
 tests: units num-mac mutant-proofs release-compare
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_schedule.py
 
-# release 1.0's testbench on release 1.0's RTL and on this one, port by port and cycle by cycle
+# release 1.1's and release 1.0's testbenches, each on its own release's RTL and on this one, port by port
+# and cycle by cycle, with the m words out of range taken out of their cases
 release-compare:
 	$(PYTHON) tests/release_compare/compare.py --work build/release_compare $(COMPARE_OPTIONS)
 
@@ -195,30 +213,43 @@ ci: lint tests
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 
-# release 1.0's routed layout, rebuilt from its own commit, is the start of sign-off's frozen check
-# and the source of the outline
-RELEASE_START = 22adb55fd3c849101991f8c4d3e14518986ea7d2
-START_DIR = build/start
+# a released layout rebuilt from its own commit: $(1) the folder, $(2) the commit, $(3) the release's name
+define rebuild_release
+rm -rf $(1)
+mkdir -p $(1)/tree
+git archive $(2) | tar -x -C $(1)/tree
+@begin=$$(date +%s); \
+$(MAKE) -C $(1)/tree eco > $(1)/make.log 2>&1 || { tail -30 $(1)/make.log; exit 1; }; \
+echo "$(3) rebuilt in $$(( $$(date +%s) - begin )) s"
+cp $(1)/tree/build/pnr/8_eco.odb $(1)/tree/build/pnr/8_eco.def $(1)/tree/build/pnr/8_eco.v $(1)/tree/build/pnr/8_eco.spef \
+  $(1)/tree/build/pnr/feeds.toml $(1)/
+endef
 
-start: $(START_DIR)/8_eco.def
+# release 1.1's routed layout, rebuilt from its own commit, is the start of the metal-only fix (the
+# last stage, flow/fix.tcl) and of sign-off's frozen check; RELEASE_1_1 and START_DIR stand above
 
-$(START_DIR)/8_eco.def:
-	rm -rf $(START_DIR)
-	mkdir -p $(START_DIR)/tree
-	git archive $(RELEASE_START) | tar -x -C $(START_DIR)/tree
-	@begin=$$(date +%s); \
-	$(MAKE) -C $(START_DIR)/tree eco > $(START_DIR)/make.log 2>&1 || { tail -30 $(START_DIR)/make.log; exit 1; }; \
-	echo "release 1.0 rebuilt in $$(( $$(date +%s) - begin )) s"
-	cp $(START_DIR)/tree/build/pnr/8_eco.def $@
+start: $(START_DIR)/8_eco.odb
 
-outline: $(START_DIR)/8_eco.def
+$(START_DIR)/8_eco.odb $(START_DIR)/8_eco.def $(START_DIR)/8_eco.v $(START_DIR)/8_eco.spef $(START_DIR)/feeds.toml &:
+	$(call rebuild_release,$(START_DIR),$(RELEASE_1_1),release 1.1)
+
+# release 1.0's routed layout, rebuilt from its own commit, is the source of the outline
+RELEASE_1_0 = 22adb55fd3c849101991f8c4d3e14518986ea7d2
+RELEASE_1_0_DIR = build/release-1.0
+
+release-1.0: $(RELEASE_1_0_DIR)/8_eco.def
+
+$(RELEASE_1_0_DIR)/8_eco.def:
+	$(call rebuild_release,$(RELEASE_1_0_DIR),$(RELEASE_1_0),release 1.0)
+
+outline: $(RELEASE_1_0_DIR)/8_eco.def
 	$(PYTHON) scripts/freeze_outline.py $< flow/outline.tcl \
-	  --source "release 1.0's routed layout (8_eco.def of make eco at commit $(RELEASE_START))"
+	  --source "release 1.0's routed layout (8_eco.def of make eco at commit $(RELEASE_1_0))"
 
 # the project's tests, then the whole sign-off from a clean build and the project's own checks
 # A failed view check does not stop the sign-off and the own checks; the target fails at the end.
 signoff: lint tests
-	$(MAKE) gds start
+	$(MAKE) synth gds
 	@status=0; \
 	$(MAKE) views || { echo "view check failed"; status=1; }; \
 	signoff run $(CONFIG) || status=1; \

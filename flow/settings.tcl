@@ -176,3 +176,14 @@ set eco_rounds 2
 # parasitics of each corner, such as sign-off's: a file name with %s for the corner, or one file for all
 set eco_spef $result_dir/7_final.spef
 if {[info exists ::env(ECO_SPEF)]} { set eco_spef $::env(ECO_SPEF) }
+
+# metal-only fix on a released layout (release 1.2: the clamp of m on release 1.1's routed layout)
+# Only spare cells are rewired and only the nets whose pins change are routed again, on the layers
+# that those nets used already; the detailed router keeps the flow's layers, or it would route anew
+# every net with wire above its top layer.
+set fix_start build/start/8_eco
+if {[info exists ::env(FIX_START)]} { set fix_start $::env(FIX_START) }
+set fix_bottom_layer M2
+set fix_top_layer M4
+# the layout handed over: the fix's result
+set final_stage 9_fix

@@ -7,7 +7,7 @@ if {![info exists ::env(CORNER)]} { error "views: set CORNER to one of $corners"
 set corner $::env(CORNER)
 if {$corner ni $corners} { error "views: CORNER $corner is none of $corners" }
 
-set final $result_dir/8_eco
+set final $result_dir/$final_stage
 if {[info exists ::env(FINAL_LAYOUT)]} { set final $::env(FINAL_LAYOUT) }
 set view_dir build/views
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }

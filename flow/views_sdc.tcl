@@ -13,7 +13,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 
-set final $result_dir/8_eco
+set final $result_dir/$final_stage
 if {[info exists ::env(FINAL_LAYOUT)]} { set final $::env(FINAL_LAYOUT) }
 set view_dir build/views
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }

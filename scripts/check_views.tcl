@@ -8,7 +8,7 @@ proc check_fail {message} {
 
 set view_dir build/views
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
-set final $result_dir/8_eco
+set final $result_dir/$final_stage
 if {[info exists ::env(FINAL_LAYOUT)]} { set final $::env(FINAL_LAYOUT) }
 set work_dir $view_dir/check
 file mkdir $work_dir

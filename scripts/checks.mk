@@ -1,9 +1,9 @@
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -exit -threads 4
 OWN_DIR = build/owncheck
-OWN_DEF = build/pnr/8_eco.def
-OWN_SPEF = build/pnr/8_eco.spef
-OWN_NETLIST = build/pnr/8_eco.v
+OWN_DEF = build/pnr/9_fix.def
+OWN_SPEF = build/pnr/9_fix.spef
+OWN_NETLIST = build/pnr/9_fix.v
 OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-share acc-loop
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))

@@ -54,7 +54,7 @@ def read_def(path):
 
 def main():
     parser = argparse.ArgumentParser(description="spare cell clusters: contents, ties and distance from every register")
-    parser.add_argument("def_file", nargs="?", default=os.path.join("build", "pnr", "8_eco.def"))
+    parser.add_argument("def_file", nargs="?", default=os.path.join("build", "pnr", "9_fix.def"))
     parser.add_argument("--limit", type=float, default=DISTANCE_LIMIT_UM)
     args = parser.parse_args()
     places, connections = read_def(args.def_file)

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/csi_predictor.v"
-def = "build/pnr/8_eco.def"
-gds = "build/pnr/8_eco.gds"
+def = "build/pnr/9_fix.def"
+gds = "build/pnr/9_fix.gds"
 
 [[mode]]
 name = "func"
@@ -28,13 +28,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# release 1.1 changes the function at release 1.0's outline, pins and feed points
+# release 1.2 is a metal-only fix on release 1.1's routed layout: spare cells rewired in place of
+# their ties, and only the changed nets routed again, on M1 to M4; every layer above V3 (and V0
+# below M1) is kept as release 1.1 has it
 [frozen]
 start = "build/start/8_eco.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a functional change (the link restart) placed and routed again inside release 1.0's outline, with its pins and feed points"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the clamp of field m made after tape-out with spare cells and metal alone; the nets that the fix changes ran on M1 to M4 already and are routed again there, so only M1 to M4 and V1 to V3 change"
 
-# the feed points are fixed with the outline, and the power grid stage must still write the same ones
+# the feed points are fixed with the outline; the power grid stage of release 1.1, whose grid the fix
+# keeps, must still write the same ones
 [[rebuilt]]
 committed = "signoff/feeds.toml"
-built = "build/pnr/feeds.toml"
+built = "build/start/feeds.toml"
