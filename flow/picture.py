@@ -36,6 +36,7 @@ BACKGROUND = "#ffffff"
 INK = "#202020"
 CLOCK_PIN_COLOR = "#c00000"
 SPARE_COLOR = "#00c000"
+SPARE_USED_COLOR = "#e000e0"
 SPARE = re.compile(r"^spare_(\d+)_")
 
 # clock picture: free-running tree in reds, gated subtrees in blues, trunks wider than leaf nets
@@ -359,7 +360,7 @@ class Canvas:
             elif style == "gate":
                 self.gate(x + 6, y + 5)
             elif style == "spare":
-                self.spare(x + 6, y + 5)
+                self.spare(x + 6, y + 5, color)
             else:
                 self.marker(x + 6, y + 5, style, color)
             self.text(title, x + 16, y + 5, "left", font=NAME_FONT)
@@ -368,9 +369,9 @@ class Canvas:
         half = size / 2
         self.rect(x - half, y - half, x + half, y + half, color)
 
-    def spare(self, x, y):
+    def spare(self, x, y, color=SPARE_COLOR):
         self.marker(x, y, 7, INK)
-        self.marker(x, y, 5, SPARE_COLOR)
+        self.marker(x, y, 5, color)
 
     def gate(self, x, y):
         self.marker(x, y, 6, GATED_TRUNK)
@@ -461,6 +462,17 @@ class Canvas:
             png.write(chunk(b"IEND", b""))
 
 
+def used_spares(layout):
+    # a spare cell is in use once a pin of it is on a net other than its cluster's tie
+    used = set()
+    for name, pins, _ in layout.nets():
+        for inst, _ in pins:
+            match = SPARE.match(inst)
+            if match and name != f"spare_{match.group(1)}_tie_lo" and not inst.endswith("_tie"):
+                used.add(inst)
+    return used
+
+
 def placement(layout, png_path, note):
     # units
     label = assign_units(layout)
@@ -478,6 +490,9 @@ def placement(layout, png_path, note):
     entries = [(title, "swatch", color) for _, title, color in UNITS]
     entries += [("clock tree, buffers", "swatch", OTHER_COLOR), ("fill and taps", "box", CORE_COLOR), ("SRAM macro", "box", MACRO_COLOR),
                 ("spare cell cluster", "spare", SPARE_COLOR)]
+    used = used_spares(layout)
+    if used:
+        entries.append(("spare cluster in use", "spare", SPARE_USED_COLOR))
     canvas = Canvas(layout, len(entries))
     canvas.core()
     colors = {number: color for number, (_, _, color) in enumerate(UNITS)}
@@ -491,10 +506,14 @@ def placement(layout, png_path, note):
         match = SPARE.match(name)
         if match:
             clusters[match.group(1)].append(((left + right) / 2, (bottom + top) / 2))
-    print(f"spare clusters {len(clusters)}, spare cells {sum(len(members) for members in clusters.values())}")
-    for members in clusters.values():
+    print(f"spare clusters {len(clusters)}, spare cells {sum(len(members) for members in clusters.values())}, "
+          f"in use {len(used)}")
+    for cluster, members in clusters.items():
+        in_use = sorted(name for name in used if SPARE.match(name).group(1) == cluster)
+        if in_use:
+            print(f"  cluster {cluster}: {', '.join(in_use)}")
         x, y = canvas.point(sum(m[0] for m in members) / len(members), sum(m[1] for m in members) / len(members))
-        canvas.spare(x, y)
+        canvas.spare(x, y, SPARE_USED_COLOR if in_use else SPARE_COLOR)
     canvas.outline()
     canvas.sides()
     canvas.legend(entries)
