@@ -93,3 +93,18 @@ The plan was reviewed against the requirements before design work, by reading al
      - None needed: link 1 has no pilot in that case, so the expected output is unchanged; the case README says so.
      - ``make release-compare``: the two runs that read config_queue give the same 223 output beats on release 1.0's RTL and on release 1.1's.
 
+   * - U1
+     - The estimator derives m from its Doppler estimate, which can fall outside 3 to 7; a dropped m word left the link on its previous factor, where the nearest supported one tracks better.
+     - medium
+     - Field m is clamped: below 3 is taken as 3 and above 7 as 7, in stream order (release 1.2).
+     - The config_queue case (m of 0, 1, 2, 8, large values and 0xFFFF at every H, and a clamped word behind queued pilots), read by the config_queue and config_interlock runs, which fail unless every clamp row of the interface's table is reached; the model's clamp test.
+   * - U2
+     - A fix after tape-out that places and routes the block again changes every mask and cannot be shown to be the change alone.
+     - high
+     - The clamp is made on release 1.1's routed layout with spare cells and the changed nets alone, on M1 to M4.
+     - Sign-off's frozen check against release 1.1 keeping placement, base layers and clock tree, with changes confined to M1 to M4 and V1 to V3; ``equiv`` and ``rtl`` on the fixed netlist; ``make release-compare``, whose twelve runs of release 1.1 without m words out of range are equal at every port every cycle on both RTLs.
+   * - U3
+     - A decoder that keeps a queued restart across a reset passes every check at the ports, since the init sweep has already written the row that the restart writes.
+     - low
+     - The decoder asserts that the input queue is empty when a reset ends.
+     - The assertion, in every run with a reset; it failed config_interlock on a copy of the decoder that keeps a restart waiting at its head across the reset.

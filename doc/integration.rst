@@ -85,7 +85,28 @@ VSS  M9     25.760, 58.160, 90.560, 133.760, 166.160  25.760, 58.160, 101.360, 1
 Spare cells
 -----------
 
-The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), three NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre. The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters.
+The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), three NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre. The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters, and those with cells in use.
+
+Release 1.2 uses ten spare cells for the clamp of m, all on the decoder's next state of ``config_m``; the layout is otherwise release 1.1's, with the same cells in the same places:
+
+=================  ==========  ====================================  ==============================================================
+cell               cluster     use                                   pins and nets
+=================  ==========  ====================================  ==============================================================
+``spare_12_5``     12          NOR2: a word leaves the head, code    A ``_047169_``, B ``_028749_``, Y ``fix_m_word_c0``
+                               bit 0 set
+``spare_12_8``     12          AOI21 as NOR2: code[15:2] zero, bit   A1, A2 ``_042635_``, B ``_028744_``, Y ``fix_code_zero_high``
+                               1 clear
+``spare_12_2``     12          NAND2: no m word at the head          A ``fix_m_word_c0``, B ``fix_code_zero_high``, Y ``fix_m_hold``
+``spare_12_6``     12          INV: m word at the head               A ``fix_m_hold``, Y ``fix_m_load``
+``spare_12_7``     12          INV: not q[0]                         A ``_019539_``, Y ``fix_m_not_0``
+``spare_12_4``     12          NAND2: q[0] or load                   A ``fix_m_not_0``, B ``fix_m_hold``, Y ``fix_m_keep_0``
+``spare_12_3``     12          NAND2: q[1] or load                   A ``_009379_``, B ``fix_m_hold``, Y ``fix_m_keep_1``
+``spare_12_9``     12          OAI21 as NAND2: no load or v > 7      A1, A2 ``fix_m_load``, B ``_042628_``, Y ``fix_m_high_2``
+``spare_12_10``    12          XNOR2 as INV (B tied low): not q[2]   A ``_019540_``, B ``spare_12_tie_lo``, Y ``fix_m_not_2``
+``spare_21_2``     21          NAND2: q[2] or load                   A ``fix_m_hold``, B ``fix_m_not_2``, Y ``fix_m_keep_2``
+=================  ==========  ====================================  ==============================================================
+
+Here q is ``config_m``, v the value field at the head and load an m word at the head of the queue. The decoder's cells ``_087087_`` and ``_089784_`` (AO33, bits 0 and 1) take ``fix_m_keep_0`` and ``fix_m_keep_1`` on B2, and ``_087088_`` (AO221, bit 2) takes ``fix_m_high_2`` on A1 and ``fix_m_keep_2`` on A2. Left for later changes: cluster 12's flip-flop and BUFx2, cluster 21's flip-flop, two NAND2, NOR2, two INV, AOI21, OAI21, XNOR2 and BUFx2, and the other 22 clusters whole, 278 cells (24 flip-flops). The fix changes wires and vias on M1 to M4 and V1 to V3 only; a fix of this kind after tape-out changes those seven masks and no other.
 
 Scan
 ----
