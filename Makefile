@@ -222,7 +222,7 @@ git archive $(2) | tar -x -C $(1)/tree
 $(MAKE) -C $(1)/tree eco > $(1)/make.log 2>&1 || { tail -30 $(1)/make.log; exit 1; }; \
 echo "$(3) rebuilt in $$(( $$(date +%s) - begin )) s"
 cp $(1)/tree/build/pnr/8_eco.odb $(1)/tree/build/pnr/8_eco.def $(1)/tree/build/pnr/8_eco.v $(1)/tree/build/pnr/8_eco.spef \
-  $(1)/tree/build/pnr/feeds.toml $(1)/
+  $(1)/tree/build/pnr/feeds.toml $(1)/tree/build/pnr/feed_pitch.txt $(1)/
 endef
 
 # release 1.1's routed layout, rebuilt from its own commit, is the start of the metal-only fix (the
@@ -230,7 +230,7 @@ endef
 
 start: $(START_DIR)/8_eco.odb
 
-$(START_DIR)/8_eco.odb $(START_DIR)/8_eco.def $(START_DIR)/8_eco.v $(START_DIR)/8_eco.spef $(START_DIR)/feeds.toml &:
+$(START_DIR)/8_eco.odb $(START_DIR)/8_eco.def $(START_DIR)/8_eco.v $(START_DIR)/8_eco.spef $(START_DIR)/feeds.toml $(START_DIR)/feed_pitch.txt &:
 	$(call rebuild_release,$(START_DIR),$(RELEASE_1_1),release 1.1)
 
 # release 1.0's routed layout, rebuilt from its own commit, is the source of the outline

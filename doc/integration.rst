@@ -106,7 +106,7 @@ cell               cluster     use                                   pins and ne
 ``spare_21_2``     21          NAND2: q[2] or load                   A ``fix_m_hold``, B ``fix_m_not_2``, Y ``fix_m_keep_2``
 =================  ==========  ====================================  ==============================================================
 
-Here q is ``config_m``, v the value field at the head and load an m word at the head of the queue. The decoder's cells ``_087087_`` and ``_089784_`` (AO33, bits 0 and 1) take ``fix_m_keep_0`` and ``fix_m_keep_1`` on B2, and ``_087088_`` (AO221, bit 2) takes ``fix_m_high_2`` on A1 and ``fix_m_keep_2`` on A2. Left for later changes: cluster 12's flip-flop and BUFx2, cluster 21's flip-flop, two NAND2, NOR2, two INV, AOI21, OAI21, XNOR2 and BUFx2, and the other 22 clusters whole, 278 cells (24 flip-flops). The fix changes wires and vias on M1 to M4 and V1 to V3 only; a fix of this kind after tape-out changes those seven masks and no other.
+Here q is ``config_m``, v the value field at the head and load an m word at the head of the queue. The decoder's cells ``_087087_`` and ``_089784_`` (AO33, bits 0 and 1) take ``fix_m_keep_0`` and ``fix_m_keep_1`` on B2, and ``_087088_`` (AO221, bit 2) takes ``fix_m_high_2`` on A1 and ``fix_m_keep_2`` on A2. Left for later changes: cluster 12's flip-flop and BUFx2, cluster 21's flip-flop, two NAND2, NOR2, two INV, AOI21, OAI21, XNOR2 and BUFx2, and the other 22 clusters whole: 254 spare cells (24 of them flip-flops) and the 24 tie cells. The fix changes wires and vias on M1 to M4 and V1 to V3 only; a fix of this kind after tape-out changes those seven masks and no other.
 
 Scan
 ----

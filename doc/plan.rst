@@ -294,7 +294,7 @@ Spare cells
 
 The layout holds 24 clusters of spare cells for metal-only changes. Each cluster has one scan flip-flop (SDFHx1), three NAND2x1, one NOR2x1, two INVx1, one AOI21x1, one OAI21x1, one XNOR2x1 and one BUFx2, from which a register with an enable, a 2:1 mux and a small compare can be built, and one TIELOx1 that ties every input of the cluster low. Outputs are left open. The cells are named ``spare_N_*`` by cluster, stay off the scan chains, and are added after the first global placement, so synthesis never sees them. The 24 clusters hold 288 cells and 31.8 um2, 0.11% of the core. Each cluster is placed at a point chosen over the registers' places (the register farthest from every earlier cluster, then each point moved to the middle of the registers nearest to it), and every register of the logic must lie within 30 um (Manhattan) of a cluster's centre. The gates carry dont_touch; the flip-flops do not, because the clock tree builder stops on a dont_touch flip-flop, and their clock pins are tied, so they are no clock sinks.
 
-Release 1.2's clamp of m is made on release 1.1's routed layout with ten spare cells: nine of cluster 12, the cluster nearest the decoder (its three NAND2, NOR2, two INV, AOI21 wired as a NOR2, OAI21 wired as a NAND2, and XNOR2 with one input left tied, as an inverter), and one NAND2 of cluster 21, the next nearest, since the fix needs five NAND functions and cluster 12 holds four. Cluster 12 keeps its flip-flop and BUFx2; cluster 21 keeps all but one NAND2; the other 22 clusters are untouched, 278 spare cells in all. A cluster with a fourth NAND2, or an AO22 for a mux, would have held the whole fix. The fix changes wires and vias on M1 to M4 only (the integration notes give the cells and nets).
+Release 1.2's clamp of m is made on release 1.1's routed layout with ten spare cells: nine of cluster 12, the cluster nearest the decoder (its three NAND2, NOR2, two INV, AOI21 wired as a NOR2, OAI21 wired as a NAND2, and XNOR2 with one input left tied, as an inverter), and one NAND2 of cluster 21, the next nearest, since the fix needs five NAND functions and cluster 12 holds four. Cluster 12 keeps its flip-flop and BUFx2; cluster 21 keeps all but one NAND2; the other 22 clusters are untouched: 254 spare cells are left (24 of them flip-flops), besides the 24 tie cells. A cluster with a fourth NAND2, or an AO22 for a mux, would have held the whole fix. The fix changes wires and vias on M1 to M4 only (the integration notes give the cells and nets).
 
 The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps over them. Power enters on the M9 straps at landing points of the modem grid, whose pitch is derived from the 3% static drop limit on each of VDD and VSS and is stated in the integration notes. The drop is computed with Liberty power plus 4 mW for each ``fakeram7_256x256`` and 1.5 mW for each ``fakeram7_256x32``, about 45 to 55 mW in all (estimate, on typical-only SRAM views).
 

@@ -204,3 +204,8 @@ set file [open $report_dir/9_fix_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 puts "fix: $violations router violations"
+
+# the power grid is release 1.1's, and so are its feed points, which the views read
+foreach name {feeds.toml feed_pitch.txt} {
+  file copy -force [file dirname $fix_start]/$name $result_dir/$name
+}

@@ -9,6 +9,7 @@ PREFIX = "spare_"
 # each cluster's cells besides its tie, as flow/settings.tcl places them
 MIX = {"SDFHx1": 1, "NAND2x1": 3, "NOR2x1": 1, "INVx1": 2, "AOI21x1": 1, "OAI21x1": 1, "XNOR2x1": 1, "BUFx2": 1}
 TIE = "TIELOx1"
+OUTPUT = {"SDFHx1": "QN", "NAND2x1": "Y", "NOR2x1": "Y", "INVx1": "Y", "AOI21x1": "Y", "OAI21x1": "Y", "XNOR2x1": "Y", "BUFx2": "Y"}
 # the distance that the specification's floorplan section states, Manhattan, from a register's
 # origin to the centre of its nearest cluster
 DISTANCE_LIMIT_UM = 30.0
@@ -53,7 +54,7 @@ def read_def(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="spare cell clusters: contents, ties and distance from every register")
+    parser = argparse.ArgumentParser(description="spare cell clusters: contents, ties, cells in use and distance from every register")
     parser.add_argument("def_file", nargs="?", default=os.path.join("build", "pnr", "9_fix.def"))
     parser.add_argument("--limit", type=float, default=DISTANCE_LIMIT_UM)
     args = parser.parse_args()
@@ -68,6 +69,8 @@ def main():
     if not clusters:
         fail(f"no cell named {PREFIX}* in {args.def_file}")
     centres = []
+    used = []
+    free = 0
     for index, members in sorted(clusters.items()):
         counts = {}
         for _, master, _, _ in members:
@@ -82,10 +85,16 @@ def main():
         for name, master, _, _ in members:
             if name == tie:
                 continue
-            pins = [(inst, pin) for (inst, pin) in connections if inst == name]
-            for inst, pin in pins:
-                if connections[(inst, pin)] != tie_net:
-                    fail(f"{name} pin {pin} is on {connections[(inst, pin)]}, not on its tie's net {tie_net}")
+            pins = {pin: connections[(inst, pin)] for (inst, pin) in connections if inst == name}
+            # a free cell has every pin on its tie and its output open; a cell in use drives a net
+            # of its own from its output
+            if all(net == tie_net for net in pins.values()):
+                free += 1
+                continue
+            output = OUTPUT.get(base(master))
+            if output not in pins or pins[output] == tie_net:
+                fail(f"{name} has inputs off its tie's net {tie_net} but drives no net: {pins}")
+            used.append(f"{name} ({base(master)}: " + ", ".join(f"{pin} {net}" for pin, net in sorted(pins.items())) + ")")
         centres.append((sum(m[2] for m in members) / len(members), sum(m[3] for m in members) / len(members)))
 
     # every register of the logic to its nearest cluster
@@ -100,7 +109,9 @@ def main():
     if worst > args.limit:
         far = sum(1 for d in distances if d > args.limit)
         fail(f"{far} registers lie farther than the limit ({summary})")
-    print(f"SPARES PASS: {summary}")
+    for line in used:
+        print(f"in use: {line}")
+    print(f"SPARES PASS: {summary}; {len(used)} spare cells in use, {free} free")
 
 
 if __name__ == "__main__":
