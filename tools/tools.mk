@@ -9,6 +9,8 @@ SIM_VERSION = $(SIM) --version
 EQUIV_VERSION = $(EQUIV) --version
 
 PNR_RUN = $(PNR) -no_init -exit -threads 4
+# the fix stage's hook, which holds the changed nets to the fix's layers
+FIX_HOOKS = FIX_ROUTING_HOOK=tools/fix_routing.tcl
 
 # synthesis
 $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v &: $(STAMPS)/synth.sha256
