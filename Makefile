@@ -54,7 +54,7 @@ $(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) flow/settings.tcl fl
 $(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/finish.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,eco,$(PNR_DIR)/7_final.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/eco.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,fix,$(START_DIR)/8_eco.odb $(START_DIR)/8_eco.spef $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/fix.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,fix,$(START_DIR)/8_eco.odb $(START_DIR)/8_eco.spef $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/fix.tcl tools/fix_routing.tcl,$(PNR_VERSION)))
 
 # synthesis and equivalence
 synth: $(SYNTH_NETLIST)
@@ -117,7 +117,7 @@ $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def $(PNR_DIR)/8_eco.v $(PNR_DIR)/8_eco.sp
 $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(STAMPS)/fix.sha256
 	@mkdir -p $(PNR_DIR)
 	@begin=$$(date +%s); \
-	FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) FIX_START=$(START_DIR)/8_eco \
+	FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) FIX_START=$(START_DIR)/8_eco $(FIX_HOOKS) \
 	  $(PNR_RUN) flow/fix.tcl > $(PNR_DIR)/9_fix.log 2>&1 || { tail -30 $(PNR_DIR)/9_fix.log; exit 1; }; \
 	echo "fix stage: $$(( $$(date +%s) - begin )) s"
 	@grep "^fix: [0-9]" $(PNR_DIR)/9_fix.log

@@ -167,7 +167,11 @@ foreach name [lsort [dict keys $touched]] {
   odb::dbWire_destroy $wire
 }
 puts "fix: [dict size $touched] nets to route: [lsort [dict keys $touched]]"
-set_net_routing -layers $fix_bottom_layer-$fix_top_layer [get_nets [lsort [dict keys $touched]]]
+# OpenROAD has no command that gives one net its layers, so a hook of the router's own (FIX_ROUTING_HOOK)
+# holds the changed nets to the fix's layers; without it they would climb to M7 over the decoder
+set fix_nets [lsort [dict keys $touched]]
+if {![info exists ::env(FIX_ROUTING_HOOK)]} { fail "no FIX_ROUTING_HOOK to hold the changed nets to $fix_bottom_layer-$fix_top_layer" }
+source $::env(FIX_ROUTING_HOOK)
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -output_drc $report_dir/9_fix_drc.rpt -verbose 1
 
