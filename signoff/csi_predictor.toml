@@ -1,5 +1,9 @@
 include = ["signoff/csi_predictor.limits.toml", "signoff/feeds.toml"]
 design = "design.json"
+# The equivalence check of the fixed netlist against the RTL synthesized again meets two syntheses of
+# the MAC units' multipliers, which differ in structure: at patience 1 the products of unit 0 were
+# undecided at 50 registers, at 4 at 22 (help: patience multiplies every tool's time-out)
+patience = 12
 
 [files]
 synth = "build/synth/csi_predictor.v"
