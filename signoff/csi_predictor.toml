@@ -1,9 +1,10 @@
 include = ["signoff/csi_predictor.limits.toml", "signoff/feeds.toml"]
 design = "design.json"
 # The equivalence check of the fixed netlist against the RTL synthesized again meets two syntheses of
-# the MAC units' multipliers, which differ in structure: at patience 1 the products of unit 0 were
-# undecided at 50 registers, at 4 at 22 (help: patience multiplies every tool's time-out)
-patience = 12
+# unit 0's multipliers that differ in structure: at patience 1, 50 of its product registers were
+# undecided, at 4 and at 12 the same 22 (the engine's conflict limit does not grow), so 4 is kept
+# (help: patience multiplies every tool's time-out); tb/pending holds the rest as a tool item
+patience = 4
 
 [files]
 synth = "build/synth/csi_predictor.v"
