@@ -25,9 +25,9 @@ file                              content
 
 Each constraint file stands alone and reads no other file. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so each file holds the arrival at its own corner inside its port delays and keeps the clock propagated. On the final netlist and SPEF, every port slack under these files equals the one under the committed constraints within 0.5 ps. scripts/check_views.tcl checks every file in the table, and ``make views`` fails on any miss.
 
-Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.1 layout (commit ce61fcd) give every port slack of the final layout within 0.4 ps at TT and FF. At SS the largest difference is the hold slack of ``out_ready``, which the view puts 2.4 ps below the layout's (41.8 against 44.3 ps), over the view check's tolerance of 2.0 ps and on the pessimistic side; the release-1.0 views were within 0.7 ps at every corner. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
+Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.2 layout (commit 1466a59) give every port slack of the final layout within 0.4 ps at TT and FF, as release 1.1's did. At SS the largest difference is the hold slack of ``out_ready``, which the view puts 2.4 ps below the layout's (41.8 against 44.3 ps), over the view check's tolerance of 2.0 ps and on the pessimistic side; the release-1.0 views were within 0.7 ps at every corner. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
 
-The views are made and checked as follows. Every file comes from the database after the ECO stage (8_eco), which is the layout that sign-off judges.
+The views are made and checked as follows. Every file comes from the database after the fix stage (9_fix, release 1.1's layout with release 1.2's metal-only fix), which is the layout that sign-off judges.
 
 ==========================  ======================================================  ==========================================================
 files                       made by                                                 checked by
@@ -35,8 +35,8 @@ files                       made by                                             
 GDS                         flow/gds.py, the kit's cell and SRAM layouts merged     sign-off's DRC and LVS; the view check compares its top cell and size with the LEF
 LEF                         flow/views.tcl (abstract of the final layout)           the view check: outline equal to the die, pin edges and layers as the floorplan places them, supply pins carrying every feed point
 Liberty, SS, TT and FF      flow/views.tcl, one corner a session                    the view check: each view's port timing under its corner's constraints against the layout's slack at every port (within 0.7 ps) and against the budgets
-netlist                     the ECO stage (8_eco.v), copied                         sign-off's gate-level simulation of the final layout's netlist; the view check compares its ports with the LEF and Liberty
-SPEF                        the ECO stage's extraction (8_eco.spef), copied         the view check: every net with a load is annotated
+netlist                     the fix stage (9_fix.v), copied                         sign-off's gate-level simulation of the final layout's netlist; the view check compares its ports with the LEF and Liberty
+SPEF                        the fix stage's extraction (9_fix.spef), copied         the view check: every net with a load is annotated
 constraints                 flow/views_sdc.tcl, one mode and corner a session       the view check: no file reads another, and every port slack equals the committed constraints' (within 0.001 ps)
 feed points                 flow/views.tcl from the power grid stage's points       the view check: every point lies on an M9 supply pin of its net in the LEF
 ==========================  ======================================================  ==========================================================
@@ -44,7 +44,7 @@ feed points                 flow/views.tcl from the power grid stage's points   
 Clock and reset
 ---------------
 
-``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.1 at commit ce61fcd), measured from the ``core_clk`` port.
+``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.2 at commit 1466a59; the fix leaves the tree as release 1.1 has it), measured from the ``core_clk`` port.
 
 ======  ====================  ======================  ==============  =====================
 corner  mean arrival (ps)     register arrivals (ps)  insertion (ps)  skew (ps)
@@ -116,9 +116,9 @@ Eight chains run between ``scan_in[i]`` and ``scan_out[i]``, with lengths within
 Estimates
 ---------
 
-The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (48,774 cells before scan, clock tree and repair, in release 1.1).
+The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (48,774 cells before scan, clock tree and repair, in release 1.1, whose netlist release 1.2 keeps).
 
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.1 at commit ce61fcd) is SIGNOFF OPEN with one open check: the testbench catches 25 of 30 drawn mutants, where 26 are required. The five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. The hand-off view check fails on ``out_ready``'s hold at SS, as above. Every other check of the sign-off, and every check of the project's own, passes on the delivered layout.
+The block is not signed off. Its whole sign-off (release-1.2 at commit 1466a59) is SIGNOFF OPEN with two open checks, both held as tool items. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. The equivalence check of the fixed netlist against the RTL synthesized again leaves 50 registers of unit 0's multipliers undecided; their fan-in cones are release 1.1's cell for cell, which release 1.1's equivalence check proved against the same RTL. The hand-off view check fails on ``out_ready``'s hold at SS, as above. Every other check of the sign-off, and every check of the project's own, passes on the delivered layout.

@@ -129,3 +129,9 @@ release 1.1        100           138 s     0 of 5                        ``--cpu
 The first row is the mutants check inside release 1.0's whole sign-off, which shared the machine with the other checks. The screen runs two proofs on each survivor, ABC's ``dprove`` under ``prlimit --cpu=20`` and ``pdr`` under ``prlimit --cpu=17``, and these limits stayed the same at every patience tried. The ``dprove`` logs of the five survivors are empty, since the process was stopped at its limit, and each ``pdr`` log ends in its frame list after 12 to 15 s. No survivor was decided and none was replaced, so the replacements have no verdict to record. Patience 100 was the last value tried, since 30 times and 100 times the limit gave the same command lines as the default.
 
 Because no value decided anything, the configuration carries no ``patience`` setting. The mutants row in tb/pending now starts with "tool:": the help says that patience raises every time-out, but the screen's limits stay fixed, so it cannot finish on this design. ``make mutant-proofs`` stands in for mutants 17, 19 and 22. Its proof for 22 is the screen's own rule (no output changes from a zero start, at the renormalization, which holds the whole change), so a screen that finished could replace 22 with a new draw. Mutants 14 and 25 need invariants of the whole MAC array and remain unproved.
+
+Release 1.2: the clamp's RTL on sign-off 1.6d
+---------------------------------------------
+
+The mutants row was tried again with sign-off 1.6d on release 1.2's RTL, alone (133 s, patience 1) and inside release-1.2's whole sign-offs at patience 12 (4646e32) and 4 (1466a59). Each gave 25 of 30 and 18 of 20 in control, with the same five survivors as releases 1.0 and 1.1 and the same limits in each proof's command line (``prlimit --cpu=20`` on 52 proofs and ``--cpu=17`` on 11 in the lone run). The row keeps its "tool:" reason. Release 1.2's configuration carries ``patience = 4`` for the equivalence check (runs/release-1.2.rst), which changes nothing here.
+

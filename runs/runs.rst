@@ -186,3 +186,73 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,449, 54.30%
      - release-1.1.rst, mutants.rst
+   * - fix-trial-m5 (fix stage, detailed router held to M2-M5)
+     - uncommitted, before e98b177
+     - fix stage, stopped at extraction
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,506, with 3,457 nets above M5 routed anew
+     - 8,449, 54.30%
+     - release-1.2.rst
+   * - fix-trial-m7 (fix stage, router on M2-M7)
+     - uncommitted, before e98b177
+     - fix stage
+     - +17.4
+     - 0
+     - +8.6
+     - 0
+     - 0, but changed nets on M1 to M7
+     - 8,449, 54.30%
+     - release-1.2.rst
+   * - fix-trial-held (every other net dont_touch, router on M2-M4)
+     - uncommitted, before e98b177
+     - fix stage, stopped at extraction
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 30,208, with 6,899 nets routed anew
+     - 8,449, 54.30%
+     - release-1.2.rst
+   * - fix (nets held to M2-M4 by the router's own command)
+     - e98b177, 8617e8b
+     - fix stage, GDS, partial sign-off (frozen, layout checks, bench, gatesim, rtl; equiv undecided at patience 1 and 4)
+     - +17.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,449, 54.30%
+     - release-1.2.rst
+   * - release-1.2, first attempt (make signoff from empty, clone outside the work folder)
+     - 4646e32
+     - stopped during sign-off: the lock check found no lock beside the clone
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 8,449, 54.30%
+     - release-1.2.rst
+   * - release-1.2, second attempt (make signoff from empty, patience 12)
+     - 4646e32
+     - fix, GDS, views (one miss), sign-off (FAIL: equiv undecided on 22 registers), own checks
+     - +17.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,449, 54.30%
+     - release-1.2.rst
+   * - release-1.2 (make signoff from empty)
+     - 1466a59
+     - fix, GDS, views (one miss), sign-off (OPEN: mutants, equiv), own checks
+     - +17.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,449, 54.30%
+     - release-1.2.rst, mutants.rst

@@ -2,7 +2,8 @@ include = ["signoff/csi_predictor.limits.toml", "signoff/feeds.toml"]
 design = "design.json"
 # The equivalence check of the fixed netlist against the RTL synthesized again meets two syntheses of
 # unit 0's multipliers that differ in structure: at patience 1, 50 of its product registers were
-# undecided, at 4 and at 12 the same 22 (the engine's conflict limit does not grow), so 4 is kept
+# undecided, at 4 and at 12 the same 22 (the engine's conflict limit does not grow), so 4 is kept;
+# release-1.2's run at 4 left 50 again, so the count varies between runs
 # (help: patience multiplies every tool's time-out); tb/pending holds the rest as a tool item
 patience = 4
 
