@@ -69,7 +69,7 @@ The change is the clamp alone, shown four ways:
 
 - ``make release-compare`` ran release 1.1's testbench and cases on release 1.1's RTL and on release 1.2's and compared every port at every edge, with the m words out of range taken out of a filtered copy of the cases (four words, all in config_queue; tests/release_compare/README.rst): all twelve runs were equal cycle for cycle. The same comparison against release 1.0 gave ten runs equal cycle for cycle and the two config_queue runs equal in their output beats. Release 1.1's cases cannot show the clamp even unfiltered, since their four words end at 0xFFFF, which the clamp takes to 7, the m that release 1.1 keeps.
 - Sign-off's rtl check passed on the fixed netlist against release 1.2's RTL, with 749 of 29,524 compare points resting on 20,000 random cycles, as in earlier releases. The registers that its points.txt lists as undecided lie in the MAC units' products and combines, the state pipeline's ``forget_result``, the array's operand words, the reciprocal and the renormalization, arithmetic that the fix does not touch.
-- Sign-off's equivalence check against release 1.2's RTL synthesized again proved every output and 9,588 of the 9,638 registers and left 50 undecided in the release run: unit 0's ``product_ii[9]`` to ``[31]`` and ``product_ir[5]`` to ``[31]``. Synthesis of the new RTL built that multiplier with another structure than release 1.1's netlist, which the fix keeps, and the check's engine stops at a fixed conflict limit (``&fraig`` and ``&sat -C 50000`` in its command line). Patience 1 left 50 registers undecided (product_ii and product_ir of unit 0, 730 s, in a partial run), patience 4 and patience 12 the same 22 (37 and 51 minutes, the second in the attempt at 4646e32), so patience 4 is kept and the rest is a tool item in tb/pending. In the release run the check, at patience 4, left 50 again (2,661 s; the continuous-integration run and the other sign-off's own checks shared the machine for part of it, as other runs did for the run at patience 4 before), so the count varies between runs and the registers of the smaller set are always among it. tb/pending's row, written before the release run, gave 22; it now gives both figures. The own check equiv-cones stands in: the fan-in cones of the undecided registers (50 in the release run, 19,310 cone cells counted register by register; 22 and 8,193 at 4646e32) are cell for cell and pin for pin those of release 1.1's routed netlist, whose equivalence check against the same MAC unit RTL passed in release-1.1; the check fails on the fix's own ``config_m`` cone and on a copy with one input moved in a product cone. The project's own equivalence run (``make equiv``, the equivalence checker with synthesis's stage hints) proves the new synthesized netlist equal to the new RTL. Run on the fixed netlist against the RTL, with release 1.1's stage hints, the same checker gave no answer within its 3,600 s budget.
+- Sign-off's equivalence check against release 1.2's RTL synthesized again proved every output and 9,588 of the 9,638 registers and left 50 undecided in the release run: unit 0's ``product_ii[9]`` to ``[31]`` and ``product_ir[5]`` to ``[31]``. Synthesis of the new RTL built that multiplier with another structure than release 1.1's netlist, which the fix keeps, and the check's engine stops at a fixed conflict limit (``&fraig`` and ``&sat -C 50000`` in its command line). Patience 1 left 50 registers undecided (product_ii and product_ir of unit 0, 730 s, in a partial run), patience 4 and patience 12 the same 22 (37 and 51 minutes, the second in the attempt at 4646e32), so patience 4 is kept and the rest is a tool item in tb/pending. In the release run the check, at patience 4, left 50 again (2,661 s; the continuous-integration run and the other sign-off's own checks shared the machine for part of it, as other runs did for the run at patience 4 before), so the count varies between runs and the registers of the smaller set are always among it. tb/pending's row, written before the release run, gave 22; it now gives both figures. The own check equiv-cones stands in: the fan-in cones of the undecided registers (50 in the release run, 19,310 cone cells counted register by register; 22 and 8,193 at 4646e32) are cell for cell and pin for pin those of release 1.1's routed netlist, whose equivalence check against the same MAC unit RTL passed in release-1.1 and passed again after this release run, with sign-off 1.6d on the release run's rebuilt release-1.1 tree (``signoff run --only equiv`` there, 42 s; the RTL of the MAC units is unchanged since ce61fcd, where only rtl/decoder.sv differs); the check fails on the fix's own ``config_m`` cone and on a copy with one input moved in a product cone. The project's own equivalence run (``make equiv``, the equivalence checker with synthesis's stage hints) proves the new synthesized netlist equal to the new RTL. Run on the fixed netlist against the RTL, with release 1.1's stage hints, the same checker gave no answer within its 3,600 s budget.
 - The fix stage's own comparison and sign-off's frozen check: only the 22 nets that the fix names changed, and no cell. The cones of all registers but ``config_m`` are therefore release 1.1's.
 
 The testbench reads the new config_queue case in the config_queue and config_interlock runs, which reach every clamp row of the interface's table (0, 1 and 2 taken as 3, 8 up to 0xFFFF taken as 7, a clamped word behind queued pilots) at every H and fail otherwise; with release 1.1's decoder both runs fail at output beat 94. Gate-level simulation of all twelve runs passed on the fixed netlist and on the synthesized one. Coverage is 98.2% of lines and 96.1% of branches. The decoder's new assertion, that its queue is empty as a reset ends, passes in every run and failed config_interlock on a copy of the decoder that keeps a waiting restart across a reset, the bench weakness listed at release 1.1.
