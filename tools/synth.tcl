@@ -43,6 +43,19 @@ set_design_rules -same_polarity
 set_reset_inputs core_rst_n
 set_thread_count 8
 
+# units
+# Each unit is mapped on its own and flattened only when written, so that a change inside one
+# unit leaves the cells of the others as they were; the border times come from a committed file
+# of an earlier run, since the neighbours of a changed unit are built again as its times move.
+set units {decoder sequencer history state_pipeline mac_array mac_unit reciprocal output_buffer}
+set_keep_hierarchy -ports {*}$units
+set borders [file join [file dirname [info script]] synth_borders.txt]
+if {[info exists ::env(SYNTH_BORDERS)]} { set borders $::env(SYNTH_BORDERS) }
+
+# clock gates on register banks of 16 bits or more that load through an enable
+# The scan enable pin of each new gate is tied low here and joined to scan_en in layout.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16 -free_trees
+
 read_rtl -top csi_predictor {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -51,9 +64,13 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "clock gates kept: [llength $clock_gates]"
 set_dont_touch $clock_gates
 
-synthesize -effort high -stages $out_dir/stages
+set border_options {}
+if {[file exists $borders]} { set border_options [list -borders $borders] }
+synthesize -effort high -content_names -stages $out_dir/stages {*}$border_options
+report_borders > $out_dir/borders.txt
 
-write_netlist $out_dir/csi_predictor.v
+write_netlist -flat -paths $out_dir/csi_predictor.v
+write_netlist $out_dir/units.v
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
