@@ -299,3 +299,84 @@ Release 1.2's clamp of m is made on release 1.1's routed layout with ten spare c
 The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps over them. Power enters on the M9 straps at landing points of the modem grid, whose pitch is derived from the 3% static drop limit on each of VDD and VSS and is stated in the integration notes. The drop is computed with Liberty power plus 4 mW for each ``fakeram7_256x256`` and 1.5 mW for each ``fakeram7_256x32``, about 45 to 55 mW in all (estimate, on typical-only SRAM views).
 
 Vt: LVT is the main library and gives the flip-flops and clock buffers. SLVT is used only where timing needs it and stays at or under 28% of cells.
+
+Power
+-----
+
+Power is judged on the sustained workload (the testbench's ``workload`` run, 13.5 us) at TT, with the activity of a simulation of the final netlist and the parasitics of the final layout, as sign-off measures it. Sign-off adds 4.0 mW to each ``fakeram7_256x256`` and 1.5 mW to each ``fakeram7_256x32`` on top of their Liberty power, 14.0 mW in all, so the SRAM macros' part is an estimate. Standard-cell power is sign-off's figure less the macros' part. Release 1.3 must bring it at least 10% below release 1.2's 13.22 mW, to 11.90 mW or less, so that ``power_mw`` is at most 28.38 mW, with setup, hold, the clock tree, the SLVT share, drop, routing and the function held as before. ``make power-report`` splits a sign-off run's power by group, by unit and by register bank (scripts/power_report.py), with each cell's leakage at SS 0.63 V 100 C for the same pin duties.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2's standard cells had no power plan. Its split, from the run release-1.2 (commit 1466a59), is below; runs/power-release-1.2.rst lists every register bank.
+
+====================  =============  ==============  ===============  ==========  =====================
+group                 internal (mW)  switching (mW)  leakage TT (mW)  total (mW)  leakage SS 100 C (mW)
+====================  =============  ==============  ===============  ==========  =====================
+clock network         0.866          2.033           0.002            2.902       0.021
+registers             6.910          0.279           0.014            7.203       0.096
+combinational logic   0.990          2.068           0.062            3.120       0.449
+SRAM macros, Liberty  1.704          0.003           0.773            2.480       0.773
+SRAM macros, stated                                                   14.000
+total                 10.470         4.383           0.852            29.704      1.339
+====================  =============  ==============  ===============  ==========  =====================
+
+====================================  =============  ==============  ===============  ==========  =====================
+unit                                  internal (mW)  switching (mW)  leakage TT (mW)  total (mW)  leakage SS 100 C (mW)
+====================================  =============  ==============  ===============  ==========  =====================
+decoder                               0.249          0.018           0.001            0.269       0.007
+sequencer                             0.104          0.013           0.000            0.117       0.002
+history                               0.199          0.038           0.000            0.237       0.004
+state pipeline                        0.793          0.189           0.031            1.013       0.223
+MAC units 0 to 3                      3.843          2.287           0.037            6.169       0.256
+MAC array control                     1.354          0.755           0.004            2.113       0.038
+reciprocal                            0.392          0.079           0.003            0.474       0.021
+output buffer                         1.440          0.048           0.001            1.489       0.010
+clock tree above the gates            0.391          0.950           0.000            1.341       0.003
+SRAM macros                           1.704          0.003           0.773            16.480      0.773
+ties, spares, port buffers            0.001          0.003           0.000            0.004       0.002
+total                                 10.470         4.383           0.852            29.704      1.339
+====================================  =============  ==============  ===============  ==========  =====================
+
+Cells that carry a unit's name belong to it, and the rest join the unit of their neighbours in the netlist. Clock buffers below a clock gate count with the gate's unit.
+
+The registers draw more than half of the standard-cell power, almost all of it internal power of clock pins that toggle every cycle. 6,767 of the 9,632 flip-flops sat behind the clock gates of the RTL (the MAC units, whose gates are open 95% of the cycles, the context words by depth, open 13 to 51% of the cycles, and the state pipeline's read and write registers). The rest ran on the free clock, and the largest of those banks load seldom through a hold multiplexer:
+
+==============================  ====  ============================  ======================  ==========
+register bank                   bits  clocking                      data changes per cycle  power (mW)
+==============================  ====  ============================  ======================  ==========
+``u_output.fifo_entry``         1344  free, hold mux                0.0024                  1.360
+``u_mac_array`` context words   2592  RTL gate by depth, hold mux   0.0058 to 0.0160        0.948
+``u_state.u_renorm.parts1``     256   free                          0.0022                  0.274
+``u_state.u_renorm.parts_out``  256   free, hold mux                0.0022                  0.273
+``u_decoder.queue_entry``       168   free, hold mux                0.0068                  0.170
+``u_history.bank_sample``       128   free, hold mux                0.0080                  0.137
+``u_reciprocal`` g1, g2, in_q   136   free                          0.0509 to 0.0753        0.160
+==============================  ====  ============================  ======================  ==========
+
+Data changes per cycle are the output's toggles per clock period. An idle flip-flop on the free clock draws about 1.0 uW here, and one behind a closed gate about 0.07 uW.
+
+Plan
+~~~~
+
+The measures were weighed on these tables before the layout was made again. Their expected savings are estimates from the tables.
+
+=====================================  ==================  ===============================================================
+measure                                expected saving     reason
+=====================================  ==================  ===============================================================
+clock gates inferred in synthesis      about 2 mW          the free banks with an enable above hold 2.0 mW of clock power
+                                                           and the context words another 0.9 mW; about 340 gates of
+                                                           16 bits or more cost about 0.3 mW of their own
+units mapped apart                     about -0.3 mW       equal registers of two units can no longer be merged (about
+                                                           330 more flip-flops); the cost of fixes that stay in one unit
+threshold swaps after routing          under 0.05 mW       standard-cell leakage is 0.08 mW at TT; it is 0.57 mW at SS
+                                                           100 C, where swaps count most
+downsizing after routing               0.1 to 0.2 mW       repair buffers and cells sized up for paths that end with
+                                                           slack
+smaller clock buffers at the leaves    0.1 to 0.3 mW       internal power of the tree, against insertion delay and skew
+operand isolation in the MAC units     none taken          the units' gates are open 95% of the cycles
+RTL gates on the free banks without    about 0.4 mW        ``parts1`` and the reciprocal's registers have no enable in
+an enable                                                  the RTL; not taken while the other measures meet the target
+=====================================  ==================  ===============================================================
+
+The clock gates use the same ICG cell as the RTL's gates. Synthesis ties their scan enable low, and layout joins it to ``scan_en`` in the scan stage, so every register shifts in the ``shift`` mode. Only banks of 16 bits or more get a gate, so the control registers stay on the free clock.

@@ -53,3 +53,16 @@ own-equiv-cones:
 
 own-acc-loop:
 	$(call own_check,acc_loop,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/acc_loop.tcl,ACC LOOP)
+# power by group, unit and register bank from the last whole sign-off, with each cell's leakage at SS
+POWER_DIR = build/power
+POWER_SIGNOFF = build/signoff/$(TOP)
+POWER_RUN ?= $(shell git rev-parse --short HEAD)
+.PHONY: power-report
+power-report:
+	@mkdir -p $(POWER_DIR)
+	@DEF=$(FINAL).def ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl LEAKAGE_TSV=$(POWER_DIR)/leakage_ss.tsv \
+	  $(OPENROAD) scripts/leakage_ss.tcl > $(POWER_DIR)/leakage_ss.log 2>&1 \
+	  || { grep -v "STA-1212\|^\[INFO ODB" $(POWER_DIR)/leakage_ss.log | tail -n 20; exit 1; }
+	@grep "^LEAKAGE" $(POWER_DIR)/leakage_ss.log
+	$(PYTHON) scripts/power_report.py $(POWER_SIGNOFF) $(FINAL).v --config $(CONFIG) \
+	  --leakage-ss $(POWER_DIR)/leakage_ss.tsv --run "$(POWER_RUN)" --out $(POWER_DIR)/power_report.rst
