@@ -4,7 +4,7 @@ DESIGN_JSON = design.json
 CONFIG = signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place cts route final eco fix gds picture views start release-1.0 outline model cases tests units num-mac mutant-proofs release-compare bench lint ci signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final eco power gds picture views start release-1.0 outline model cases tests units num-mac mutant-proofs release-compare bench lint ci signoff clean FORCE
 
 all: gds
 
@@ -29,7 +29,7 @@ EQUIV_DIR = build/equiv
 EQUIV_NETLIST = $(SYNTH_NETLIST)
 BENCH_DIR = build/bench
 PNR_DIR = build/pnr
-RELEASE_1_1 = ce61fcd59b019a881b4aec378342e3de75920c68
+RELEASE_1_2 = 1466a5976b6b82bc97ef99fda84e5ed75457324f
 START_DIR = build/start
 
 # stage stamps
@@ -44,7 +44,7 @@ endef
 
 include tools/tools.mk
 
-$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth_borders.txt tools/tools.mk,$(SYNTH_VERSION)))
 $(eval $(call stamp,equiv,$(SYNTH_DIR)/reference.v $(EQUIV_NETLIST) tools/tools.mk,$(EQUIV_VERSION)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/outline.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl,$(PNR_VERSION)))
@@ -54,7 +54,7 @@ $(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) flow/settings.tcl fl
 $(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/finish.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,eco,$(PNR_DIR)/7_final.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/eco.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,fix,$(START_DIR)/8_eco.odb $(START_DIR)/8_eco.spef $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/fix.tcl tools/fix_routing.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,power,$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/power.tcl,$(PNR_VERSION)))
 
 # synthesis and equivalence
 synth: $(SYNTH_NETLIST)
@@ -74,10 +74,10 @@ final: $(PNR_DIR)/7_final.odb
 
 eco: $(PNR_DIR)/8_eco.odb
 
-# the layout handed over: release 1.1's routed layout with the metal-only fix
-FINAL = $(PNR_DIR)/9_fix
+# the layout handed over: the routed layout after power recovery
+FINAL = $(PNR_DIR)/9_power
 
-fix: $(FINAL).odb
+power: $(FINAL).odb
 
 gds: $(FINAL).gds
 
@@ -113,14 +113,8 @@ $(PNR_DIR)/7_final.odb $(PNR_DIR)/7_final.spef &: $(STAMPS)/final.sha256
 $(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.def $(PNR_DIR)/8_eco.v $(PNR_DIR)/8_eco.spef &: $(STAMPS)/eco.sha256
 	$(call pnr_stage,eco,8_eco)
 
-# The fix starts from release 1.1's layout (make start) and runs after its last stage.
-$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(STAMPS)/fix.sha256
-	@mkdir -p $(PNR_DIR)
-	@begin=$$(date +%s); \
-	FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) FIX_START=$(START_DIR)/8_eco $(FIX_HOOKS) \
-	  $(PNR_RUN) flow/fix.tcl > $(PNR_DIR)/9_fix.log 2>&1 || { tail -30 $(PNR_DIR)/9_fix.log; exit 1; }; \
-	echo "fix stage: $$(( $$(date +%s) - begin )) s"
-	@grep "^fix: [0-9]" $(PNR_DIR)/9_fix.log
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef &: $(STAMPS)/power.sha256
+	$(call pnr_stage,power,9_power)
 
 $(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
 	$(PYTHON) flow/gds.py $(TOP) $< $@
@@ -213,25 +207,26 @@ ci: lint tests
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 
-# a released layout rebuilt from its own commit: $(1) the folder, $(2) the commit, $(3) the release's name
+# a released layout rebuilt from its own commit: $(1) the folder, $(2) the commit, $(3) the release's name,
+# $(4) the target, $(5) the files to keep
+# A release that rebuilds an older one inside its own tree finds the commits in this repository.
 define rebuild_release
 rm -rf $(1)
 mkdir -p $(1)/tree
 git archive $(2) | tar -x -C $(1)/tree
 @begin=$$(date +%s); \
-$(MAKE) -C $(1)/tree eco > $(1)/make.log 2>&1 || { tail -30 $(1)/make.log; exit 1; }; \
+GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(1)/tree $(4) > $(1)/make.log 2>&1 || { tail -30 $(1)/make.log; exit 1; }; \
 echo "$(3) rebuilt in $$(( $$(date +%s) - begin )) s"
-cp $(1)/tree/build/pnr/8_eco.odb $(1)/tree/build/pnr/8_eco.def $(1)/tree/build/pnr/8_eco.v $(1)/tree/build/pnr/8_eco.spef \
-  $(1)/tree/build/pnr/feeds.toml $(1)/tree/build/pnr/feed_pitch.txt $(1)/
+cp $(addprefix $(1)/tree/,$(5)) $(1)/
 endef
 
-# release 1.1's routed layout, rebuilt from its own commit, is the start of the metal-only fix (the
-# last stage, flow/fix.tcl) and of sign-off's frozen check; RELEASE_1_1 and START_DIR stand above
+# release 1.2's routed layout (release 1.1's with the metal-only fix), rebuilt from its own commit, is the
+# start of sign-off's frozen check
 
-start: $(START_DIR)/8_eco.odb
+start: $(START_DIR)/9_fix.def
 
-$(START_DIR)/8_eco.odb $(START_DIR)/8_eco.def $(START_DIR)/8_eco.v $(START_DIR)/8_eco.spef $(START_DIR)/feeds.toml $(START_DIR)/feed_pitch.txt &:
-	$(call rebuild_release,$(START_DIR),$(RELEASE_1_1),release 1.1)
+$(START_DIR)/9_fix.odb $(START_DIR)/9_fix.def $(START_DIR)/9_fix.v $(START_DIR)/9_fix.spef &:
+	$(call rebuild_release,$(START_DIR),$(RELEASE_1_2),release 1.2,fix,$(addprefix build/pnr/9_fix.,odb def v spef))
 
 # release 1.0's routed layout, rebuilt from its own commit, is the source of the outline
 RELEASE_1_0 = 22adb55fd3c849101991f8c4d3e14518986ea7d2
@@ -240,7 +235,7 @@ RELEASE_1_0_DIR = build/release-1.0
 release-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 
 $(RELEASE_1_0_DIR)/8_eco.def:
-	$(call rebuild_release,$(RELEASE_1_0_DIR),$(RELEASE_1_0),release 1.0)
+	$(call rebuild_release,$(RELEASE_1_0_DIR),$(RELEASE_1_0),release 1.0,eco,$(addprefix build/pnr/8_eco.,odb def v spef) build/pnr/feeds.toml build/pnr/feed_pitch.txt)
 
 outline: $(RELEASE_1_0_DIR)/8_eco.def
 	$(PYTHON) scripts/freeze_outline.py $< flow/outline.tcl \
@@ -249,7 +244,7 @@ outline: $(RELEASE_1_0_DIR)/8_eco.def
 # the project's tests, then the whole sign-off from a clean build and the project's own checks
 # A failed view check does not stop the sign-off and the own checks; the target fails at the end.
 signoff: lint tests
-	$(MAKE) synth gds
+	$(MAKE) synth gds start
 	@status=0; \
 	$(MAKE) views || { echo "view check failed"; status=1; }; \
 	signoff run $(CONFIG) || status=1; \

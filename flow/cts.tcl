@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 puts "macro clock pins taken off the tree: [llength $detached]"
 
 # tree
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
 
 # macro clock pins on the register tree
@@ -47,7 +47,7 @@ set leaves {}
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $buffer_master} { continue }
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} { continue }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
       lassign [$driver getAvgXY] found x y
@@ -98,7 +98,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     incr loads
-    if {[[$iterm getInst] getMaster] ne $buffer_master} { set only_buffers 0 }
+    if {[[[$iterm getInst] getMaster] getName] ni $clock_buffers} { set only_buffers 0 }
   }
   if {$loads && $only_buffers} {
     assign_ndr -ndr $clock_trunk_rule -net [$net getName]

@@ -37,5 +37,44 @@ if {[llength $missing] > 0} {
   error "every flop must be scanned"
 }
 
+# scan enable of the clock gates
+# Gates that synthesis adds come with their scan enable tied low; in shift they must pass the
+# clock, so each joins scan_en, and ties left without a load go. The gates of the RTL keep theirs,
+# the SRAMs' on purpose tied low.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match $inferred_gates [$inst getName]]} { continue }
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $enable_net} { continue }
+  $pin disconnect
+  $pin connect $enable_net
+  incr joined
+  if {$net ne "NULL"} { dict set ties [$net getName] $net }
+}
+set removed 0
+dict for {name net} $ties {
+  set loads {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { lappend loads $iterm }
+  }
+  if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0} { continue }
+  foreach driver $drivers {
+    if {![string match TIE* [[$driver getMaster] getName]]} { error "scan enable of a clock gate driven by [$driver getName]" }
+    odb::dbInst_destroy $driver
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan enable: $joined clock gates joined to $scan_enable, $removed ties removed"
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match $inferred_gates [$inst getName]]
+      && [[$inst findITerm SE] getNet] ne $enable_net} {
+    error "clock gate [$inst getName] has its scan enable off $scan_enable"
+  }
+}
+
 write_db $result_dir/2_scan.odb
 write_def $result_dir/2_scan.def

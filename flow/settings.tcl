@@ -121,15 +121,18 @@ set scan_balance_pct 5.0
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+# clock gates that synthesis adds, whose scan enable joins scan_en
+set inferred_gates {*clockgate$*}
 # scan twin of each flop, pins SE and SI added; chains invert because SDFH has only QN
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set clock_wire_layer M5
 # spare cells for metal-only changes: per cluster a scan flop, a mux from NAND2s and an inverter,
 # a compare from XNOR2 and NOR2, AOI and OAI, and a buffer, all tied low
+# The fourth NAND2 came from release 1.2's fix, which needed five NAND functions in one cluster.
 set spare_prefix spare_
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_cells {SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
-  NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+  NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
   XNOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set spare_clusters 24
 set spare_rounds 20
@@ -150,6 +153,9 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
+# smaller buffers below the root, where the gates leave light loads: in release 1.3 they cut the clock
+# network's power by 0.13 mW for 19 ps more insertion delay at SS
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 50
 set clock_trunk_rule clock_trunk
@@ -157,7 +163,9 @@ set clock_trunk_layers M5:M7
 
 # routing
 set clock_trunk_range M5-M7
-set routing_adjustment 0.25
+# at 0.25 the clock-gated netlist of release 1.3 left ten gcell edges in the MAC array one track over
+# (each with free tracks), and at 0.20 detailed routing was clean
+set routing_adjustment 0.20
 set antenna_margin 10
 set route_seed 1
 set congestion_rounds 100
@@ -177,13 +185,27 @@ set eco_rounds 2
 set eco_spef $result_dir/7_final.spef
 if {[info exists ::env(ECO_SPEF)]} { set eco_spef $::env(ECO_SPEF) }
 
-# metal-only fix on a released layout (release 1.2: the clamp of m on release 1.1's routed layout)
-# Only spare cells are rewired and only the nets whose pins change are routed again, on the layers
-# that those nets used already; the detailed router keeps the flow's layers, or it would route anew
-# every net with wire above its top layer.
-set fix_start build/start/8_eco
-if {[info exists ::env(FIX_START)]} { set fix_start $::env(FIX_START) }
-set fix_bottom_layer M2
-set fix_top_layer M4
-# the layout handed over: the fix's result
-set final_stage 9_fix
+# power recovery after routing
+set power_start $result_dir/8_eco
+# parasitics of each corner, as for the ECO: a file name with %s for the corner, or one file for all
+set power_spef $power_start.spef
+if {[info exists ::env(POWER_SPEF)]} { set power_spef $::env(POWER_SPEF) }
+# setup at SS that the stage must leave in both modes, and the slack that its changes keep, in ps;
+# the difference is room for sign-off's own timing and for the new routes of resized cells
+set power_setup_limit 10
+set power_setup_margin 12
+# hold at every corner that the stage must leave, where the start has more; the changes themselves keep
+# the hold margin, and new routes of resized cells moved hold at FF by a few tenths of a ps
+set power_hold_limit 5
+# a cell changes only if its worst slack is this far over the margin, in ps
+set power_vt_guard 5
+set power_size_guard 15
+# A smaller cell loads its drivers less, so their other paths get faster: a cell is downsized only where the
+# drivers of its inputs have this much hold slack over the hold margin, in ps.
+set power_size_hold_guard 5
+set power_batch 500
+set power_rounds 3
+# thresholds from fast to slow, by the cell name's suffix
+set power_vt_steps {SL L R}
+# the layout handed over
+set final_stage 9_power

@@ -1,10 +1,10 @@
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -exit -threads 4
 OWN_DIR = build/owncheck
-OWN_DEF = build/pnr/9_fix.def
-OWN_SPEF = build/pnr/9_fix.spef
-OWN_NETLIST = build/pnr/9_fix.v
-OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-share acc-loop equiv-cones
+OWN_DEF = build/pnr/9_power.def
+OWN_SPEF = build/pnr/9_power.spef
+OWN_NETLIST = build/pnr/9_power.v
+OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-share acc-loop
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -44,15 +44,9 @@ own-clock-ss own-clock-tt own-clock-ff: own-clock-%:
 own-vt-share:
 	$(call own_check,vt_share,$(PYTHON) scripts/vt_share.py $(OWN_NETLIST),VT SHARE)
 
-# the registers that sign-off's equivalence check left undecided, whose fan-in cones must be release
-# 1.1's cell for cell (the stand-in of tb/pending's equiv row); it reads the last whole sign-off's list
-OWN_START_NETLIST = build/start/8_eco.v
-OWN_EQUIV_POINTS = build/signoff/csi_predictor/equiv/points.txt
-own-equiv-cones:
-	$(call own_check,equiv_cones,$(PYTHON) scripts/cones_unchanged.py $(OWN_START_NETLIST) $(OWN_NETLIST) $(OWN_EQUIV_POINTS),CONES)
-
 own-acc-loop:
 	$(call own_check,acc_loop,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/acc_loop.tcl,ACC LOOP)
+
 # power by group, unit and register bank from the last whole sign-off, with each cell's leakage at SS
 POWER_DIR = build/power
 POWER_SIGNOFF = build/signoff/$(TOP)

@@ -7,7 +7,7 @@ import sys
 
 PREFIX = "spare_"
 # each cluster's cells besides its tie, as flow/settings.tcl places them
-MIX = {"SDFHx1": 1, "NAND2x1": 3, "NOR2x1": 1, "INVx1": 2, "AOI21x1": 1, "OAI21x1": 1, "XNOR2x1": 1, "BUFx2": 1}
+MIX = {"SDFHx1": 1, "NAND2x1": 4, "NOR2x1": 1, "INVx1": 2, "AOI21x1": 1, "OAI21x1": 1, "XNOR2x1": 1, "BUFx2": 1}
 TIE = "TIELOx1"
 OUTPUT = {"SDFHx1": "QN", "NAND2x1": "Y", "NOR2x1": "Y", "INVx1": "Y", "AOI21x1": "Y", "OAI21x1": "Y", "XNOR2x1": "Y", "BUFx2": "Y"}
 # the distance that the specification's floorplan section states, Manhattan, from a register's
@@ -55,7 +55,7 @@ def read_def(path):
 
 def main():
     parser = argparse.ArgumentParser(description="spare cell clusters: contents, ties, cells in use and distance from every register")
-    parser.add_argument("def_file", nargs="?", default=os.path.join("build", "pnr", "9_fix.def"))
+    parser.add_argument("def_file", nargs="?", default=os.path.join("build", "pnr", "9_power.def"))
     parser.add_argument("--limit", type=float, default=DISTANCE_LIMIT_UM)
     args = parser.parse_args()
     places, connections = read_def(args.def_file)

@@ -1,0 +1,415 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/timing.tcl
+
+proc fail {message} {
+  puts "power: $message"
+  exit 1
+}
+
+read_corners
+read_db $power_start.odb
+set ::clock_tree_built 1
+read_modes
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+read_parasitics $power_spef
+report_slack_figures $report_dir/9_power_slack_before.txt
+
+proc slack_ps {scene side} {
+  expr {1e12 * [sta::worst_slack_scene $scene $side]}
+}
+
+proc electrical_counts {} {
+  list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]
+}
+
+# slack, area and power for the before-and-after table
+proc layout_figures {} {
+  set figures {}
+  foreach scene [sta::scenes] {
+    dict set figures "setup [$scene name] (ps)" [slack_ps $scene max]
+    dict set figures "hold [$scene name] (ps)" [slack_ps $scene min]
+  }
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} { continue }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  dict set figures "cell area (um2)" $area
+  # design_power gives internal, switching, leakage and total power of the whole design, then of the
+  # sequential, combinational, clock, macro and pad groups
+  foreach corner [list $::power_corner $::timing_corner] {
+    set power [sta::design_power [sta::find_scene $corner]]
+    dict set figures "cell leakage $corner (uW)" [expr {1e6 * ([lindex $power 2] - [lindex $power 18])}]
+    if {$corner eq $::power_corner} { dict set figures "total power $corner (mW)" [expr {1e3 * [lindex $power 3]}] }
+  }
+  return $figures
+}
+set figures_before [layout_figures]
+set electrical_start [electrical_counts]
+set antennas_start [check_antennas]
+puts "power: start with $electrical_start electrical violations and $antennas_start antenna violations"
+
+# The floors are the margins, or the start where it is below them, so that no change makes a miss worse.
+set setup_scenes {}
+set setup_start {}
+set setup_floor {}
+set hold_floor {}
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  if {[regsub {_shift$} $name {}] eq $timing_corner} {
+    lappend setup_scenes $scene
+    dict set setup_start $name [slack_ps $scene max]
+    dict set setup_floor $name [expr {min($power_setup_margin, [slack_ps $scene max])}]
+  }
+  dict set hold_start $name [slack_ps $scene min]
+  dict set hold_floor $name [expr {min($hold_margin, [slack_ps $scene min])}]
+}
+
+proc misses {} {
+  set found {}
+  foreach scene $::setup_scenes {
+    if {[slack_ps $scene max] < [dict get $::setup_floor [$scene name]]} { lappend found "setup at [$scene name]" }
+  }
+  foreach scene [sta::scenes] {
+    if {[slack_ps $scene min] < [dict get $::hold_floor [$scene name]]} { lappend found "hold at [$scene name]" }
+  }
+  foreach {kind count} [electrical_counts] {
+    if {$count > [dict get $::electrical_start $kind]} { lappend found "$count $kind violations" }
+  }
+  return $found
+}
+
+# worst setup and hold slack over the pins of a cell and every scene, in ps
+proc cell_slack {inst} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst]] {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  list $setup $hold
+}
+
+# worst hold slack at the drivers of a cell's inputs, in ps
+proc driver_hold {inst} {
+  set hold 1e30
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} { continue }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set hold [expr {min($hold, [get_property [sta::db_to_sta_pin $other] slack_min])}]
+      }
+    }
+  }
+  return $hold
+}
+
+# cells that may change: logic off the clock network, so no clock buffer, clock gate, flop, macro, tie,
+# spare, fill or tap, and nothing under dont_touch; port buffers may change
+set clock_cells {}
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin]} { dict set clock_cells [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1 }
+}
+set changeable {}
+set original {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} { continue }
+  if {[string match TIE* $name] || [string match ICG* $name] || [string match $spare_prefix* [$inst getName]]} { continue }
+  if {[dict exists $clock_cells $inst]} { continue }
+  lappend changeable $inst
+  dict set original $inst $name
+}
+puts "power: [llength $changeable] cells may change, [dict size $clock_cells] cells on the clock network stay"
+
+# next slower threshold of the same cell
+proc vt_twin {name} {
+  if {![regexp {^(.*_)([A-Z]+)$} $name -> base tag]} { return "" }
+  set step [lsearch -exact $::power_vt_steps $tag]
+  if {$step < 0 || $step == [llength $::power_vt_steps] - 1} { return "" }
+  set twin $base[lindex $::power_vt_steps $step+1]
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+  return $twin
+}
+
+# next smaller drive of the same cell family and threshold, among the cells that may be used
+sta::make_equiv_cells [get_libs *]
+set size_pattern {^(.+)x[0-9p]+[a-z]*(_[^_]+_[^_]+_[A-Z]+)$}
+proc smaller_twin {name} {
+  if {![regexp $::size_pattern $name -> family suffix]} { return "" }
+  set area [[[ord::get_db] findMaster $name] getArea]
+  set best ""
+  set best_area 0
+  foreach cell [sta::find_equiv_cells [lindex [get_lib_cells */$name] 0]] {
+    set other [get_name $cell]
+    if {![regexp $::size_pattern $other -> other_family other_suffix]} { continue }
+    if {$other_family ne $family || $other_suffix ne $suffix} { continue }
+    set master [[ord::get_db] findMaster $other]
+    if {$master eq "NULL"} { continue }
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $other]} { set barred 1 }
+    }
+    set other_area [$master getArea]
+    if {!$barred && $other_area < $area && $other_area > $best_area} {
+      set best $other
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+# Takes changes back until no floor is missed: half of the changed cells on paths under their floors at a
+# time, tightest first. A miss that none of them is on (a shared driver made slower, or a slew limit)
+# takes back half of all. Each move is {cell, cell to go back to, cell now, slack}; returns those kept.
+proc take_back {moves} {
+  set kept $moves
+  set taken {}
+  set count 0
+  while {[llength [set found [misses]]]} {
+    if {![llength $kept]} { fail "all changes are taken back and it still misses: [join $found {, }]" }
+    set setup_floor [tcl::mathfunc::min {*}[dict values $::setup_floor]]
+    set hold_floor [tcl::mathfunc::min {*}[dict values $::hold_floor]]
+    set suspects {}
+    foreach move $kept {
+      lassign [cell_slack [lindex $move 0]] setup hold
+      if {$setup < $setup_floor || $hold < $hold_floor} { lappend suspects $move }
+    }
+    if {![llength $suspects]} { set suspects $kept }
+    set suspects [lsort -real -index 3 $suspects]
+    foreach move [lrange $suspects 0 [expr {([llength $suspects] - 1) / 2}]] {
+      lassign $move inst back now
+      replace_cell [sta::db_to_sta_inst $inst] $back
+      dict set taken $inst 1
+      incr count
+    }
+    set remaining {}
+    foreach move $kept {
+      if {![dict exists $taken [lindex $move 0]]} { lappend remaining $move }
+    }
+    set kept $remaining
+  }
+  puts "power: [llength $moves] changes, [llength $kept] kept, $count taken back"
+  return $kept
+}
+
+# Rounds of changes by slack: every cell over the margin and guard takes one step, the cells with most
+# slack first, in batches timed one after the other. A cell taken back waits for the next round.
+proc change_rounds {kind twin_proc guard {hold_guard ""}} {
+  set count 0
+  for {set round 1} {$round <= $::power_rounds} {incr round} {
+    set candidates {}
+    foreach inst $::changeable {
+      set now [[$inst getMaster] getName]
+      set next [$twin_proc $now]
+      if {$next eq ""} { continue }
+      set setup [lindex [cell_slack $inst] 0]
+      if {$setup <= $::power_setup_margin + $guard} { continue }
+      if {$hold_guard ne "" && [driver_hold $inst] < $::hold_margin + $hold_guard} { continue }
+      lappend candidates [list $inst $now $next $setup]
+    }
+    set candidates [lsort -real -decreasing -index 3 $candidates]
+    puts "power: $kind round $round, [llength $candidates] candidates"
+    set round_count 0
+    for {set first 0} {$first < [llength $candidates]} {incr first $::power_batch} {
+      # slack that the batches before have spent
+      set batch {}
+      foreach move [lrange $candidates $first [expr {$first + $::power_batch - 1}]] {
+        lassign $move inst now next
+        set setup [lindex [cell_slack $inst] 0]
+        if {$setup > $::power_setup_margin + $guard} { lappend batch [list $inst $now $next $setup] }
+      }
+      foreach move $batch {
+        replace_cell [sta::db_to_sta_inst [lindex $move 0]] [lindex $move 2]
+      }
+      incr round_count [llength [take_back $batch]]
+    }
+    incr count $round_count
+    if {!$round_count} { break }
+  }
+  return $count
+}
+
+# threshold swaps
+# The thresholds share footprints and pins, so these cells keep their places and wires.
+set vt_steps [change_rounds threshold vt_twin $power_vt_guard]
+puts "power: $vt_steps threshold steps"
+
+# downsizing
+# The router's repair_timing -recover_power changes no cell on a routed layout with extracted parasitics,
+# and on estimated ones it moves cells and gives up setup, so cells are downsized here by slack instead.
+set masters {}
+foreach inst $changeable {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+set size_steps [change_rounds size smaller_twin $power_size_guard $power_size_hold_guard]
+puts "power: $size_steps size steps"
+set resized {}
+foreach inst $changeable {
+  if {[[$inst getMaster] getName] ne [dict get $masters $inst]} { dict set resized $inst 1 }
+}
+set found [misses]
+if {[llength $found]} { fail "changes miss before routing: [join $found {, }]" }
+foreach scene $setup_scenes {
+  puts [format "power: setup %.1f ps at %s before routing" [slack_ps $scene max] [$scene name]]
+}
+
+# legalize resized cells around the others
+set locations {}
+set locked {}
+foreach inst [$block getInsts] {
+  dict set locations $inst [list {*}[$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# reroute the nets of resized and moved cells
+set touched {}
+foreach inst [$block getInsts] {
+  set moved [expr {[dict get $locations $inst] ne [list {*}[$inst getLocation] [$inst getOrient]]}]
+  if {!$moved && ![dict exists $resized $inst]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "power: [dict size $resized] cells resized, [dict size $touched] nets to reroute"
+global_route -end_incremental
+file delete $report_dir/9_power_drc.rpt
+if {[dict size $touched]} {
+  detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $report_dir/9_power_drc.rpt -verbose 1
+} else {
+  detailed_route -check_only -output_drc $report_dir/9_power_drc.rpt
+}
+
+# fill, which takes the threshold of its neighbours
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# written ahead of extraction, as in the ECO
+write_db $result_dir/9_power.odb
+write_def $result_dir/9_power.def
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $result_dir/9_power.spef
+read_parasitics $result_dir/9_power.spef
+
+# New routes can take the setup limit or the hold margin away. Threshold steps on the paths that miss are
+# taken back then, which changes no wire, and the layout is written and checked again.
+foreach scene $setup_scenes {
+  dict set setup_floor [$scene name] [expr {min($power_setup_limit, [dict get $setup_start [$scene name]])}]
+}
+foreach scene [sta::scenes] {
+  dict set hold_floor [$scene name] [expr {min($power_hold_limit, [dict get $hold_start [$scene name]])}]
+}
+if {[llength [misses]]} {
+  set steps {}
+  foreach inst $changeable {
+    set now [[$inst getMaster] getName]
+    set back [regsub {_[A-Z]+$} $now [regsub {^.*(_[A-Z]+)$} [dict get $original $inst] {\1}]]
+    if {$back ne $now && [[ord::get_db] findMaster $back] ne "NULL"} {
+      lappend steps [list $inst $back $now [lindex [cell_slack $inst] 0]]
+    }
+  }
+  take_back $steps
+  write_db $result_dir/9_power.odb
+  write_def $result_dir/9_power.def
+  detailed_route -check_only -output_drc $report_dir/9_power_drc.rpt
+}
+
+# netlist for the record, without fill and taps
+set left_out {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} { lappend left_out [$master getName] }
+  }
+}
+write_verilog -remove_cells $left_out $result_dir/9_power.v
+report_slack_figures $report_dir/9_power_slack.txt
+report_clock_figures $report_dir/9_power_clock.txt
+
+# changes, one line a cell from its cell at the start to its cell now
+set kinds {}
+set out [open $report_dir/9_power_changes.txt w]
+puts $out [format "%-60s %-26s %s" instance old_cell new_cell]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $changeable] {
+  set old [dict get $original $inst]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} { continue }
+  puts $out [format "%-60s %-26s %s" [$inst getName] $old $new]
+  regexp {^(.*)_([A-Z]+)$} $old -> old_base old_tag
+  regexp {^(.*)_([A-Z]+)$} $new -> new_base new_tag
+  if {$old_base eq $new_base} {
+    dict incr kinds "$old_tag to $new_tag"
+  } elseif {$old_tag eq $new_tag} {
+    dict incr kinds "smaller"
+  } else {
+    dict incr kinds "smaller, $old_tag to $new_tag"
+  }
+}
+close $out
+
+# before and after
+set figures_after [layout_figures]
+set lines [list "power with the default activity; the sign-off figure on the workload is the one that counts" \
+  [format "%-28s %10s %10s" figure before after]]
+dict for {name before} $figures_before {
+  lappend lines [format "%-28s %10.1f %10.1f" $name $before [dict get $figures_after $name]]
+}
+foreach kind [lsort [dict keys $kinds]] {
+  lappend lines [format "%-28s %10s %10d" "cells $kind" "" [dict get $kinds $kind]]
+}
+set out [open $report_dir/9_power_summary.txt w]
+foreach line $lines {
+  puts $out $line
+  puts "power: $line"
+}
+close $out
+
+# checks at the end, on the new parasitics
+set file [open $report_dir/9_power_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+set antennas [check_antennas -report_file $report_dir/9_power_antenna.txt]
+puts "power: $violations router violations, $antennas antenna violations"
+set found {}
+foreach scene $setup_scenes {
+  if {[slack_ps $scene max] < $power_setup_limit} {
+    lappend found [format "setup %.1f ps at %s is under %s ps" [slack_ps $scene max] [$scene name] $power_setup_limit]
+  }
+}
+foreach scene [sta::scenes] {
+  set floor [dict get $hold_floor [$scene name]]
+  if {[slack_ps $scene min] < $floor} {
+    lappend found [format "hold %.1f ps at %s is under %.1f ps" [slack_ps $scene min] [$scene name] $floor]
+  }
+}
+foreach {kind count} [electrical_counts] {
+  if {$count > [dict get $electrical_start $kind]} {
+    lappend found "$count $kind violations, [dict get $electrical_start $kind] at the start"
+  }
+}
+if {$violations} { lappend found "$violations router violations" }
+if {$antennas > $antennas_start} { lappend found "$antennas antenna violations, $antennas_start at the start" }
+if {[llength $found]} { fail [join $found {; }] }
+puts "power: passed"
