@@ -11,9 +11,10 @@ import tarfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
-# release name, commit, and whether its RTL knows the restart word (field code 4)
-RELEASES = {"1.1": ("ce61fcd59b019a881b4aec378342e3de75920c68", True),
-            "1.0": ("22adb55fd3c849101991f8c4d3e14518986ea7d2", False)}
+# release name, commit, whether its RTL knows the restart word (field code 4), and whether it clamps m
+RELEASES = {"1.2": ("1466a5976b6b82bc97ef99fda84e5ed75457324f", True, True),
+            "1.1": ("ce61fcd59b019a881b4aec378342e3de75920c68", True, False),
+            "1.0": ("22adb55fd3c849101991f8c4d3e14518986ea7d2", False, False)}
 TRACE = ROOT / "tests" / "release_compare" / "stream_trace.sv"
 SIM_MODELS = ["sim/ICGx1_ASAP7_75t_L.sv", "sim/fakeram7_256x32.sv", "sim/fakeram7_256x256.sv"]
 M_FIELD = 1
@@ -101,7 +102,7 @@ def beats(trace):
 
 
 def compare_release(release, args):
-    commit, knows_restart = RELEASES[release]
+    commit, knows_restart, clamps = RELEASES[release]
     work = args.work.resolve() / f"release-{release}"
     old = work / "release"
     release_tree(commit, old)
@@ -116,7 +117,7 @@ def compare_release(release, args):
         return 1, 0
 
     # the same cases go to both RTLs
-    if args.unfiltered:
+    if args.unfiltered or clamps:
         cases = old / "tests" / "cases"
         removed = {}
         print(f"release {release} ({commit[:7]}): its cases as they are, from {cases}")
@@ -159,7 +160,7 @@ def compare_release(release, args):
         taken = words_taken(old_trace)
         m_taken = sum(m_out_of_range(field, value) for field, value in taken)
         restarts = sum(field == RESTART_FIELD for field, _ in taken)
-        if m_taken and not args.unfiltered:
+        if m_taken and not (args.unfiltered or clamps):
             problems.append(f"{m_taken} m words out of range taken at the input")
         equal_beats = beats(old_trace) == beats(new_trace)
         if old_trace == new_trace:
@@ -173,7 +174,7 @@ def compare_release(release, args):
             result = (f"traces differ from cycle {first} ({len(old_trace)} and {len(new_trace)} cycles), output beats "
                       f"{'equal' if equal_beats else 'different'}, {m_taken} m words out of range taken")
             problems.append(result)
-        if m_taken and args.unfiltered:
+        if m_taken and (args.unfiltered or clamps):
             result += f", {m_taken} m words out of range taken"
         if problems:
             print(f"FAIL  {what}; " + "; ".join(problems))
