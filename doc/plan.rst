@@ -257,7 +257,7 @@ Clocks, resets and test
 
 ``core_clk`` is the only clock. It runs at 900 MHz (1.111 ns) in the ``func`` mode and at 100 MHz in the ``shift`` mode, in which ``scan_en`` is free. There are no asynchronous domains and no crossings. Setup is timed with 33 ps of uncertainty at SS, hold with 8 ps at FF and at SS, both with 5% on-chip variation on cells and nets, and 10% on the SRAM macros, whose Liberty views are typical only.
 
-The MAC array (one gate per ``mac_unit``) and the state pipeline's read and write registers are clock gated through ``clock_gate``, whose test enable is ``scan_en``. Every control register has a synchronous reset and runs on the free clock.
+The MAC array (one gate per ``mac_unit``) and the state pipeline's read and write registers are clock gated through ``clock_gate``, whose test enable is ``scan_en``. From release 1.3 synthesis also gates every register bank of 16 bits or more that loads through an enable, with the same ICG cell, and layout joins each such gate's test enable to ``scan_en`` (section Power). Every control register has a synchronous reset and runs on the free clock.
 
 Full scan uses 8 chains whose lengths lie within 5% of each other. The flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement, so chains start and end at the south edge. ``scan_en`` gets a buffer tree. The SRAMs are not scanned. ASAP7's scan flip-flop has only an inverted output, so each chain's polarity alternates along it, and the scan shift test accounts for that.
 
@@ -287,14 +287,14 @@ Utilization is the area of the standard cells (taps included, fill and decap exc
 
 From release 1.1 the outline is fixed as numbers rather than derived from the netlist. The die, the core, the six macros' places and orientations and every signal pin's layer, shape and place are taken from release 1.0's routed layout into flow/outline.tcl, which scripts/freeze_outline.py generates from that layout as ``make release-1.0`` rebuilds it from the release commit. The power grid and its feed points follow from the outline and stay as release 1.0 has them. Release 1.1's frozen check compared the ports, pin shapes, pin order and outline of its layout with release 1.0's.
 
-Release 1.2 is a metal-only fix after tape-out: ``make start`` rebuilds release 1.1's routed layout from its commit, and the fix stage (flow/fix.tcl) rewires spare cells and routes only the changed nets on it. Sign-off's frozen check compares the final layout with release 1.1's and keeps ports, pins, pin order, outline, placement, base layers and clock tree, with changes allowed only on M1 to M4 and the vias V1 to V3.
+Release 1.2 was a metal-only fix after tape-out: release 1.1's routed layout, rebuilt from its commit, had spare cells rewired and only the changed nets routed again (its fix stage stays at release 1.2's commit). Release 1.3 is placed and routed again from synthesis inside the same outline, pins and feed points. ``make start`` rebuilds release 1.2's routed layout from its commit, and sign-off's frozen check compares the final layout with it and keeps ports, pins, pin order and outline.
 
 Spare cells
 ~~~~~~~~~~~
 
-The layout holds 24 clusters of spare cells for metal-only changes. Each cluster has one scan flip-flop (SDFHx1), three NAND2x1, one NOR2x1, two INVx1, one AOI21x1, one OAI21x1, one XNOR2x1 and one BUFx2, from which a register with an enable, a 2:1 mux and a small compare can be built, and one TIELOx1 that ties every input of the cluster low. Outputs are left open. The cells are named ``spare_N_*`` by cluster, stay off the scan chains, and are added after the first global placement, so synthesis never sees them. The 24 clusters hold 288 cells and 31.8 um2, 0.11% of the core. Each cluster is placed at a point chosen over the registers' places (the register farthest from every earlier cluster, then each point moved to the middle of the registers nearest to it), and every register of the logic must lie within 30 um (Manhattan) of a cluster's centre. The gates carry dont_touch; the flip-flops do not, because the clock tree builder stops on a dont_touch flip-flop, and their clock pins are tied, so they are no clock sinks.
+The layout holds 24 clusters of spare cells for metal-only changes. Each cluster has one scan flip-flop (SDFHx1), four NAND2x1, one NOR2x1, two INVx1, one AOI21x1, one OAI21x1, one XNOR2x1 and one BUFx2, from which a register with an enable, a 2:1 mux and a small compare can be built, and one TIELOx1 that ties every input of the cluster low. Outputs are left open. The cells are named ``spare_N_*`` by cluster, stay off the scan chains, and are added after the first global placement, so synthesis never sees them. The 24 clusters hold 312 cells, 0.12% of the core. Each cluster is placed at a point chosen over the registers' places (the register farthest from every earlier cluster, then each point moved to the middle of the registers nearest to it), and every register of the logic must lie within 30 um (Manhattan) of a cluster's centre. The gates carry dont_touch; the flip-flops do not, because the clock tree builder stops on a dont_touch flip-flop, and their clock pins are tied, so they are no clock sinks.
 
-Release 1.2's clamp of m is made on release 1.1's routed layout with ten spare cells: nine of cluster 12, the cluster nearest the decoder (its three NAND2, NOR2, two INV, AOI21 wired as a NOR2, OAI21 wired as a NAND2, and XNOR2 with one input left tied, as an inverter), and one NAND2 of cluster 21, the next nearest, since the fix needs five NAND functions and cluster 12 holds four. Cluster 12 keeps its flip-flop and BUFx2; cluster 21 keeps all but one NAND2; the other 22 clusters are untouched: 254 spare cells are left (24 of them flip-flops), besides the 24 tie cells. A cluster with a fourth NAND2, or an AO22 for a mux, would have held the whole fix. The fix changes wires and vias on M1 to M4 only (the integration notes give the cells and nets).
+Release 1.2's clamp of m was made on release 1.1's routed layout with ten spare cells: nine of cluster 12, the cluster nearest the decoder (its three NAND2, NOR2, two INV, AOI21 wired as a NOR2, OAI21 wired as a NAND2, and XNOR2 with one input left tied, as an inverter), and one NAND2 of cluster 21, the next nearest, since the fix needs five NAND functions and cluster 12 holds four. Cluster 12 keeps its flip-flop and BUFx2; cluster 21 keeps all but one NAND2; the other 22 clusters are untouched: 254 spare cells are left (24 of them flip-flops), besides the 24 tie cells. A cluster with a fourth NAND2, or an AO22 for a mux, would have held the whole fix, so from release 1.3 each cluster has four. The fix changed wires and vias on M1 to M4 only.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps over them. Power enters on the M9 straps at landing points of the modem grid, whose pitch is derived from the 3% static drop limit on each of VDD and VSS and is stated in the integration notes. The drop is computed with Liberty power plus 4 mW for each ``fakeram7_256x256`` and 1.5 mW for each ``fakeram7_256x32``, about 45 to 55 mW in all (estimate, on typical-only SRAM views).
 
