@@ -342,7 +342,8 @@ def register_banks(clocked, netlist, power, activity, threshold_mw):
             continue
         gates = sorted(gate for gate in bank["gates"] if gate)
         kinds = sorted({gate_kind(gate) for gate in gates} | ({"free"} if None in bank["gates"] else set()))
-        if bank["hold_mux"]:
+        # a gate from synthesis takes the place of the multiplexer that the register's name still shows
+        if bank["hold_mux"] and not any(SYNTHESIS_GATE.search(gate) for gate in gates):
             kinds.append("hold mux")
         if not gates:
             gate_text, load = "none", "-"
@@ -492,7 +493,7 @@ def main():
         f"clock pin's toggle rate over ``{CLOCK_PORT}``'s, data changes per cycle are the output's toggles in a "
         f"clock period, and the load frequency is the duty of the gate's enable (``ENA``), a mean "
         f"over the bank's gates where it has several. The first two are means over the bank's bits. A hold mux is noted where synthesis built the register with an enable (``$_DFFE`` "
-        f"or ``$_SDFFE``). {gated:,} of {len(clocked):,} flip-flops are gated"
+        f"or ``$_SDFFE``) and put no clock gate of its own in front of it. {gated:,} of {len(clocked):,} flip-flops are gated"
         + (", and every bank is listed." if args.bank_threshold < 0 else
            f", and the banks above {args.bank_threshold} mW are listed."),
         "",
