@@ -25,9 +25,9 @@ file                              content
 
 Each constraint file stands alone and reads no other file. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so each file holds the arrival at its own corner inside its port delays and keeps the clock propagated. On the final netlist and SPEF, every port slack under these files equals the one under the committed constraints within 0.5 ps. scripts/check_views.tcl checks every file in the table, and ``make views`` fails on any miss.
 
-Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.2 layout (commit 1466a59) give every port slack of the final layout within 0.4 ps at TT and FF, as release 1.1's did. At SS the largest difference is the hold slack of ``out_ready``, which the view puts 2.4 ps below the layout's (41.8 against 44.3 ps), over the view check's tolerance of 2.0 ps and on the pessimistic side; the release-1.0 views were within 0.7 ps at every corner. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
+Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.3 layout (commit 9f01521) give every port slack of the final layout within 0.7 ps at every corner (the largest is ``scan_out[5]``'s setup at SS). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
 
-The views are made and checked as follows. Every file comes from the database after the fix stage (9_fix, release 1.1's layout with release 1.2's metal-only fix), which is the layout that sign-off judges.
+The views are made and checked as follows. Every file comes from the database after the power-recovery stage (9_power), which is the layout that sign-off judges.
 
 ==========================  ======================================================  ==========================================================
 files                       made by                                                 checked by
@@ -35,8 +35,8 @@ files                       made by                                             
 GDS                         flow/gds.py, the kit's cell and SRAM layouts merged     sign-off's DRC and LVS; the view check compares its top cell and size with the LEF
 LEF                         flow/views.tcl (abstract of the final layout)           the view check: outline equal to the die, pin edges and layers as the floorplan places them, supply pins carrying every feed point
 Liberty, SS, TT and FF      flow/views.tcl, one corner a session                    the view check: each view's port timing under its corner's constraints against the layout's slack at every port (within 0.7 ps) and against the budgets
-netlist                     the fix stage (9_fix.v), copied                         sign-off's gate-level simulation of the final layout's netlist; the view check compares its ports with the LEF and Liberty
-SPEF                        the fix stage's extraction (9_fix.spef), copied         the view check: every net with a load is annotated
+netlist                     the power stage (9_power.v), copied                        sign-off's gate-level simulation of the final layout's netlist; the view check compares its ports with the LEF and Liberty
+SPEF                        the power stage's extraction (9_power.spef), copied        the view check: every net with a load is annotated
 constraints                 flow/views_sdc.tcl, one mode and corner a session       the view check: no file reads another, and every port slack equals the committed constraints' (within 0.001 ps)
 feed points                 flow/views.tcl from the power grid stage's points       the view check: every point lies on an M9 supply pin of its net in the LEF
 ==========================  ======================================================  ==========================================================
@@ -44,17 +44,17 @@ feed points                 flow/views.tcl from the power grid stage's points   
 Clock and reset
 ---------------
 
-``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.2 at commit 1466a59; the fix leaves the tree as release 1.1 has it), measured from the ``core_clk`` port.
+``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.3 at commit 9f01521), measured from the ``core_clk`` port.
 
 ======  ====================  ======================  ==============  =====================
 corner  mean arrival (ps)     register arrivals (ps)  insertion (ps)  skew (ps)
 ======  ====================  ======================  ==============  =====================
-SS      252.6                 243.8 to 263.6          283.1           21.8
-TT      189.1                 180.2 to 199.3          213.4           19.1
-FF      153.2                 144.1 to 162.6          173.9           18.4
+SS      284.9                 270.9 to 296.2          319.5           39.2
+TT      209.8                 198.6 to 217.8          233.6           25.2
+FF      167.0                 157.0 to 173.7          185.7           18.0
 ======  ====================  ======================  ==============  =====================
 
-Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,632 register and 6 SRAM clock pins; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
+Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,960 register and 6 SRAM clock pins, the SRAMs' arrivals (257.0 to 271.9 ps at SS) included; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. Release 1.3's tree is 36 ps later at SS than release 1.2's (283.1 ps): 358 clock gates now stand in it, and the buffers below the root are smaller, which saves clock power (the specification's Power section). A top level balanced to release 1.2's views must take the new arrivals from the new views. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
 
 ``core_rst_n`` is synchronous, active low, and must be held low for at least 4 cycles. It may be driven from a register of the ``core_clk`` domain without a synchronizer. After the reset ends the block clears every link and raises ``in_ready`` after edge 258, counting the first edge that samples the reset high as edge 1. The interface specification gives what a reset drops and what it keeps.
 
@@ -71,6 +71,8 @@ The west edge abuts the channel estimator, whose outputs must reach ``in_*`` wit
 Power
 -----
 
+The block draws 26.2 mW on the sustained workload at TT (release-1.3 at commit 9f01521), 9.7 mW in standard cells and 16.5 mW in the SRAM macros with their stated 4 mW and 1.5 mW, against 29.7 mW in release 1.2. Its standard-cell leakage is 0.06 mW at TT and 0.42 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group and unit.
+
 The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points below, which ``csi_predictor_feeds.toml`` also lists one by one. The points stand at most 43.2 um apart (four pitches of the block's mesh), a pitch derived from the static drop limit of 3% on each rail. They are a requirement on the modem grid, because a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here, and the top level's drop adds to it.
 
 A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.1 layout at commit ce61fcd. The points equal signoff/feeds.toml and are the same as release 1.0's.
@@ -85,28 +87,11 @@ VSS  M9     25.760, 58.160, 90.560, 133.760, 166.160  25.760, 58.160, 101.360, 1
 Spare cells
 -----------
 
-The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), three NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre. The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters, and those with cells in use.
+The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), four NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre (23.7 um at most in release 1.3). The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters.
 
-Release 1.2 uses ten spare cells for the clamp of m, all on the decoder's next state of ``config_m``; the layout is otherwise release 1.1's, with the same cells in the same places:
+Release 1.2's clamp of m was made on release 1.1's layout with ten spare cells, and needed five NAND functions in the cluster nearest the decoder, which held four; so each cluster now holds a fourth NAND2. Release 1.3 is placed anew, and all 24 clusters are whole: 288 spare cells (24 of them flip-flops) and 24 tie cells.
 
-=================  ==========  ====================================  ==============================================================
-cell               cluster     use                                   pins and nets
-=================  ==========  ====================================  ==============================================================
-``spare_12_5``     12          NOR2: a word leaves the head, code    A ``_047169_``, B ``_028749_``, Y ``fix_m_word_c0``
-                               bit 0 set
-``spare_12_8``     12          AOI21 as NOR2: code[15:2] zero, bit   A1, A2 ``_042635_``, B ``_028744_``, Y ``fix_code_zero_high``
-                               1 clear
-``spare_12_2``     12          NAND2: no m word at the head          A ``fix_m_word_c0``, B ``fix_code_zero_high``, Y ``fix_m_hold``
-``spare_12_6``     12          INV: m word at the head               A ``fix_m_hold``, Y ``fix_m_load``
-``spare_12_7``     12          INV: not q[0]                         A ``_019539_``, Y ``fix_m_not_0``
-``spare_12_4``     12          NAND2: q[0] or load                   A ``fix_m_not_0``, B ``fix_m_hold``, Y ``fix_m_keep_0``
-``spare_12_3``     12          NAND2: q[1] or load                   A ``_009379_``, B ``fix_m_hold``, Y ``fix_m_keep_1``
-``spare_12_9``     12          OAI21 as NAND2: no load or v > 7      A1, A2 ``fix_m_load``, B ``_042628_``, Y ``fix_m_high_2``
-``spare_12_10``    12          XNOR2 as INV (B tied low): not q[2]   A ``_019540_``, B ``spare_12_tie_lo``, Y ``fix_m_not_2``
-``spare_21_2``     21          NAND2: q[2] or load                   A ``fix_m_hold``, B ``fix_m_not_2``, Y ``fix_m_keep_2``
-=================  ==========  ====================================  ==============================================================
-
-Here q is ``config_m``, v the value field at the head and load an m word at the head of the queue. The decoder's cells ``_087087_`` and ``_089784_`` (AO33, bits 0 and 1) take ``fix_m_keep_0`` and ``fix_m_keep_1`` on B2, and ``_087088_`` (AO221, bit 2) takes ``fix_m_high_2`` on A1 and ``fix_m_keep_2`` on A2. Left for later changes: cluster 12's flip-flop and BUFx2, cluster 21's flip-flop, two NAND2, NOR2, two INV, AOI21, OAI21, XNOR2 and BUFx2, and the other 22 clusters whole: 254 spare cells (24 of them flip-flops) and the 24 tie cells. The fix changes wires and vias on M1 to M4 and V1 to V3 only; a fix of this kind after tape-out changes those seven masks and no other.
+Synthesis maps each unit on its own from release 1.3, and every cell's name begins with its unit's path (``u_decoder._123_``). A functional change inside one unit, synthesized again, leaves the other units' cells and connections as the layout holds them (``make unit-isolation``), so a metal-only fix meets in its equivalence check the structures that the layout holds.
 
 Scan
 ----
@@ -116,9 +101,9 @@ Eight chains run between ``scan_in[i]`` and ``scan_out[i]``, with lengths within
 Estimates
 ---------
 
-The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (48,774 cells before scan, clock tree and repair, in release 1.1, whose netlist release 1.2 keeps).
+The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (43,976 cells before scan, clock tree and repair, in release 1.3).
 
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.2 at commit 1466a59) is SIGNOFF OPEN with two open checks, both held as tool items. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. The equivalence check of the fixed netlist against the RTL synthesized again leaves 50 registers of unit 0's multipliers undecided; their fan-in cones are release 1.1's cell for cell, which release 1.1's equivalence check proved against the same RTL. The hand-off view check fails on ``out_ready``'s hold at SS, as above. Every other check of the sign-off, and every check of the project's own, passes on the delivered layout.
+The block is not signed off. Its whole sign-off (release-1.3 at commit 9f01521) is SIGNOFF OPEN with one open check, held as a tool item. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. The project's own utilization check fails at 52.78% against its band of 53.5 to 54.5%: the power measures took cells out and made others smaller inside the fixed outline, and no cell was added to hold the figure. Setup at SS (+16.9 ps), hold at FF (+4.7 ps) and the accumulate loops (+12.7 ps) keep less margin than in release 1.2, and the clock arrives 33 ps later at SS on average. Every other check of the sign-off, the view check and every other check of the project's own pass on the delivered layout.

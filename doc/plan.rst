@@ -298,7 +298,7 @@ Release 1.2's clamp of m was made on release 1.1's routed layout with ten spare 
 
 The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps over them. Power enters on the M9 straps at landing points of the modem grid, whose pitch is derived from the 3% static drop limit on each of VDD and VSS and is stated in the integration notes. The drop is computed with Liberty power plus 4 mW for each ``fakeram7_256x256`` and 1.5 mW for each ``fakeram7_256x32``, about 45 to 55 mW in all (estimate, on typical-only SRAM views).
 
-Vt: LVT is the main library and gives the flip-flops and clock buffers. SLVT is used only where timing needs it and stays at or under 28% of cells.
+Vt: LVT is the main library and gives the flip-flops and clock buffers. SLVT is used only where timing needs it and stays at or under 28% of cells. From release 1.3 the power-recovery stage moves cells with setup slack one threshold step slower, to RVT where the slack allows (7,727 cells in release 1.3, with 1,902 more from SLVT to LVT).
 
 Power
 -----
@@ -380,3 +380,52 @@ an enable                                                  the RTL; not taken wh
 =====================================  ==================  ===============================================================
 
 The clock gates use the same ICG cell as the RTL's gates. Synthesis ties their scan enable low, and layout joins it to ``scan_en`` in the scan stage, so every register shifts in the ``shift`` mode. Only banks of 16 bits or more get a gate, so the control registers stay on the free clock.
+
+Release 1.3
+~~~~~~~~~~~
+
+The run release-1.3 (commit 9f01521) draws 26.22 mW, 9.74 mW of it in standard cells: 26.3% under release 1.2's 13.22 mW, where the target asks for 10%. runs/release-1.3.rst holds the runs behind each figure below, and runs/power-release-1.3.rst lists every register bank.
+
+====================  =============  ==============  ===============  ==========  =====================  =====================
+group                 internal (mW)  switching (mW)  leakage TT (mW)  total (mW)  leakage SS 100 C (mW)  release 1.2 total (mW)
+====================  =============  ==============  ===============  ==========  =====================  =====================
+clock network         0.805          1.517           0.008            2.331       0.062                  2.902
+registers             4.309          0.286           0.015            4.611       0.106                  7.203
+combinational logic   0.952          1.814           0.033            2.800       0.247                  3.120
+SRAM macros, Liberty  1.704          0.002           0.773            2.479       0.773                  2.480
+SRAM macros, stated                                                   14.000                             14.000
+total                 7.770          3.620           0.831            26.221      1.188                  29.704
+====================  =============  ==============  ===============  ==========  =====================  =====================
+
+====================================  =============  ==============  ===============  ==========  =====================  =====================
+unit                                  internal (mW)  switching (mW)  leakage TT (mW)  total (mW)  leakage SS 100 C (mW)  release 1.2 total (mW)
+====================================  =============  ==============  ===============  ==========  =====================  =====================
+decoder                               0.092          0.011           0.000            0.103       0.003                  0.269
+sequencer                             0.041          0.011           0.000            0.052       0.002                  0.117
+history                               0.046          0.035           0.000            0.082       0.003                  0.237
+state pipeline                        0.520          0.073           0.020            0.614       0.146                  1.013
+MAC units 0 to 3                      4.031          2.244           0.025            6.299       0.167                  6.169
+MAC array control                     0.599          0.553           0.005            1.157       0.048                  2.113
+reciprocal                            0.330          0.079           0.002            0.411       0.016                  0.474
+output buffer                         0.164          0.060           0.003            0.227       0.026                  1.489
+clock tree above the gates            0.243          0.552           0.000            0.796       0.002                  1.341
+SRAM macros                           1.704          0.002           0.773            16.479      0.773                  16.480
+ties, spares, port buffers            0.000          0.000           0.000            0.000       0.002                  0.004
+total                                 7.770          3.620           0.831            26.221      1.188                  29.704
+====================================  =============  ==============  ===============  ==========  =====================  =====================
+
+Each measure was measured with sign-off's power check on layouts that differ in that measure alone:
+
+======================================  ======================  ===========  ========================================================
+measure                                 power_mw before, after  saving (mW)  layouts compared
+======================================  ======================  ===========  ========================================================
+clock gates in synthesis, with the      29.704, 26.043          3.661        release-1.2 and r13-flat (synthesis flat, smaller
+smaller clock buffers                                                        clock buffers, before power recovery)
+units mapped apart                      26.043, 26.339          -0.296       r13-flat and r13-tree-mixed
+smaller clock buffers below the root    26.453, 26.339          0.114        r13-tree-bufx12 and r13-tree-mixed
+power-recovery stage                    26.339, 26.221          0.118        r13-tree-mixed (8_eco) and release-1.3 (9_power)
+======================================  ======================  ===========  ========================================================
+
+The clock gates give nearly the whole saving. 9,248 of the 9,960 flip-flops now sit behind a gate; synthesis added 339 gates, over 5,105 bits in banks of 16 bits or more. The output FIFO dropped from 1.360 to 0.053 mW, and the context words from 0.948 to 0.270 mW, since each field now clocks only at its own load (6.7% of the cycles) rather than at every load of its depth. The gates take the hold multiplexers with them, so the units' own logic also draws less. Keeping the units apart costs 0.30 mW, as planned: 328 registers that flat synthesis merges across units stay. The smaller clock buffers cut the clock network by 0.125 mW and put 19 ps on the insertion delay at SS. The power-recovery stage moved 7,058 cells from LVT to RVT, 1,902 from SLVT to LVT and 669 from SLVT to RVT, and made 2,061 cells smaller (157 of them with a threshold step as well). At TT that gives little, 0.118 mW, because standard-cell leakage there is only 0.06 mW; at SS 100 C the stage cut the standard cells' leakage from 0.636 to 0.415 mW (35%). It spends setup slack down to its 10 ps limit at SS.
+
+The free banks without an enable (``parts1`` of the renormalization, 0.276 mW, and the reciprocal's ``g1``, ``g2`` and ``in_q``, 0.160 mW) still clock every cycle. Gating them would need an RTL change and was not needed for the target.

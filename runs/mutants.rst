@@ -135,3 +135,8 @@ Release 1.2: the clamp's RTL on sign-off 1.6d
 
 The mutants row was tried again with sign-off 1.6d on release 1.2's RTL, alone (133 s, patience 1) and inside release-1.2's whole sign-offs at patience 12 (4646e32) and 4 (1466a59). Each gave 25 of 30 and 18 of 20 in control, with the same five survivors as releases 1.0 and 1.1 and the same limits in each proof's command line (``prlimit --cpu=20`` on 52 proofs and ``--cpu=17`` on 11 in the lone run). The row keeps its "tool:" reason. Release 1.2's configuration carries ``patience = 4`` for the equivalence check (runs/release-1.2.rst), which changes nothing here.
 
+
+Release 1.3: the same RTL
+-------------------------
+
+Release 1.3 changes no RTL, so the draw stays release 1.2's. Inside release-1.3's whole sign-offs (a741d5c and 9f01521, patience 1) the screen gave 25 of 30 and 18 of 20 in control, with the same survivors (14, 17, 19, 22 and 25; 93 and 98 in control) and the same limits in its command lines.

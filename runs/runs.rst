@@ -256,3 +256,123 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,449, 54.30%
      - release-1.2.rst, mutants.rst
+   * - r13-route-025 (units apart, clock gates, routing adjustment 0.25)
+     - d0ca693, flow uncommitted
+     - global route, stopped: 10 gcell edges one track over in the MAC array
+     - +19.5 (after the tree)
+     - 0
+     - +8.1 (after the tree)
+     - 10
+     - n/a
+     - n/a, 51.53% after the tree
+     - release-1.3.rst
+   * - r13-density-055 (place density 0.55 in place of 0.60)
+     - d0ca693, flow uncommitted
+     - global route, stopped
+     - +25.3 (after the tree)
+     - 0
+     - +15.7 (after the tree, SS)
+     - 1
+     - n/a
+     - n/a
+     - release-1.3.rst
+   * - r13-adjust-020 (routing adjustment 0.20)
+     - d0ca693, flow uncommitted
+     - detailed route
+     - +24.8 (global route)
+     - 0
+     - +8.2 (global route)
+     - 0
+     - 0
+     - n/a
+     - release-1.3.rst
+   * - r13-tree-bufx12 (adjustment 0.20, BUFx12 tree as before)
+     - d0ca693, flow uncommitted
+     - ECO, partial sign-off (power 26.453 mW, equiv and rtl PASS)
+     - +29.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - n/a (overwritten)
+     - release-1.3.rst
+   * - r13-tree-mixed (BUFx4f to BUFx12 below the root)
+     - d0ca693, flow uncommitted
+     - ECO, partial sign-off (power 26.339 mW)
+     - +31.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,060, 52.9% (finishing stage)
+     - release-1.3.rst
+   * - r13-power-1 (power stage, end check against the 8 ps hold margin)
+     - d0ca693, flow uncommitted
+     - power stage, failed: hold 7.0 ps at FF, as at its start
+     - +11.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,018, n/a
+     - release-1.3.rst
+   * - r13-power-2 (end check against the start's hold)
+     - d0ca693, flow uncommitted
+     - power stage, failed: hold at FF 0.3 ps under its start after the new routes, every change taken back
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - release-1.3.rst
+   * - r13-power-3 (hold limit 5 ps after the new routes)
+     - 7db77ee
+     - power stage, GDS, views, own checks, partial sign-off (21 checks PASS, power 26.221 mW)
+     - +10.9 (sign-off +16.9)
+     - 0
+     - +6.7 (sign-off +4.7)
+     - 0
+     - 0
+     - 8,019, 52.78%
+     - release-1.3.rst
+   * - r13-flat (synthesis flat with the clock gates, to price keeping units apart)
+     - a741d5c with set_keep_hierarchy left out, uncommitted
+     - ECO, partial sign-off (power 26.043 mW)
+     - +28.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - n/a, 52.4% (finishing stage)
+     - release-1.3.rst
+   * - release-1.3, first run (make signoff from empty)
+     - a741d5c
+     - whole flow, start, views, sign-off (FAIL: record against release 1.0's figures; mutants open), own checks (utilization missed)
+     - +16.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,019, 52.78%
+     - release-1.3.rst, mutants.rst
+   * - release-1.3 record (signoff run --record on the first run's build)
+     - a741d5c
+     - sign-off (OPEN: mutants), runs/signoff.csv written
+     - +16.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,019, 52.78%
+     - release-1.3.rst
+   * - release-1.3 (make signoff from empty)
+     - 9f01521
+     - whole flow, start, views, sign-off (OPEN: mutants), own checks (utilization missed)
+     - +16.9
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,019, 52.78%
+     - release-1.3.rst, mutants.rst

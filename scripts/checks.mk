@@ -59,4 +59,4 @@ power-report:
 	  || { grep -v "STA-1212\|^\[INFO ODB" $(POWER_DIR)/leakage_ss.log | tail -n 20; exit 1; }
 	@grep "^LEAKAGE" $(POWER_DIR)/leakage_ss.log
 	$(PYTHON) scripts/power_report.py $(POWER_SIGNOFF) $(FINAL).v --config $(CONFIG) \
-	  --leakage-ss $(POWER_DIR)/leakage_ss.tsv --run "$(POWER_RUN)" --out $(POWER_DIR)/power_report.rst
+	  --leakage-ss $(POWER_DIR)/leakage_ss.tsv --run "$(POWER_RUN)" --out $(POWER_DIR)/power_report.rst $(POWER_OPTIONS)
