@@ -1,4 +1,4 @@
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

@@ -255,7 +255,7 @@ Every case starts from reset. The expected output depends only on the input beat
 Clocks, resets and test
 -----------------------
 
-``core_clk`` is the only clock. It runs at 900 MHz (1.111 ns) in the ``func`` mode and at 100 MHz in the ``shift`` mode, in which ``scan_en`` is free. There are no asynchronous domains and no crossings. Setup is timed with 33 ps of uncertainty at SS, hold with 8 ps at FF and at SS, both with 5% on-chip variation on cells and nets, and 10% on the SRAM macros, whose Liberty views are typical only.
+``core_clk`` is the only clock. It runs at 1.0 GHz (1.000 ns) in the ``func`` mode from release 1.4 (900 MHz, 1.111 ns, up to release 1.3, which stays the 900 MHz grade; the specification's limit is the longest period, 1.111 ns, which both meet) and at 100 MHz in the ``shift`` mode, in which ``scan_en`` is free. There are no asynchronous domains and no crossings. Setup is timed with 33 ps of uncertainty at SS, hold with 8 ps at FF and at SS, both with 5% on-chip variation on cells and nets, and 10% on the SRAM macros, whose Liberty views are typical only.
 
 The MAC array (one gate per ``mac_unit``) and the state pipeline's read and write registers are clock gated through ``clock_gate``, whose test enable is ``scan_en``. From release 1.3 synthesis also gates every register bank of 16 bits or more that loads through an enable, with the same ICG cell, and layout joins each such gate's test enable to ``scan_en`` (section Power). Every control register has a synchronous reset and runs on the free clock.
 
@@ -269,14 +269,71 @@ Timing budgets
 ==================================  ==========  ==============================================
 path                                budget      derivation
 ==================================  ==========  ==============================================
-register to register                1.078 ns    period less 33 ps of uncertainty, before derates
-west input to register              0.634 ns    1.078 ns less 0.444 ns of input delay
-register to west output             0.634 ns    ``in_ready``, straight from a register
-east input to register              0.523 ns    1.078 ns less 0.555 ns of input delay
-register to east output             0.523 ns    ``out_*``, straight from registers
-accumulator loop                    1.078 ns    one 40-bit add, saturation and load mux
+register to register                0.967 ns    period less 33 ps of uncertainty, before derates
+west input to register              0.523 ns    0.967 ns less 0.444 ns of input delay
+register to west output             0.523 ns    ``in_ready``, straight from a register
+east input to register              0.412 ns    0.967 ns less 0.555 ns of input delay
+register to east output             0.412 ns    ``out_*``, straight from registers
+accumulator loop                    0.967 ns    one 40-bit add, saturation and load mux
 reciprocal                          9 cycles    registered q to registered r
 ==================================  ==========  ==============================================
+
+The budgets are those of the 1.0 GHz grade; at 900 MHz each was 111 ps longer. The port delays are the neighbours' and did not move with the period. The functional constraints carry the period in one place (its ``create_clock``); setup at SS must keep at least 10 ps in both modes, since the SRAMs have typical views only, and hold must stay at or above zero at every corner.
+
+Timing at 1.0 GHz
+~~~~~~~~~~~~~~~~~
+
+Release 1.3's layout, timed at 1,000 ps with everything else as it is (run r14-classes-1.3: the routed layout of the run release-1.3 at commit 9f01521 with that run's sign-off parasitics at SS, the functional constraints at the new period, ``make timing-classes``, scripts/timing_classes.tcl), misses by up to 94 ps. Its setup endpoints below the 10 ps target fall into these classes, each endpoint counted once by the start and end of its worst path (runs/release-1.3-at-1ghz.rst holds the worst path of each):
+
+======================================================  ========  ========  =========  ==========
+class                                                   failing   below     worst      TNS
+                                                                  +10 ps    slack ps   ps
+======================================================  ========  ========  =========  ==========
+state pipeline (forget products, renormalization)       517       517       -94.1      -34,469
+multipliers (operands to the four product registers)    192       203       -92.1      -11,119
+reciprocal (Newton-Raphson step)                        59        59        -89.3      -3,529
+accumulate loops (``acc_re``, ``acc_im``)               177       178       -89.3      -8,969
+other MAC datapath (combine, sums, narrowing)           299       308       -85.4      -12,353
+MAC results to the word registers                       628       678       -84.4      -24,743
+decoder and sequencer                                   18        18        -82.7      -1,094
+output buffer (``out_ready`` to the FIFO count)         37        41        -78.3      -1,411
+clock-gate enables                                      3         3         -72.9      -152
+decoder queue to the state pipeline's writes            279       308       -64.9      -11,214
+state registers to the MAC operands (fan-out)           1         3         -37.6      -38
+history (read address)                                  10        10        -25.8      -225
+SRAM reads, SRAM writes, ports                          0         0         over +10   0
+======================================================  ========  ========  =========  ==========
+
+2,028 endpoints fail and 2,326 lie below +10 ps. Every class misses by nearly the same amount, because release 1.3 was built for 1,111 ps throughout: synthesis planned every path to its period, and the power-recovery stage then moved 9,629 cells to a slower threshold wherever setup had 12 ps to spare at 1,111 ps. The worst paths are 900 to 950 ps of logic: the accumulate loop runs through 12 full-adder cells (``FAx1``), nine of them in a row from one carry to the next, as in release 1.0, and the product and forget paths through a radix-4 digit row and a tree of full adders. The clock costs each of them little: launch at 303 to 311 ps, capture at 254 to 267 ps, of which 15 to 35 ps come back as common-path pessimism. Flip-flops stand at RVT after the layout's repair (``SDFHx1_ASAP7_75t_R``, 104 ps from clock to output, against about 65 ps at LVT). No SRAM read or write and no port path is among them, and the state fan-out to the MAC operands fails at one endpoint.
+
+What synthesis built, from its estimate (``report_estimate``) at each period: every form below is synthesis's own, picked by the clock; it takes no option for an adder or product form.
+
+======================================  =====================================================  ==================  ==================
+operator (module, count)                form                                                   output planned at   output planned at
+                                                                                               1,111 ps            1,000 ps
+======================================  =====================================================  ==================  ==================
+products, 16 x 16 (mac_unit, 4)         radix-4 digits, a sum tree and one carry network       1,028 ps            897 ps
+accumulate sums, 41 bits (mac_unit, 2)  two rows, carry network for speed                      830 to 832 ps       726 to 728 ps
+combine, 66 bits (mac_unit, 2)          shared under a select, for speed                       922 ps              801 ps
+narrowing sums, 18 bits (mac_unit, 2)   three rows, for speed                                  718 to 793 ps       606 to 681 ps
+forget sums, 35 bits (state, 16)        six rows, for speed                                    824 ps              837 ps
+forget adds, 17 bits (state, 8)         two rows, for speed                                    997 ps              995 ps
+reciprocal product, 18 x 16 (1)         radix-4 digits, for speed                              871 ps              794 ps
+reciprocal sums, 35 bits (1)            two rows, for speed                                    963 ps              875 ps
+======================================  =====================================================  ==================  ==================
+
+"For speed" is a wide carry network; "small" a ripple. In the layout the adder cells of a network that has time may still stand in a row, as the accumulate loop's ``FAx1`` cells show; synthesis at the shorter period leaves less time, so fewer of them.
+
+Plan, written before the flow changed (for each class, the fix at its cause and the gain expected):
+
+- Every class: synthesis at 1,000 ps, with the units' border times made again at that period. It builds the sums and products faster by itself (the table above: the products about 130 ps sooner, the accumulate sums about 100 ps), and its estimate of the layout missed 1,000 ps by 19 ps where release 1.3's met 1,111 ps by 2 ps. Expected: most of the 90 ps in every class.
+- The power-recovery stage reads the period from the constraints, so its floors (setup 10 ps at SS, hold 5 ps) now hold at 1,000 ps; it should give back less power than at 900 MHz.
+- Accumulate loops, multipliers and the other MAC datapath: no RTL change planned. A hand-built adder is the fallback only if the loop still misses after synthesis at the new period.
+- State pipeline and MAC results: synthesis drives ``update_m``'s 155 loads on the forget path from one inverter, and layout's repair spreads them over a chain of six buffers on the worst path; ``narrow_negate`` reaches 179 word registers. Repair buffers them; duplicating the register in the RTL is the fallback if these paths stay worst.
+- Decoder queue to the state writes, the clock-gate enable of the state write and the history address: the decoder's queue head fans out to 46 loads (133 ps in one buffer). Fallback as above.
+- Threshold: SLVT stood at 5.0% of cells in release 1.3 against a limit of 28%; synthesis and repair may use it on failing paths. Flip-flops stay as the repair leaves them unless their clock-to-output shows on the worst paths after the new synthesis.
+- Clock tree: insertion and skew as in release 1.3; no change planned, since the clock costs the worst paths at most 29 ps and usually under 10.
+- Macros: no move, since no SRAM path is among the failing ones.
 
 Floorplan
 ---------

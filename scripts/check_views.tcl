@@ -607,7 +607,12 @@ link_design $top
 # zero port budgets, so each slack gives the view's own check or arc
 # The clock is propagated, as at a routed top. With an ideal clock the timer takes the view's clock tree
 # delay off every arc and check.
-set period 1111
+# the period of the functional constraints, read from their create_clock; the figures below are the
+# period less each slack, so they do not depend on it
+set handle [open $func_sdc]
+set sdc_text [read $handle]
+close $handle
+if {![regexp -line {^\s*create_clock\s.*-period\s+([0-9.]+)} $sdc_text -> period]} { check_fail "no create_clock period in $func_sdc" }
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock core_clk [all_inputs -no_clocks]
