@@ -12,6 +12,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 set_dont_use $dont_use_cells
 
 # global placement
+# Clock gates are spread by a few sites: at 1.0 GHz five of them stood side by side in the MAC array with
+# the wide AO and OA cells they enable, and global routing there ran one track over on M2 and M4.
+set_placement_padding -masters [get_lib_cells ICG*] -left $clock_gate_padding -right $clock_gate_padding
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 write_db $result_dir/4_1_global.odb
 

@@ -116,6 +116,8 @@ set activity 0.1
 # placement
 set place_density 0.60
 set place_seed 1
+# sites kept free on each side of a clock gate in global placement
+set clock_gate_padding 2
 set scan_chains 8
 set scan_balance_pct 5.0
 set scan_enable scan_en
