@@ -29,7 +29,7 @@ EQUIV_DIR = build/equiv
 EQUIV_NETLIST = $(SYNTH_NETLIST)
 BENCH_DIR = build/bench
 PNR_DIR = build/pnr
-RELEASE_1_2 = 1466a5976b6b82bc97ef99fda84e5ed75457324f
+RELEASE_1_3 = 9f0152145205b7a3313ce46dacebad050a09f281
 START_DIR = build/start
 
 # stage stamps
@@ -179,7 +179,7 @@ cases:
 tests: units num-mac mutant-proofs release-compare
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_schedule.py
 
-# release 1.1's and release 1.0's testbenches, each on its own release's RTL and on this one, port by port
+# the testbenches of releases 1.3 to 1.0, each on its own release's RTL and on this one, port by port
 # and cycle by cycle, with the m words out of range taken out of their cases
 release-compare:
 	$(PYTHON) tests/release_compare/compare.py --work build/release_compare $(COMPARE_OPTIONS)
@@ -220,13 +220,13 @@ echo "$(3) rebuilt in $$(( $$(date +%s) - begin )) s"
 cp $(addprefix $(1)/tree/,$(5)) $(1)/
 endef
 
-# release 1.2's routed layout (release 1.1's with the metal-only fix), rebuilt from its own commit, is the
+# release 1.3's routed layout (the 900 MHz grade, after power recovery), rebuilt from its own commit, is the
 # start of sign-off's frozen check
 
-start: $(START_DIR)/9_fix.def
+start: $(START_DIR)/9_power.def
 
-$(START_DIR)/9_fix.odb $(START_DIR)/9_fix.def $(START_DIR)/9_fix.v $(START_DIR)/9_fix.spef &:
-	$(call rebuild_release,$(START_DIR),$(RELEASE_1_2),release 1.2,fix,$(addprefix build/pnr/9_fix.,odb def v spef))
+$(START_DIR)/9_power.odb $(START_DIR)/9_power.def $(START_DIR)/9_power.v $(START_DIR)/9_power.spef &:
+	$(call rebuild_release,$(START_DIR),$(RELEASE_1_3),release 1.3,power,$(addprefix build/pnr/9_power.,odb def v spef))
 
 # release 1.0's routed layout, rebuilt from its own commit, is the source of the outline
 RELEASE_1_0 = 22adb55fd3c849101991f8c4d3e14518986ea7d2

@@ -28,12 +28,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# release 1.3 is placed and routed again from synthesis for power, inside release 1.2's outline, pins and
+# release 1.4, the 1.0 GHz grade, is synthesized, placed and routed again inside release 1.3's outline, pins and
 # feed points
 [frozen]
-start = "build/start/9_fix.def"
+start = "build/start/9_power.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "power recovery (clock gating in synthesis, threshold swaps and downsizing after routing) placed and routed again inside release 1.2's outline, with its pins and feed points"
+reason = "a 1.0 GHz grade of the block, synthesized at the new period and placed and routed again inside release 1.3's outline, with its pins and feed points"
 
 # the feed points are fixed with the outline, and the power grid stage must still write the same ones
 [[rebuilt]]
