@@ -254,16 +254,18 @@ signoff: lint tests
 include scripts/checks.mk
 
 # setup endpoints of the functional mode at SS by class, with the worst path of each class
-# (scripts/timing_classes.tcl); CLASS_DEF and CLASS_SPEF time another layout, such as a release rebuilt by make start
+# (scripts/timing_classes.tcl), endpoints below CLASS_THRESHOLD ps; CLASS_DEF and CLASS_SPEF time another layout,
+# such as a release rebuilt by make start
 CLASS_DEF ?= $(FINAL).def
 CLASS_SPEF ?= $(FINAL).spef
 CLASS_DIR ?= build/timing_classes
+CLASS_THRESHOLD ?= 10
 .PHONY: timing-classes
 timing-classes:
 	@mkdir -p $(CLASS_DIR)
-	DEF=$(CLASS_DEF) SPEF=$(CLASS_SPEF) CORNER=ss CLASS_THRESHOLD=10 CLASS_DIR=$(CLASS_DIR) \
+	DEF=$(CLASS_DEF) SPEF=$(CLASS_SPEF) CORNER=ss CLASS_THRESHOLD=$(CLASS_THRESHOLD) CLASS_DIR=$(CLASS_DIR) \
 	  $(OPENROAD) scripts/timing_classes.tcl > $(CLASS_DIR)/classes.log 2>&1; status=$$?; \
-	  grep -A30 "^class " $(CLASS_DIR)/classes.log; grep "TIMING CLASSES" $(CLASS_DIR)/classes.log; exit $$status
+	  grep -A30 "^class " $(CLASS_DIR)/classes.log || grep "TIMING CLASSES" $(CLASS_DIR)/classes.log; exit $$status
 
 clean:
 	find build/ -mindepth 1 -delete

@@ -96,7 +96,7 @@ foreach path $paths {
   }
   lappend rows [format "%s\t%.1f\t%s\t%s" $class $slack [get_full_name $start_pin] [get_full_name $end_pin]]
 }
-set worst_all [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+set worst_all [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
 # report_checks below frees the path objects
 unset paths
 set file [open $class_dir/endpoints.tsv w]
@@ -140,5 +140,5 @@ foreach item $order {
   }
 }
 close $table
-puts [format "TIMING CLASSES: %d endpoints below %.1f ps at %s, period %.0f ps, worst %.1f ps" \
+puts [format "TIMING CLASSES: %d endpoints below %.1f ps at %s, period %.0f ps, worst %s ps" \
   $total $threshold $corner $period $worst_all]
