@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 900 MHz. This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
+The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
 
 Deliverables
 ------------
@@ -25,7 +25,7 @@ file                              content
 
 Each constraint file stands alone and reads no other file. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so each file holds the arrival at its own corner inside its port delays and keeps the clock propagated. On the final netlist and SPEF, every port slack under these files equals the one under the committed constraints within 0.5 ps. scripts/check_views.tcl checks every file in the table, and ``make views`` fails on any miss.
 
-Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.3 layout (commit 9f01521) give every port slack of the final layout within 0.7 ps at every corner (the largest is ``scan_out[5]``'s setup at SS). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
+Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.4 layout (commit 0d553d1) give every port slack of the final layout within 0.7 ps at every corner (the largest is ``out_data[21]``'s setup at SS; release 1.3's views also agreed within 0.7 ps). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
 
 The views are made and checked as follows. Every file comes from the database after the power-recovery stage (9_power), which is the layout that sign-off judges.
 
@@ -44,19 +44,38 @@ feed points                 flow/views.tcl from the power grid stage's points   
 Clock and reset
 ---------------
 
-``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.3 at commit 9f01521), measured from the ``core_clk`` port.
+``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.4 at commit 0d553d1), measured from the ``core_clk`` port.
 
 ======  ====================  ======================  ==============  =====================
 corner  mean arrival (ps)     register arrivals (ps)  insertion (ps)  skew (ps)
 ======  ====================  ======================  ==============  =====================
-SS      284.9                 270.9 to 296.2          319.5           39.2
-TT      209.8                 198.6 to 217.8          233.6           25.2
-FF      167.0                 157.0 to 173.7          185.7           18.0
+SS      255.7                 238.1 to 269.8          290.9           36.3
+TT      190.3                 179.2 to 200.3          214.4           24.9
+FF      153.0                 142.7 to 162.3          173.5           20.5
 ======  ====================  ======================  ==============  =====================
 
-Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,960 register and 6 SRAM clock pins, the SRAMs' arrivals (257.0 to 271.9 ps at SS) included; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. Release 1.3's tree is 36 ps later at SS than release 1.2's (283.1 ps): 358 clock gates now stand in it, and the buffers below the root are smaller, which saves clock power (the specification's Power section). A top level balanced to release 1.2's views must take the new arrivals from the new views. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
+Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,960 register and 6 SRAM clock pins, the SRAMs' arrivals (233.5 to 250.1 ps at SS) included; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. Release 1.4's tree arrives 29 ps earlier at SS on average than release 1.3's (mean 284.9 ps, insertion 319.5 ps), with the same tree settings on the new placement; a top level balanced to release 1.3's views must take the new arrivals from the new views. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
 
 ``core_rst_n`` is synchronous, active low, and must be held low for at least 4 cycles. It may be driven from a register of the ``core_clk`` domain without a synchronizer. After the reset ends the block clears every link and raises ``in_ready`` after edge 258, counting the first edge that samples the reset high as edge 1. The interface specification gives what a reset drops and what it keeps.
+
+Speed grade of 1.0 GHz
+----------------------
+
+Release 1.4 is the block at 1.0 GHz, a drop-in replacement for release 1.3: the same function and the same cycle at every port (release 1.3's testbench gives the same port activity cycle for cycle in all twelve runs), and the same outline, pins, pin order and feed points (sign-off's frozen check against release 1.3's layout, rebuilt from its commit). Release 1.3 stays the 900 MHz grade and is buildable from its commit.
+
+``core_clk`` has a period of 1,000 ps in the functional mode, timed at SS 0.63 V 100 C with 33 ps of setup uncertainty, 8 ps of hold uncertainty, 5% on-chip variation on cells and nets and 10% on the SRAMs; scan shift stays at 100 MHz. The port budgets are the neighbours' as before: 444 ps of input and output delay on the west edge, 555 ps on the east edge, counted from the mean clock arrival at the registers, with the same drivers and loads. Sign-off gives +16.2 ps of setup at SS and +5.5 ps of hold at FF (shift mode; +7.1 ps in the functional mode), and the layout would close up to 1.016 GHz (runs/release-1.4.rst).
+
+The worst port slacks against these budgets in the functional mode, on the final netlist and SPEF under the committed constraints, are below; the hand-off constraint files give the same within 0.001 ps and the Liberty views within 0.7 ps:
+
+======  =================  =================  =================  =================
+corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
+======  =================  =================  =================  =================
+SS      33.4               42.2               102.0              104.3
+TT      138.7              21.6               210.9              68.4
+FF      194.2              9.8                269.3              46.7
+======  =================  =================  =================  =================
+
+The input with least setup slack at SS is ``out_ready`` on the east edge, which has 111 ps less budget than at 900 MHz and reaches the output FIFO's count. The Liberty views give the arcs a top level times against: at SS, setup times of -104.9 to 125.5 ps and hold times of 113.1 to 181.9 ps at the 53 timed inputs, and clock-to-output of 345.8 to 508.4 ps at the 52 outputs, measured from the ``core_clk`` pin with the clock tree inside.
 
 Link restart
 ------------
@@ -71,7 +90,9 @@ The west edge abuts the channel estimator, whose outputs must reach ``in_*`` wit
 Power
 -----
 
-The block draws 26.2 mW on the sustained workload at TT (release-1.3 at commit 9f01521), 9.7 mW in standard cells and 16.5 mW in the SRAM macros with their stated 4 mW and 1.5 mW, against 29.7 mW in release 1.2. Its standard-cell leakage is 0.06 mW at TT and 0.42 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group and unit.
+The block draws 27.6 mW on the sustained workload at TT at 1.0 GHz (release-1.4 at commit 0d553d1): 10.9 mW in standard cells and 16.7 mW in the SRAM macros, their Liberty power at 1.0 GHz and the stated 4 mW and 1.5 mW, which are given at 900 MHz. With the stated power scaled to 1.0 GHz (4.44 mW and 1.67 mW) the total would be 29.2 mW, an estimate. Release 1.3 drew 26.2 mW at 900 MHz, 9.7 mW of it in standard cells, so the standard cells take 1.0% more energy a cycle at the faster clock. Their leakage is 0.07 mW at TT and 0.47 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group and unit against release 1.3's.
+
+The static drop in sign-off, with the stated macro power at 900 MHz, is 0.59% on VDD and 0.68% on VSS, both worst at the history bank 0 macro (limit 3%, release 1.3 0.58% and 0.66%). Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (29.16 against 27.60 mW, 1.056), it is about 0.62% and 0.71%, and at most 0.66% and 0.75% if the drop there came from the macro alone (1.111 times); these are estimates.
 
 The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points below, which ``csi_predictor_feeds.toml`` also lists one by one. The points stand at most 43.2 um apart (four pitches of the block's mesh), a pitch derived from the static drop limit of 3% on each rail. They are a requirement on the modem grid, because a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here, and the top level's drop adds to it.
 
@@ -87,9 +108,9 @@ VSS  M9     25.760, 58.160, 90.560, 133.760, 166.160  25.760, 58.160, 101.360, 1
 Spare cells
 -----------
 
-The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), four NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre (23.7 um at most in release 1.3). The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters.
+The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), four NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre (29.5 um at most in release 1.4, 23.7 um in release 1.3). The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters.
 
-Release 1.2's clamp of m was made on release 1.1's layout with ten spare cells, and needed five NAND functions in the cluster nearest the decoder, which held four; so each cluster now holds a fourth NAND2. Release 1.3 is placed anew, and all 24 clusters are whole: 288 spare cells (24 of them flip-flops) and 24 tie cells.
+Release 1.2's clamp of m was made on release 1.1's layout with ten spare cells, and needed five NAND functions in the cluster nearest the decoder, which held four; so each cluster now holds a fourth NAND2. Releases 1.3 and 1.4 are placed anew, and all 24 clusters are whole: 288 spare cells (24 of them flip-flops) and 24 tie cells.
 
 Synthesis maps each unit on its own from release 1.3, and every cell's name begins with its unit's path (``u_decoder._123_``). A functional change inside one unit, synthesized again, leaves the other units' cells and connections as the layout holds them (``make unit-isolation``), so a metal-only fix meets in its equivalence check the structures that the layout holds.
 
@@ -101,9 +122,9 @@ Eight chains run between ``scan_in[i]`` and ``scan_out[i]``, with lengths within
 Estimates
 ---------
 
-The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (43,976 cells before scan, clock tree and repair, in release 1.3).
+The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (44,381 cells before scan, clock tree and repair, in release 1.4; 43,976 in release 1.3).
 
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.3 at commit 9f01521) is SIGNOFF OPEN with one open check, held as a tool item. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. The project's own utilization check fails at 52.78% against its band of 53.5 to 54.5%: the power measures took cells out and made others smaller inside the fixed outline, and no cell was added to hold the figure. Setup at SS (+16.9 ps), hold at FF (+4.7 ps) and the accumulate loops (+12.7 ps) keep less margin than in release 1.2, and the clock arrives 33 ps later at SS on average. Every other check of the sign-off, the view check and every other check of the project's own pass on the delivered layout.
+The block is not signed off. Its whole sign-off (release-1.4 at commit 0d553d1) is SIGNOFF OPEN with one open check, held as a tool item. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. The project's own utilization check fails at 52.89% against its band of 53.5 to 54.5%: the power measures of release 1.3 took cells out and made others smaller inside the fixed outline, and no cell was added to hold the figure. The flow's own timer reads setup at SS 5.7 ps worse than sign-off, because its extraction gives the nets about 11% more capacitance (runs/release-1.4.rst); it errs on the safe side. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every other check of the project's own pass on the delivered layout.

@@ -304,7 +304,7 @@ history (read address)                                  10        10        -25.
 SRAM reads, SRAM writes, ports                          0         0         over +10   0
 ======================================================  ========  ========  =========  ==========
 
-2,028 endpoints fail and 2,326 lie below +10 ps. Every class misses by nearly the same amount, because release 1.3 was built for 1,111 ps throughout: synthesis planned every path to its period, and the power-recovery stage then moved 9,629 cells to a slower threshold wherever setup had 12 ps to spare at 1,111 ps. The worst paths are 900 to 950 ps of logic: the accumulate loop runs through 12 full-adder cells (``FAx1``), nine of them in a row from one carry to the next, as in release 1.0, and the product and forget paths through a radix-4 digit row and a tree of full adders. The clock costs each of them little: launch at 303 to 311 ps, capture at 254 to 267 ps, of which 15 to 35 ps come back as common-path pessimism. Flip-flops stand at RVT after the layout's repair (``SDFHx1_ASAP7_75t_R``, 104 ps from clock to output, against about 65 ps at LVT). No SRAM read or write and no port path is among them, and the state fan-out to the MAC operands fails at one endpoint.
+2,028 endpoints fail and 2,326 lie below +10 ps. Every class misses by nearly the same amount, because release 1.3 was built for 1,111 ps throughout: synthesis planned every path to its period, and the power-recovery stage then moved 9,629 cells to a slower threshold wherever setup had 12 ps to spare at 1,111 ps. The worst paths are 900 to 950 ps of logic: the accumulate loop runs through 12 full-adder cells (``FAx1``), nine of them in a row from one carry to the next, as in release 1.0, and the product and forget paths through a radix-4 digit row and a tree of full adders. The clock costs each of them little: launch at 303 to 311 ps, capture at 254 to 267 ps, of which 15 to 35 ps come back as common-path pessimism. Flip-flops stand at RVT after the layout's repair (``SDFHx1_ASAP7_75t_R``, 104 ps from clock to output on the worst accumulate path). No SRAM read or write and no port path is among them, and the state fan-out to the MAC operands fails at one endpoint.
 
 What synthesis built, from its estimate (``report_estimate``) at each period: every form below is synthesis's own, picked by the clock; it takes no option for an adder or product form.
 
@@ -335,6 +335,28 @@ Plan, written before the flow changed (for each class, the fix at its cause and 
 - Clock tree: insertion and skew as in release 1.3; no change planned, since the clock costs the worst paths at most 29 ps and usually under 10.
 - Macros: no move, since no SRAM path is among the failing ones.
 
+Release 1.4's layout came from the first attempt: synthesis at 1,000 ps with border times made again, and two free sites beside each clock gate in placement, which a congestion spot of the new netlist needed (five gates side by side in the MAC array). None of the fallbacks was needed: no RTL change, no duplicated register, no change to the clock tree, the thresholds allowed, the repair or the macros' places. Sign-off gives +16.2 ps of setup at SS (run release-1.4). The classes below +60 ps on the final layout, with sign-off's parasitics at SS (``make timing-classes CLASS_THRESHOLD=60``):
+
+======================================================  ========  =========  ==============
+class                                                   below     worst      worst slack in
+                                                        +60 ps    slack ps   release 1.3 ps
+======================================================  ========  =========  ==============
+state pipeline (forget products, renormalization)       373       16.2       -94.1
+MAC results to the word registers                       154       16.4       -84.4
+other MAC datapath (combine, sums, narrowing)           168       18.0       -85.4
+multipliers (operands to the four product registers)    186       18.2       -92.1
+reciprocal (Newton-Raphson step)                        55        20.6       -89.3
+decoder queue to the state pipeline's writes            111       22.3       -64.9
+accumulate loops (``acc_re``, ``acc_im``)               85        22.5       -89.3
+decoder and sequencer                                   15        26.6       -82.7
+output buffer (``out_ready`` to the FIFO count)         2         32.1       -78.3
+clock-gate enables                                      1         50.0       -72.9
+history (read address)                                  9         53.1       -25.8
+state registers to the MAC operands, SRAMs, ports       0         over 60    -37.6
+======================================================  ========  =========  ==============
+
+No endpoint lies below +10 ps. The layout would close at SS with the same uncertainty up to a period of 983.8 ps, 1.016 GHz, set by the state pipeline's forget path (``update_m`` to ``forget_result``).
+
 Floorplan
 ---------
 
@@ -344,7 +366,7 @@ Utilization is the area of the standard cells (taps included, fill and decap exc
 
 From release 1.1 the outline is fixed as numbers rather than derived from the netlist. The die, the core, the six macros' places and orientations and every signal pin's layer, shape and place are taken from release 1.0's routed layout into flow/outline.tcl, which scripts/freeze_outline.py generates from that layout as ``make release-1.0`` rebuilds it from the release commit. The power grid and its feed points follow from the outline and stay as release 1.0 has them. Release 1.1's frozen check compared the ports, pin shapes, pin order and outline of its layout with release 1.0's.
 
-Release 1.2 was a metal-only fix after tape-out: release 1.1's routed layout, rebuilt from its commit, had spare cells rewired and only the changed nets routed again (its fix stage stays at release 1.2's commit). Release 1.3 is placed and routed again from synthesis inside the same outline, pins and feed points. ``make start`` rebuilds release 1.2's routed layout from its commit, and sign-off's frozen check compares the final layout with it and keeps ports, pins, pin order and outline.
+Release 1.2 was a metal-only fix after tape-out: release 1.1's routed layout, rebuilt from its commit, had spare cells rewired and only the changed nets routed again (its fix stage stays at release 1.2's commit). Release 1.3 was placed and routed again from synthesis inside the same outline, pins and feed points, and so is release 1.4, the 1.0 GHz grade. ``make start`` rebuilds release 1.3's routed layout from its commit, and sign-off's frozen check compares the final layout with it and keeps ports, pins, pin order and outline.
 
 Spare cells
 ~~~~~~~~~~~
@@ -355,7 +377,7 @@ Release 1.2's clamp of m was made on release 1.1's routed layout with ten spare 
 
 The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps over them. Power enters on the M9 straps at landing points of the modem grid, whose pitch is derived from the 3% static drop limit on each of VDD and VSS and is stated in the integration notes. The drop is computed with Liberty power plus 4 mW for each ``fakeram7_256x256`` and 1.5 mW for each ``fakeram7_256x32``, about 45 to 55 mW in all (estimate, on typical-only SRAM views).
 
-Vt: LVT is the main library and gives the flip-flops and clock buffers. SLVT is used only where timing needs it and stays at or under 28% of cells. From release 1.3 the power-recovery stage moves cells with setup slack one threshold step slower, to RVT where the slack allows (7,727 cells in release 1.3, with 1,902 more from SLVT to LVT).
+Vt: synthesis maps to LVT, and to SLVT only where timing needs it; its flip-flops, latches and clock gates are LVT. SLVT stays at or under 28% of cells. Layout's repair after the clock tree sizes all cells together for slack and area, and moves cells on paths with slack to RVT, flip-flops included (9,198 of the 9,984 flip-flops of release 1.4, the 24 spares counted, stand at RVT, and 332 at SLVT). From release 1.3 the power-recovery stage then moves cells with setup slack one threshold step slower (7,727 cells to RVT in release 1.3, with 1,902 more from SLVT to LVT).
 
 Power
 -----
@@ -486,3 +508,40 @@ power-recovery stage                    26.339, 26.221          0.118        r13
 The clock gates give nearly the whole saving. 9,248 of the 9,960 flip-flops now sit behind a gate; synthesis added 339 gates, over 5,105 bits in banks of 16 bits or more. The output FIFO dropped from 1.360 to 0.053 mW, and the context words from 0.948 to 0.270 mW, since each field now clocks only at its own load (6.7% of the cycles) rather than at every load of its depth. The gates take the hold multiplexers with them, so the units' own logic also draws less. Keeping the units apart costs 0.30 mW, as planned: 328 registers that flat synthesis merges across units stay. The smaller clock buffers cut the clock network by 0.125 mW and put 19 ps on the insertion delay at SS. The power-recovery stage moved 7,058 cells from LVT to RVT, 1,902 from SLVT to LVT and 669 from SLVT to RVT, and made 2,061 cells smaller (157 of them with a threshold step as well). At TT that gives little, 0.118 mW, because standard-cell leakage there is only 0.06 mW; at SS 100 C the stage cut the standard cells' leakage from 0.636 to 0.415 mW (35%). It spends setup slack down to its 10 ps limit at SS.
 
 The free banks without an enable (``parts1`` of the renormalization, 0.276 mW, and the reciprocal's ``g1``, ``g2`` and ``in_q``, 0.160 mW) still clock every cycle. Gating them would need an RTL change and was not needed for the target.
+
+Release 1.4
+~~~~~~~~~~~
+
+At 1.0 GHz the standard cells may draw at most 11.90 mW on the workload at TT: release 1.3's 9.74 mW at 900 MHz is 10.82 mW at 1.0 GHz for the same energy per cycle, and the budget allows 10% more energy per cycle for faster cells. The run release-1.4 gives 27.60 mW in all, of which the SRAM macros take 16.67 mW (their Liberty power at 1.0 GHz and the stated 14.0 mW), so the standard cells draw 10.93 mW: 1.0% more energy per cycle than release 1.3's. The stated SRAM power is given at 900 MHz; scaled to 1.0 GHz (4.44 mW for each 256x256 and 1.67 mW for each 256x32, 15.56 mW in all) the total would be 29.16 mW, an estimate. ``make power-report`` split the run (runs/power-release-1.4.rst); release 1.3's column is its run at 900 MHz.
+
+====================  ==========  ==============  ===============  ==========  =====================  ===================
+group                 internal    switching (mW)  leakage TT (mW)  total (mW)  leakage SS 100 C (mW)  release 1.3 total
+                      (mW)                                                                            (mW, 900 MHz)
+====================  ==========  ==============  ===============  ==========  =====================  ===================
+clock network         0.899       1.709           0.009            2.617       0.065                  2.331
+registers             4.725       0.302           0.014            5.040       0.099                  4.611
+combinational logic   1.105       2.127           0.042            3.274       0.309                  2.800
+SRAM macros, Liberty  1.894       0.003           0.773            2.670       0.773                  2.479
+SRAM macros, stated                                                14.000                             14.000
+total                 8.623       4.140           0.839            27.602      1.246                  26.221
+====================  ==========  ==============  ===============  ==========  =====================  ===================
+
+====================================  ==========  ===================
+unit                                  total (mW)  release 1.3 total
+                                                  (mW, 900 MHz)
+====================================  ==========  ===================
+decoder                               0.113       0.103
+sequencer                             0.057       0.052
+history                               0.099       0.082
+state pipeline                        0.676       0.614
+MAC units 0 to 3                      7.067       6.299
+MAC array control                     1.297       1.157
+reciprocal                            0.462       0.411
+output buffer                         0.253       0.227
+clock tree above the gates            0.907       0.796
+SRAM macros                           16.670      16.479
+total                                 27.602      26.221
+====================================  ==========  ===================
+
+Every unit draws 9.6 to 13.9% more than at 900 MHz, about the 11.1% of the faster clock, but for the history (21% more of 0.08 mW); the MAC units draw 12.2% more. The standard cells' leakage at SS rose from 0.415 to 0.473 mW, with SLVT at 6.8% of cells against 5.0%.
+

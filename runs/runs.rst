@@ -376,3 +376,73 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,019, 52.78%
      - release-1.3.rst, mutants.rst
+   * - r14-classes-1.3 (release 1.3's layout at 1,000 ps)
+     - 3065a42
+     - timing only, on release-1.3's layout and sign-off parasitics
+     - -94.1
+     - -109,315
+     - n/a
+     - n/a
+     - n/a
+     - 8,019, 52.78%
+     - release-1.3-at-1ghz.rst
+   * - r14-route-020 (synthesis at 1,000 ps)
+     - 08bddae
+     - global route failed
+     - +20.1 (after the tree, estimate)
+     - 0
+     - +8.1
+     - 3
+     - not run
+     - n/a
+     - this table
+   * - r14-route-015 (routing adjustment 0.15)
+     - 08bddae
+     - global route failed
+     - +20.1 (after the tree, estimate)
+     - 0
+     - +8.1
+     - 2
+     - not run
+     - n/a
+     - this table
+   * - r14-routability (routability-driven placement)
+     - 08bddae
+     - global route failed; placement unchanged
+     - +5.4 (placement)
+     - 0
+     - n/a
+     - 3
+     - not run
+     - n/a
+     - this table
+   * - r14-pad (two free sites beside each clock gate)
+     - 77348fd
+     - power recovery, GDS; sign-off slack, power, clocks (power failed: the scratch tree's design.json still gave the bench 1.111 ns)
+     - +16.2 (sign-off), +10.5 (flow)
+     - 0
+     - +5.5 (sign-off), +7.5 (flow)
+     - 0
+     - 0
+     - 8,051, 52.89%
+     - release-1.4.rst (the flow's timer against sign-off)
+   * - r14-dev2 (development build, signoff run --record)
+     - 04208f4
+     - whole flow, views, sign-off (OPEN: mutants), own checks (utilization missed)
+     - +16.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 8,051, 52.89%
+     - release-1.4.rst
+   * - release-1.4 (make signoff from empty)
+     - 0d553d1
+     - whole flow, start, views, sign-off (OPEN: mutants), own checks (utilization missed)
+     - +16.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 8,051, 52.89%
+     - release-1.4.rst, power-release-1.4.rst
