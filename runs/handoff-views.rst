@@ -34,3 +34,5 @@ FF      262.553 / 262.553  11.126 / 11.126    356.032 / 356.032  51.971 / 51.971
 No port slack moved by more than 0.001 ps in either mode. The check went from VIEWS FAIL (21 faults) on the sign-off 3 views to VIEWS PASS on views rebuilt from the same layout. The Liberty views, timed with the budgets, drivers, loads and derates of each corner's file, came within 0.7 ps of the layout's slack at every port. Each checked item was also changed once in a copy of good views (an input delay moved by 1 ps, a sourcing file, a deleted SPEF net, a pin moved to M3, a wider LEF, a kit GDS, a feed point off its strap, the FF view under the SS name), and the check failed on each.
 
 Not checked: sign-off itself does not read the hand-off files, and it extracts its own parasitics, so its choice of reference register may differ. The GDS is not scanned for file names (binary). Pin positions along an edge are not checked, only edge and layer. The Liberty views model the func mode only. The committed slacks are taken in the constraint step's own session, not again by the check.
+
+From release 1.4 the view check reads the period from the functional constraints' ``create_clock`` instead of a fixed 1,111 ps (the figures are the period less each slack, so they did not depend on it). On the release 1.4 views, with a copy of the functional constraints that lacks the ``create_clock`` line, the check failed as it should: ``VIEWS FAIL: no create_clock period in /tmp/noclock_func.sdc``.
