@@ -379,6 +379,69 @@ The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M
 
 Vt: synthesis maps to LVT, and to SLVT only where timing needs it; its flip-flops, latches and clock gates are LVT. SLVT stays at or under 28% of cells. Layout's repair after the clock tree sizes all cells together for slack and area, and moves cells on paths with slack to RVT, flip-flops included (9,198 of the 9,984 flip-flops of release 1.4, the 24 spares counted, stand at RVT, and 332 at SLVT). From release 1.3 the power-recovery stage then moves cells with setup slack one threshold step slower (7,727 cells to RVT in release 1.3, with 1,902 more from SLVT to LVT).
 
+Area
+----
+
+Cell area is sign-off's ``cell_area_um2``: every standard cell of the final layout but fill and taps. The own utilization check counts the taps as well. ``make area-report`` splits a layout's cells by kind, threshold and drive (scripts/area_report.py), follows each chain of hold buffers to its end pins, and times every cell at SS and FF with the given parasitics to find cells above the smallest drive that meets their load and buffers that hold could spare (scripts/area_slack.tcl).
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4's final layout (``make signoff`` at 0d553d1, sign-off's parasitics) holds 7,962.9 um2 of standard cells, 8,050.7 um2 with taps:
+
+===========================  ======  ==========
+kind                         cells   area (um2)
+===========================  ======  ==========
+scan flip-flops SDFHx1       9,400   3,426.3
+scan flip-flops SDFHx2       499     189.2
+scan flip-flops SDFHx3, x4   61      26.4
+clock gates                  358     126.9
+clock tree buffers           316     51.9
+hold buffers                 3,449   256.0
+repair buffers (rebuffer)    2,963   207.3
+port and slew buffers        120     8.9
+spare cells                  312     33.9
+logic, decoder               241     23.4
+logic, sequencer             239     20.9
+logic, history               381     44.1
+logic, state pipeline        12,136  1,218.9
+logic, MAC array and units   18,445  2,063.9
+logic, reciprocal            1,469   162.1
+logic, output buffer         795     102.8
+standard cells               51,184  7,962.9
+taps                         3,011   87.8
+===========================  ======  ==========
+
+By threshold, RVT holds 6,349.5 um2 (40,437 cells), LVT 1,114.8 um2 (7,256) and SLVT 498.7 um2 (3,491). By drive, x1 cells hold 6,340.4 um2 and x2 cells 1,286.1 um2, and every larger drive together 336.4 um2.
+
+The flip-flops are 46% of the area and the logic another 45%. What the paths leave of the rest:
+
+- Sizes. Of the 40,056 cells off the clock network that may change, 25,299 have more than 50 ps of setup slack at SS, and 1,207 of them stand above the smallest drive whose load limit covers their load (32.5 um2 in all, 19.2 of it in rebuffering buffers). The power-recovery stage took the slack first for slower thresholds and then downsized only where 27 ps were left.
+- Hold buffers. 2,013 (148.3 um2) stand on scan links from one flip-flop's QN to the next one's SI. Of 3,199 links between flip-flops on one clock net only 8 needed a buffer, against 1,962 of 6,638 links between two nets, most of them with a clock gate at one end or both: the chains were stitched by place before the tree existed, and a link between two leaves carries their skew. Another 1,198 stand on short functional paths from a flip-flop's QN through one inverter to the next one's D (759 ahead of the inverter, 439 behind it), 119 on paths from repair buffers, and 91 before SRAM pins, which need 50 ps of hold. Every hold buffer was shortest in the shift mode, and the buffers have 22.3 ps of hold slack at FF on average against 14.2 ps of their own delay: repair on global routes added 1,238 of them, and the slower thresholds of the recovery stage gave many paths more delay afterwards.
+- Repair buffers. Of the 2,963 rebuffering cells, 553 buffers have more than 50 ps of setup slack and more than 20 ps of hold slack at their loads.
+- Synthesis. Its forms in the units with slack are already its smallest: logic with more than 50 ps of slack above its smallest adequate drive is 6.9 um2 in the MAC array and state pipeline together, and synthesis's area goal gains about 0.4% by its own estimate.
+- The flow's extraction. The router's own gave the nets 10.8% more capacitance at the median than sign-off's, so every stage after routing saw setup 5.7 ps worse than sign-off, and the recovery stage left that slack unused.
+
+Plan for release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 must bring the cell area at least 3% below release 1.4's, to 7,724 um2 or less, with no function removed, and fill a smaller outline of the same shape to 54%. The measures, each with its saving expected from release 1.4's layout:
+
+=========================================  ================  ====================================================
+measure                                    expected saving   cost
+=========================================  ================  ====================================================
+scan chains stitched again after the       about 110 um2     a little scan wire; no mission path changes, and
+clock tree, one clock net at a time                          each chain keeps its flip-flops, ends and length
+extraction in the flow by OpenROAD with    about 20 um2      none; the flow's timer reads sign-off's figures, so
+the kit's rules, as sign-off's                               the setup floors of the stages are met exactly
+recovery stage: sizes first, then          about 50 um2      some of the leakage that slower thresholds saved
+thresholds
+recovery stage: hold buffers removed       about 75 um2      hold at FF down towards the 8 ps margin on those
+where hold keeps the margin without them                     paths; setup gains their delay
+=========================================  ================  ====================================================
+
+Together about 255 um2, to about 7,710 um2 (3.2% less). Not taken: a lower hold margin (release 1.4's hold target stays), smaller flip-flops (560 above x1, about 8 um2, each a change of the clock tree's loads), area-oriented mapping (see above) and any RTL change. The outline follows from the expected area: the synthesized netlist after the scan swap (7,374.3 um2 in release 1.4) with the growth that the flow shows from there to the final layout, and the core at 54% of cells, taps and macros.
+
 Power
 -----
 

@@ -60,3 +60,28 @@ power-report:
 	@grep "^LEAKAGE" $(POWER_DIR)/leakage_ss.log
 	$(PYTHON) scripts/power_report.py $(POWER_SIGNOFF) $(FINAL).v --config $(CONFIG) \
 	  --leakage-ss $(POWER_DIR)/leakage_ss.tsv --run "$(POWER_RUN)" --out $(POWER_DIR)/power_report.rst $(POWER_OPTIONS)
+
+# area by kind, threshold and drive of a routed layout, and the area that its setup slack could give back
+AREA_DEF = build/pnr/9_power.def
+AREA_SPEF = build/pnr/9_power.spef
+AREA_SPEF_FF = $(AREA_SPEF)
+AREA_DIR = build/area_report
+.PHONY: area-report
+
+# the FF runs of both modes come first, since the SS run reads their hold tables
+define area_slack
+	@log=$(AREA_DIR)/area_slack_$(1)_$(notdir $(basename $(2))).log; \
+	  CORNER=$(1) FUNC_SDC=$(2) AREA_DIR=$(AREA_DIR) DEF=$(AREA_DEF) SPEF=$(3) $(OPENROAD) scripts/area_slack.tcl > $$log 2>&1; \
+	  status=$$?; grep -v "STA-1212\|^\[INFO ODB" $$log | tail -n 3; \
+	  test $$status -eq 0 && grep -q "^AREA SLACK DONE" $$log
+endef
+
+area-report:
+	@mkdir -p $(AREA_DIR)
+	@$(PYTHON) scripts/area_report.py $(AREA_DEF) --out $(AREA_DIR)/area_report.rst > $(AREA_DIR)/area_report.log 2>&1; \
+	  status=$$?; tail -n 1 $(AREA_DIR)/area_report.log; \
+	  test $$status -eq 0 && grep -q "^AREA REPORT DONE" $(AREA_DIR)/area_report.log
+	$(call area_slack,ff,constraints/func.sdc,$(AREA_SPEF_FF))
+	$(call area_slack,ff,constraints/shift.sdc,$(AREA_SPEF_FF))
+	$(call area_slack,ss,constraints/func.sdc,$(AREA_SPEF))
+	@cat $(AREA_DIR)/area_slack.txt
