@@ -50,11 +50,11 @@ $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/settings.tcl fl
 $(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,pdn,$(PNR_DIR)/2_scan.odb $(SDC_FILES) flow/settings.tcl flow/pdn.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/cts.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/finish.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,eco,$(PNR_DIR)/7_final.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/eco.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,power,$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/power.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/finish.tcl flow/extract.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,eco,$(PNR_DIR)/7_final.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/eco.tcl flow/extract.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,power,$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/power.tcl flow/extract.tcl,$(PNR_VERSION)))
 
 # synthesis and equivalence
 synth: $(SYNTH_NETLIST)

@@ -88,6 +88,9 @@ foreach iterm $detached {
 global_connect
 detailed_placement
 
+# scan order by the built tree
+source [file dirname [info script]]/scan_reorder.tcl
+
 # trunk nets
 # Nets that feed only tree buffers take the rule. The router keeps them on M5 to M7.
 set trunks 0

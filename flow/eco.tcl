@@ -97,11 +97,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_connect
   check_placement
 
-  # written ahead of extraction, which drops the router's patches
   write_db $result_dir/8_eco.odb
   write_def $result_dir/8_eco.def
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $result_dir/8_eco.spef
+  extract_layout 8_eco
   read_parasitics $result_dir/8_eco.spef
 }
 

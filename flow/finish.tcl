@@ -14,7 +14,6 @@ global_connect
 check_placement
 
 # final database
-# written ahead of extraction, which drops the router's patches
 write_db $result_dir/7_final.odb
 write_def $result_dir/7_final.def
 
@@ -55,8 +54,7 @@ close $file
 set antennas [check_antennas -report_file $report_dir/7_final_antenna.txt]
 
 # parasitics
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $result_dir/7_final.spef
+extract_layout 7_final
 read_spef $result_dir/7_final.spef
 
 # timing at every corner

@@ -15,7 +15,8 @@ set_dont_use $dont_use_cells
 # Clock gates are spread by a few sites: at 1.0 GHz five of them stood side by side in the MAC array with
 # the wide AO and OA cells they enable, and global routing there ran one track over on M2 and M4.
 set_placement_padding -masters [get_lib_cells ICG*] -left $clock_gate_padding -right $clock_gate_padding
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density -random_seed $place_seed \
+  -keep_resize_below_overflow $place_keep_repair
 write_db $result_dir/4_1_global.odb
 
 # scan chains, then the spare cells, which stay off them

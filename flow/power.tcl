@@ -73,10 +73,12 @@ foreach scene [sta::scenes] {
 proc misses {} {
   set found {}
   foreach scene $::setup_scenes {
-    if {[slack_ps $scene max] < [dict get $::setup_floor [$scene name]]} { lappend found "setup at [$scene name]" }
+    set slack [slack_ps $scene max]
+    if {$slack < [dict get $::setup_floor [$scene name]]} { lappend found [format "setup at %s (%.1f ps)" [$scene name] $slack] }
   }
   foreach scene [sta::scenes] {
-    if {[slack_ps $scene min] < [dict get $::hold_floor [$scene name]]} { lappend found "hold at [$scene name]" }
+    set slack [slack_ps $scene min]
+    if {$slack < [dict get $::hold_floor [$scene name]]} { lappend found [format "hold at %s (%.1f ps)" [$scene name] $slack] }
   }
   foreach {kind count} [electrical_counts] {
     if {$count > [dict get $::electrical_start $kind]} { lappend found "$count $kind violations" }
@@ -174,7 +176,10 @@ proc take_back {moves} {
   set taken {}
   set count 0
   while {[llength [set found [misses]]]} {
-    if {![llength $kept]} { fail "all changes are taken back and it still misses: [join $found {, }]" }
+    if {![llength $kept]} {
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
+      fail "all changes are taken back and it still misses: [join $found {, }]"
+    }
     set setup_floor [tcl::mathfunc::min {*}[dict values $::setup_floor]]
     set hold_floor [tcl::mathfunc::min {*}[dict values $::hold_floor]]
     set suspects {}
@@ -237,14 +242,10 @@ proc change_rounds {kind twin_proc guard {hold_guard ""}} {
   return $count
 }
 
-# threshold swaps
-# The thresholds share footprints and pins, so these cells keep their places and wires.
-set vt_steps [change_rounds threshold vt_twin $power_vt_guard]
-puts "power: $vt_steps threshold steps"
-
 # downsizing
 # The router's repair_timing -recover_power changes no cell on a routed layout with extracted parasitics,
 # and on estimated ones it moves cells and gives up setup, so cells are downsized here by slack instead.
+# Sizes come first, since they save area as well as power, and thresholds take the slack left.
 set masters {}
 foreach inst $changeable {
   dict set masters $inst [[$inst getMaster] getName]
@@ -253,9 +254,152 @@ remove_fillers
 global_route -start_incremental
 set size_steps [change_rounds size smaller_twin $power_size_guard $power_size_hold_guard]
 puts "power: $size_steps size steps"
+
+# threshold swaps
+# The thresholds share footprints and pins, so these cells keep their places and wires.
+set vt_steps [change_rounds threshold vt_twin $power_vt_guard]
+puts "power: $vt_steps threshold steps"
+
+# buffers
+# Repair on global routes buffered short paths against the router's wire estimate, and the slower
+# thresholds above add delay to many of them, so a hold or repair buffer goes where the hold slack at
+# its loads would stay over the margin without it. Only buffers with ample setup slack qualify, since the
+# timer sees the merged net without its wire until it is routed and extracted again.
+proc removable {inst} {
+  foreach pattern $::removable_buffers {
+    if {[string match $pattern [$inst getName]]} { return [string match BUF* [[$inst getMaster] getName]] }
+  }
+  return 0
+}
+
+proc remove_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set record [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    [$in_net getName] [$out_net getName] $loads]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  return $record
+}
+
+proc restore_buffer {record} {
+  lassign $record name master location orient in_name out_name loads
+  set in_net [$::block findNet $in_name]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $::block $out_name]
+  dict set ::restored_nets $out_name 1
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+}
+
+# span of the net that a buffer's removal would leave, in um, which the timer only sees once it is routed;
+# release 1.5's first removal merged an SRAM address net across both state macros and broke the slew limit
+proc merged_span {inst} {
+  set xs {}
+  set ys {}
+  foreach pin {A Y} {
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# removes a batch, and where the batch misses a floor, puts it back and tries each half
+proc remove_batch {names} {
+  set records {}
+  foreach name $names {
+    lappend records [remove_buffer [$::block findInst $name]]
+  }
+  if {![llength [misses]]} { return $records }
+  foreach record [lreverse $records] {
+    restore_buffer $record
+  }
+  if {[llength $names] == 1} { return {} }
+  set half [expr {[llength $names] / 2}]
+  concat [remove_batch [lrange $names 0 $half-1]] [remove_batch [lrange $names $half end]]
+}
+
+set original_by_name {}
+set masters_by_name {}
+foreach inst $changeable {
+  dict set original_by_name [$inst getName] [dict get $original $inst]
+  dict set masters_by_name [$inst getName] [dict get $masters $inst]
+}
+# rounds, since a buffer ahead of another in a chain is tried once the later one has gone
+# The buffers may take hold down to their own floor, which lies between the margin and the stage's limit.
+foreach scene [sta::scenes] {
+  dict set hold_floor [$scene name] [expr {min($power_remove_hold_floor, [dict get $hold_floor [$scene name]])}]
+}
+set restored_nets {}
+set removed_buffers {}
+for {set round 1} {$round <= $power_rounds} {incr round} {
+  set candidates {}
+  foreach inst $changeable {
+    if {![removable $inst]} { continue }
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} { continue }
+    set chained 0
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal] && [removable [$iterm getInst]]} { set chained 1 }
+    }
+    if {$chained || [merged_span $inst] > $power_remove_span} { continue }
+    lassign [cell_slack $inst] setup hold
+    if {$setup > $power_remove_setup_guard && $hold > $power_remove_hold_floor + $power_remove_hold_guard} {
+      lappend candidates [list [$inst getName] $hold]
+    }
+  }
+  set candidates [lsort -real -decreasing -index 1 $candidates]
+  set round_removed {}
+  for {set first 0} {$first < [llength $candidates]} {incr first $power_batch} {
+    set names [lmap candidate [lrange $candidates $first [expr {$first + $power_batch - 1}]] { lindex $candidate 0 }]
+    lappend round_removed {*}[remove_batch $names]
+  }
+  puts "power: buffer round $round, [llength $candidates] candidates, [llength $round_removed] removed"
+  lappend removed_buffers {*}$round_removed
+
+  # the cells again by name, since removed and restored buffers leave stale handles
+  set changeable {}
+  set original {}
+  set masters {}
+  dict for {name cell} $original_by_name {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    lappend changeable $inst
+    dict set original $inst $cell
+    dict set masters $inst [dict get $masters_by_name $name]
+  }
+  if {![llength $round_removed]} { break }
+}
+puts "power: [llength $removed_buffers] buffers removed"
+set reconnected {}
+foreach record $removed_buffers {
+  dict set reconnected [lindex $record 4] 1
+}
+
 set resized {}
 foreach inst $changeable {
-  if {[[$inst getMaster] getName] ne [dict get $masters $inst]} { dict set resized $inst 1 }
+  if {![regexp {^(.*)_[A-Z]+$} [[$inst getMaster] getName] -> now] || ![regexp {^(.*)_[A-Z]+$} [dict get $masters $inst] -> before]} {
+    error "no threshold in the name of [$inst getName]"
+  }
+  if {$now ne $before} { dict set resized $inst 1 }
 }
 set found [misses]
 if {[llength $found]} { fail "changes miss before routing: [join $found {, }]" }
@@ -288,11 +432,16 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
   }
 }
+# a buffer put back in one batch may have gone in a smaller one
+foreach name [concat [dict keys $reconnected] [dict keys $restored_nets]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $net 1 }
+}
 foreach net [dict keys $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "power: [dict size $resized] cells resized, [dict size $touched] nets to reroute"
+puts "power: [dict size $resized] cells resized, [llength $removed_buffers] buffers removed, [dict size $touched] nets to reroute"
 global_route -end_incremental
 file delete $report_dir/9_power_drc.rpt
 if {[dict size $touched]} {
@@ -307,11 +456,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# written ahead of extraction, as in the ECO
 write_db $result_dir/9_power.odb
 write_def $result_dir/9_power.def
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $result_dir/9_power.spef
+extract_layout 9_power
 read_parasitics $result_dir/9_power.spef
 
 # New routes can take the setup limit or the hold margin away. Threshold steps on the paths that miss are
@@ -322,6 +469,55 @@ foreach scene $setup_scenes {
 foreach scene [sta::scenes] {
   dict set hold_floor [$scene name] [expr {min($power_hold_limit, [dict get $hold_start [$scene name]])}]
 }
+
+# Removed buffers go back where the routed nets leave a load of theirs near the hold limit. The timer
+# judged them without the merged nets' wires, and a routed wire can also change the slew at the load.
+set hold_least [tcl::mathfunc::min {*}[dict values $hold_floor]]
+set back {}
+foreach record [lreverse $removed_buffers] {
+  foreach iterm [lindex $record 6] {
+    if {[get_property [sta::db_to_sta_pin $iterm] slack_min] < $hold_least + $power_restore_guard} {
+      lappend back $record
+      break
+    }
+  }
+}
+if {[llength $back]} {
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach record $back {
+    restore_buffer $record
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach record $back {
+    foreach name [lrange $record 4 5] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $report_dir/9_power_drc.rpt -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  write_db $result_dir/9_power.odb
+  write_def $result_dir/9_power.def
+  extract_layout 9_power
+  read_parasitics $result_dir/9_power.spef
+}
+puts "power: [llength $back] buffers put back after routing"
+
 if {[llength [misses]]} {
   set steps {}
   foreach inst $changeable {

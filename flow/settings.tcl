@@ -61,9 +61,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 # floorplan
 set target_utilization 54.0
 set utilization_tolerance 1.0
-# repair, clock tree and hold buffers on top of the scan swap, as a share of the cell area;
-# the first routed layout grew 6.7% from the scan netlist
-set growth_allowance 0.065
+# repair, clock tree and hold buffers on top of the scan swap, as a share of the cell area; release 1.4 grew
+# 8.0% from the scan netlist, and release 1.5, which removes buffers after routing, 4.4% to 5.4% in its
+# development layouts, so its outline was derived for 5%
+set growth_allowance 0.05
 set core_margin 2.16
 set macro_halo 5.0
 set min_row_piece 14.0
@@ -114,8 +115,12 @@ set feed_size 1.6
 set activity 0.1
 
 # placement
-set place_density 0.60
+set place_density 0.55
 set place_seed 1
+# Timing-driven placement may keep the buffers and sizes of its own repair on placement estimates: in
+# release 1.5's first layouts they added 235 um2 (3.2%) before the tree, which the tree's repair then sized
+# again, so the placement leaves the netlist alone and timing is repaired once the tree stands.
+set place_keep_repair 0
 # sites kept free on each side of a clock gate in global placement
 set clock_gate_padding 2
 set scan_chains 8
@@ -180,6 +185,11 @@ foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+# The router's own extraction gave release 1.4's nets 10.8% more capacitance at the median than sign-off's,
+# and 5.7 ps less setup, so parasitics come from OpenROAD's extractor with the kit's rules, as sign-off's do.
+set extractor {openroad -no_init -exit}
+# ohm per cut, the platform's via resistances, which the technology LEF leaves out
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # ECO
 set eco_rounds 2
@@ -201,10 +211,20 @@ set power_setup_margin 12
 set power_hold_limit 5
 # a cell changes only if its worst slack is this far over the margin, in ps
 set power_vt_guard 5
-set power_size_guard 15
+set power_size_guard 8
 # A smaller cell loads its drivers less, so their other paths get faster: a cell is downsized only where the
 # drivers of its inputs have this much hold slack over the hold margin, in ps.
 set power_size_hold_guard 5
+# hold and repair buffers go only where setup has this much slack and hold this much over their floor, in ps,
+# and where the net left behind spans at most so many um; the floor keeps 1 ps over the stage's hold limit
+# for the new routes
+set removable_buffers {hold* rebuffer*}
+set power_remove_setup_guard 50
+set power_remove_hold_floor 6
+set power_remove_hold_guard 10
+set power_remove_span 20
+# a removed buffer goes back after routing where a load of its net has less hold than this over the limit, in ps
+set power_restore_guard 1
 set power_batch 500
 set power_rounds 3
 # thresholds from fast to slow, by the cell name's suffix

@@ -1,3 +1,12 @@
+set flow_dir [file dirname [info script]]
+
+# parasitics of a written layout, from its DEF
+proc extract_layout {name} {
+  set ::env(EXTRACT_DEF) $::result_dir/$name.def
+  set ::env(EXTRACT_SPEF) $::result_dir/$name.spef
+  exec {*}$::extractor $::flow_dir/extract.tcl > $::result_dir/${name}_extract.log 2>@1
+}
+
 # both modes, each with its own scenes
 # The mission mode keeps the corners' own scenes. Shift gets a scene at each of its corners before its
 # constraints are read, so that its port delays can find the mean clock arrival.
