@@ -4,7 +4,7 @@ DESIGN_JSON = design.json
 CONFIG = signoff/$(TOP).toml
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place cts route final eco power gds picture views start release-1.0 outline model cases tests units num-mac mutant-proofs release-compare bench lint ci signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final eco power gds picture views start release-1.0 outline outline-1.0 model cases tests units num-mac mutant-proofs release-compare bench lint ci signoff clean FORCE
 
 all: gds
 
@@ -29,7 +29,7 @@ EQUIV_DIR = build/equiv
 EQUIV_NETLIST = $(SYNTH_NETLIST)
 BENCH_DIR = build/bench
 PNR_DIR = build/pnr
-RELEASE_1_3 = 9f0152145205b7a3313ce46dacebad050a09f281
+RELEASE_1_4 = 0d553d1f0dffeee3a3c9a9bdb9a8e57fa5cf1e59
 START_DIR = build/start
 
 # stage stamps
@@ -179,7 +179,7 @@ cases:
 tests: units num-mac mutant-proofs release-compare
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_schedule.py
 
-# the testbenches of releases 1.3 to 1.0, each on its own release's RTL and on this one, port by port
+# the testbenches of releases 1.4 to 1.0, each on its own release's RTL and on this one, port by port
 # and cycle by cycle, with the m words out of range taken out of their cases
 release-compare:
 	$(PYTHON) tests/release_compare/compare.py --work build/release_compare $(COMPARE_OPTIONS)
@@ -220,13 +220,13 @@ echo "$(3) rebuilt in $$(( $$(date +%s) - begin )) s"
 cp $(addprefix $(1)/tree/,$(5)) $(1)/
 endef
 
-# release 1.3's routed layout (the 900 MHz grade, after power recovery), rebuilt from its own commit, is the
-# start of sign-off's frozen check
+# release 1.4's routed layout (the 1.0 GHz grade in release 1.0's outline, after power recovery), rebuilt from
+# its own commit, is the start of sign-off's frozen check
 
 start: $(START_DIR)/9_power.def
 
 $(START_DIR)/9_power.odb $(START_DIR)/9_power.def $(START_DIR)/9_power.v $(START_DIR)/9_power.spef &:
-	$(call rebuild_release,$(START_DIR),$(RELEASE_1_3),release 1.3,power,$(addprefix build/pnr/9_power.,odb def v spef))
+	$(call rebuild_release,$(START_DIR),$(RELEASE_1_4),release 1.4,power,$(addprefix build/pnr/9_power.,odb def v spef))
 
 # release 1.0's routed layout, rebuilt from its own commit, is the source of the outline
 RELEASE_1_0 = 22adb55fd3c849101991f8c4d3e14518986ea7d2
@@ -237,9 +237,15 @@ release-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 $(RELEASE_1_0_DIR)/8_eco.def:
 	$(call rebuild_release,$(RELEASE_1_0_DIR),$(RELEASE_1_0),release 1.0,eco,$(addprefix build/pnr/8_eco.,odb def v spef) build/pnr/feeds.toml build/pnr/feed_pitch.txt)
 
-outline: $(RELEASE_1_0_DIR)/8_eco.def
-	$(PYTHON) scripts/freeze_outline.py $< flow/outline.tcl \
+outline-1.0: $(RELEASE_1_0_DIR)/8_eco.def
+	$(PYTHON) scripts/freeze_outline.py $< flow/outline_release_1_0.tcl \
 	  --source "release 1.0's routed layout (8_eco.def of make eco at commit $(RELEASE_1_0))"
+
+# release 1.5's outline, release 1.0's made smaller for the target utilization at the standard-cell area that the
+# flow is expected to reach: the scan netlist's 7,374.3 um2 with the growth allowance of 5% (flow/settings.tcl)
+OUTLINE_CELL_AREA = 7740
+outline: flow/outline_release_1_0.tcl scripts/derive_outline.py
+	$(PYTHON) scripts/derive_outline.py flow/outline_release_1_0.tcl --cell-area $(OUTLINE_CELL_AREA) --out flow/outline.tcl
 
 # the project's tests, then the whole sign-off from a clean build and the project's own checks
 # A failed view check does not stop the sign-off and the own checks; the target fails at the end.

@@ -40,7 +40,7 @@ if {[llength $history_banks] != 4 || [llength $state_banks] != 2} {
 set history_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $history_banks]
 set state_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $state_banks]
 
-# outline, macros and pins, fixed at release 1.0 so that the top level sees no change
+# outline, macros and pins as committed (release 1.0's made smaller for release 1.5)
 source [file dirname [info script]]/outline.tcl
 lassign $outline_die die_left die_bottom die_width die_height
 lassign $outline_core core_left core_bottom core_right core_top

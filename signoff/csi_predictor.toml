@@ -28,14 +28,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# release 1.4, the 1.0 GHz grade, is synthesized, placed and routed again inside release 1.3's outline, pins and
-# feed points
+# release 1.5, the 1.0 GHz grade with less area, is placed and routed again in a smaller outline of the same shape,
+# with each interface on its edge in its order and the pins spread over the shorter edges
 [frozen]
 start = "build/start/9_power.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a 1.0 GHz grade of the block, synthesized at the new period and placed and routed again inside release 1.3's outline, with its pins and feed points"
+keep = ["ports", "pin_order"]
+reason = "release 1.4's 1.0 GHz grade, synthesized alike and placed and routed again in an outline 3.4% smaller that the block fills at the specified utilization, so the die, the core and the pin places change while every port keeps its edge and order"
 
-# the feed points are fixed with the outline, and the power grid stage must still write the same ones
+# the feed points come from the grid of the outline, and the power grid stage must write the same ones
 [[rebuilt]]
 committed = "signoff/feeds.toml"
 built = "build/pnr/feeds.toml"

@@ -12,7 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 # release name, commit, whether its RTL knows the restart word (field code 4), and whether it clamps m
-RELEASES = {"1.3": ("9f0152145205b7a3313ce46dacebad050a09f281", True, True),
+RELEASES = {"1.4": ("0d553d1f0dffeee3a3c9a9bdb9a8e57fa5cf1e59", True, True),
+            "1.3": ("9f0152145205b7a3313ce46dacebad050a09f281", True, True),
             "1.2": ("1466a5976b6b82bc97ef99fda84e5ed75457324f", True, True),
             "1.1": ("ce61fcd59b019a881b4aec378342e3de75920c68", True, False),
             "1.0": ("22adb55fd3c849101991f8c4d3e14518986ea7d2", False, False)}
