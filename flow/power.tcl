@@ -131,6 +131,18 @@ foreach inst [$block getInsts] {
 }
 puts "power: [llength $changeable] cells may change, [dict size $clock_cells] cells on the clock network stay"
 
+# Scan flip-flops may take a smaller drive and a slower threshold, though they are clock sinks: the repair
+# after the tree sizes flip-flops up on paths that later have slack, and their internal power counts in
+# every cycle.
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$inst isDoNotTouch] || [string match $spare_prefix* [$inst getName]]} { continue }
+  if {![string match SDF* [$master getName]]} { continue }
+  lappend flops $inst
+  dict set original $inst [$master getName]
+}
+
 # next slower threshold of the same cell
 proc vt_twin {name} {
   if {![regexp {^(.*_)([A-Z]+)$} $name -> base tag]} { return "" }
@@ -207,11 +219,12 @@ proc take_back {moves} {
 
 # Rounds of changes by slack: every cell over the margin and guard takes one step, the cells with most
 # slack first, in batches timed one after the other. A cell taken back waits for the next round.
-proc change_rounds {kind twin_proc guard {hold_guard ""}} {
+proc change_rounds {kind twin_proc guard {hold_guard ""} {cells ""}} {
+  if {$cells eq ""} { set cells $::changeable }
   set count 0
   for {set round 1} {$round <= $::power_rounds} {incr round} {
     set candidates {}
-    foreach inst $::changeable {
+    foreach inst $cells {
       set now [[$inst getMaster] getName]
       set next [$twin_proc $now]
       if {$next eq ""} { continue }
@@ -247,16 +260,19 @@ proc change_rounds {kind twin_proc guard {hold_guard ""}} {
 # and on estimated ones it moves cells and gives up setup, so cells are downsized here by slack instead.
 # Sizes come first, since they save area as well as power, and thresholds take the slack left.
 set masters {}
-foreach inst $changeable {
+foreach inst [concat $changeable $flops] {
   dict set masters $inst [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
 set size_steps [change_rounds size smaller_twin $power_size_guard $power_size_hold_guard]
-puts "power: $size_steps size steps"
+set flop_steps [change_rounds size smaller_twin $power_size_guard $power_size_hold_guard $flops]
+puts "power: $size_steps size steps, $flop_steps of flip-flops"
 
 # threshold swaps
-# The thresholds share footprints and pins, so these cells keep their places and wires.
+# The thresholds share footprints and pins, so these cells keep their places and wires. The flip-flops
+# take them too, since a slower flip-flop also draws less internal power at each clock edge.
+lappend changeable {*}$flops
 set vt_steps [change_rounds threshold vt_twin $power_vt_guard]
 puts "power: $vt_steps threshold steps"
 
