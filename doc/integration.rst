@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
+The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). Release 1.5 is the same 1.0 GHz grade with 3.4% less standard-cell area in a smaller outline, with the same function, edges and pin order; release 1.4 (commit 0d553d1) stays the grade in release 1.0's outline. This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
 
 Deliverables
 ------------
@@ -25,7 +25,7 @@ file                              content
 
 Each constraint file stands alone and reads no other file. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so each file holds the arrival at its own corner inside its port delays and keeps the clock propagated. On the final netlist and SPEF, every port slack under these files equals the one under the committed constraints within 0.5 ps. scripts/check_views.tcl checks every file in the table, and ``make views`` fails on any miss.
 
-Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.4 layout (commit 0d553d1) give every port slack of the final layout within 0.7 ps at every corner (the largest is ``out_data[21]``'s setup at SS; release 1.3's views also agreed within 0.7 ps). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
+Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.5 layout give every port slack of the final layout within 0.7 ps at every corner (the largest is ``out_horizon[1]``'s setup at SS; release 1.4's views also agreed within 0.7 ps). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
 
 The views are made and checked as follows. Every file comes from the database after the power-recovery stage (9_power), which is the layout that sign-off judges.
 
@@ -44,17 +44,17 @@ feed points                 flow/views.tcl from the power grid stage's points   
 Clock and reset
 ---------------
 
-``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.4 at commit 0d553d1), measured from the ``core_clk`` port.
+``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.5), measured from the ``core_clk`` port.
 
 ======  ====================  ======================  ==============  =====================
 corner  mean arrival (ps)     register arrivals (ps)  insertion (ps)  skew (ps)
 ======  ====================  ======================  ==============  =====================
-SS      255.7                 238.1 to 269.8          290.9           36.3
-TT      190.3                 179.2 to 200.3          214.4           24.9
-FF      153.0                 142.7 to 162.3          173.5           20.5
+SS      274.0                 264.9 to 286.6          308.1           30.1
+TT      201.4                 193.8 to 210.5          225.9           20.4
+FF      160.1                 152.9 to 167.3          179.5           15.0
 ======  ====================  ======================  ==============  =====================
 
-Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,960 register and 6 SRAM clock pins, the SRAMs' arrivals (233.5 to 250.1 ps at SS) included; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. Release 1.4's tree arrives 29 ps earlier at SS on average than release 1.3's (mean 284.9 ps, insertion 319.5 ps), with the same tree settings on the new placement; a top level balanced to release 1.3's views must take the new arrivals from the new views. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
+Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,960 register and 6 SRAM clock pins, the SRAMs' arrivals (256.5 to 275.6 ps at SS) included; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. Release 1.5's tree arrives 18 ps later at SS on average than release 1.4's (mean 255.7 ps, insertion 290.9 ps, skew 36.3 ps), with the same tree settings on the new placement; a top level balanced to release 1.4's views must take the new arrivals from the new views. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
 
 ``core_rst_n`` is synchronous, active low, and must be held low for at least 4 cycles. It may be driven from a register of the ``core_clk`` domain without a synchronizer. After the reset ends the block clears every link and raises ``in_ready`` after edge 258, counting the first edge that samples the reset high as edge 1. The interface specification gives what a reset drops and what it keeps.
 
@@ -65,17 +65,17 @@ Release 1.4 is the block at 1.0 GHz, a drop-in replacement for release 1.3: the 
 
 ``core_clk`` has a period of 1,000 ps in the functional mode, timed at SS 0.63 V 100 C with 33 ps of setup uncertainty, 8 ps of hold uncertainty, 5% on-chip variation on cells and nets and 10% on the SRAMs; scan shift stays at 100 MHz. The port budgets are the neighbours' as before: 444 ps of input and output delay on the west edge, 555 ps on the east edge, counted from the mean clock arrival at the registers, with the same drivers and loads. Sign-off gives +16.2 ps of setup at SS and +5.5 ps of hold at FF (shift mode; +7.1 ps in the functional mode), and the layout would close up to 1.016 GHz (runs/release-1.4.rst).
 
-The worst port slacks against these budgets in the functional mode, on the final netlist and SPEF under the committed constraints, are below; the hand-off constraint files give the same within 0.001 ps and the Liberty views within 0.7 ps:
+Release 1.5 keeps the grade, the budgets, the drivers and loads and the function, and its layout gives +10.2 ps of setup at SS and +6.0 ps of hold at FF (run release-1.5). The worst port slacks against these budgets in the functional mode, on release 1.5's final netlist and SPEF under the committed constraints, are below; the hand-off constraint files give the same within 0.001 ps and the Liberty views within 0.7 ps:
 
 ======  =================  =================  =================  =================
 corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
 ======  =================  =================  =================  =================
-SS      33.4               42.2               102.0              104.3
-TT      138.7              21.6               210.9              68.4
-FF      194.2              9.8                269.3              46.7
+SS      11.7               35.3               137.3              80.0
+TT      128.6              21.9               231.8              55.0
+FF      187.4              9.2                286.2              41.9
 ======  =================  =================  =================  =================
 
-The input with least setup slack at SS is ``out_ready`` on the east edge, which has 111 ps less budget than at 900 MHz and reaches the output FIFO's count. The Liberty views give the arcs a top level times against: at SS, setup times of -104.9 to 125.5 ps and hold times of 113.1 to 181.9 ps at the 53 timed inputs, and clock-to-output of 345.8 to 508.4 ps at the 52 outputs, measured from the ``core_clk`` pin with the clock tree inside.
+The input with least setup slack at SS is ``out_ready`` on the east edge, which reaches the output FIFO's count; it had 33.4 ps in release 1.4, and the power-recovery stage, which now reads sign-off's parasitics, spent the difference on slower thresholds down to its floor. The Liberty views give the arcs a top level times against: at SS, setup times of -113.0 to 106.6 ps and hold times of 158.0 to 204.5 ps at the 53 timed inputs, and clock-to-output of 337.9 to 495.4 ps at the 52 outputs, measured from the ``core_clk`` pin with the clock tree inside.
 
 Link restart
 ------------
@@ -87,6 +87,21 @@ Placement at the top level
 
 The west edge abuts the channel estimator, whose outputs must reach ``in_*`` within the 0.444 ns input budget and whose load on ``in_ready`` is 4 fF. The east edge faces the CSI report engine across a channel of about 50 um (12 fF), with 0.555 ns of budget in each direction. The scan ports sit on the south edge, one ``scan_in`` and ``scan_out`` pair under each eighth of the width, with ``scan_en`` in the middle.
 
+Release 1.5's outline is smaller than that of releases 1.0 to 1.4, so the top level must place it anew from the new LEF:
+
+=====================  ===================================  ===================================
+figure                 releases 1.0 to 1.4                  release 1.5
+=====================  ===================================  ===================================
+die (um)               187.164 x 159.840 (29,916 um2)       183.222 x 157.680 (28,890 um2)
+core (um)              2.160 to 185.004, 2.160 to 157.680   2.160 to 181.062, 2.160 to 155.520
+aspect (width:height)  1.171                                1.162
+west pins (M4), y      50.268 to 60.060                     49.596 to 59.292
+east pins (M4), y      16.092 to 52.572                     15.900 to 51.852
+south pins (M5), x     5.868 to 181.308                     5.772 to 177.468
+=====================  ===================================  ===================================
+
+Every port keeps its edge, layer, pin shape and order along the edge, which sign-off's frozen check confirms against release 1.4's layout. A pin's place along its edge is scaled with the edge's length and set on the track grid, so each pin moves by at most 0.8 um on the west and east edges and 3.9 um on the south edge. ``core_clk`` and ``core_rst_n`` keep their places at the lower-left corner (x 0.042, y 2.172 and 2.364). The macros moved down with the north edge and keep their places from the west edge.
+
 Power
 -----
 
@@ -96,13 +111,13 @@ The static drop in sign-off, with the stated macro power at 900 MHz, is 0.59% on
 
 The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points below, which ``csi_predictor_feeds.toml`` also lists one by one. The points stand at most 43.2 um apart (four pitches of the block's mesh), a pitch derived from the static drop limit of 3% on each rail. They are a requirement on the modem grid, because a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here, and the top level's drop adds to it.
 
-A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.1 layout at commit ce61fcd. The points equal signoff/feeds.toml and are the same as release 1.0's.
+A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.5 layout. The points equal signoff/feeds.toml. Release 1.5's smaller outline moves the mesh and so the points: the top level must land its grid at these places, not at those of releases 1.0 to 1.4.
 
 ===  =====  ========================================  ================================
 net  layer  x (um)                                    y (um)
 ===  =====  ========================================  ================================
-VDD  M9     17.560, 60.760, 93.160, 125.560, 168.760  17.560, 60.760, 103.960, 136.360
-VSS  M9     25.760, 58.160, 90.560, 133.760, 166.160  25.760, 58.160, 101.360, 133.760
+VDD  M9     17.560, 60.760, 93.160, 125.560, 157.960  17.560, 60.760, 93.160, 136.360
+VSS  M9     14.960, 58.160, 90.560, 122.960, 166.160  25.760, 58.160, 101.360, 133.760
 ===  =====  ========================================  ================================
 
 Spare cells

@@ -366,7 +366,9 @@ Utilization is the area of the standard cells (taps included, fill and decap exc
 
 From release 1.1 the outline is fixed as numbers rather than derived from the netlist. The die, the core, the six macros' places and orientations and every signal pin's layer, shape and place are taken from release 1.0's routed layout into flow/outline.tcl, which scripts/freeze_outline.py generates from that layout as ``make release-1.0`` rebuilds it from the release commit. The power grid and its feed points follow from the outline and stay as release 1.0 has them. Release 1.1's frozen check compared the ports, pin shapes, pin order and outline of its layout with release 1.0's.
 
-Release 1.2 was a metal-only fix after tape-out: release 1.1's routed layout, rebuilt from its commit, had spare cells rewired and only the changed nets routed again (its fix stage stays at release 1.2's commit). Release 1.3 was placed and routed again from synthesis inside the same outline, pins and feed points, and so is release 1.4, the 1.0 GHz grade. ``make start`` rebuilds release 1.3's routed layout from its commit, and sign-off's frozen check compares the final layout with it and keeps ports, pins, pin order and outline.
+Release 1.2 was a metal-only fix after tape-out: release 1.1's routed layout, rebuilt from its commit, had spare cells rewired and only the changed nets routed again (its fix stage stays at release 1.2's commit). Release 1.3 was placed and routed again from synthesis inside the same outline, pins and feed points, and so was release 1.4, the 1.0 GHz grade.
+
+Release 1.5, the same grade with less area, has a smaller outline of the same shape. Release 1.0's outline stays committed as flow/outline_release_1_0.tcl, and ``make outline`` derives flow/outline.tcl from it (scripts/derive_outline.py) for 54% utilization at the cell area that the flow is expected to reach: the scan netlist's 7,374.3 um2 with the growth allowance of 5%, 7,740 um2, plus the taps at release 1.4's share of the core and the 6,990.5 um2 of macros. The core height moves in whole 8-row groups (2.16 um, also 45 M4 pitches), so the macros keep their places on the pin grid flush with the core top; the width then sets the utilization. The result is a core of 178.902 by 153.360 um (27,436 um2, one group lower and 3.942 um narrower) and a die of 183.222 by 157.680 um (28,890 um2, 1.162:1), 3.4% less than release 1.4's 29,916 um2. Every macro keeps its x, orientation and distance from the north edge, so each moves down by 2.16 um, the shrink itself. Every signal pin keeps its edge, layer, size and order: its place along the edge is scaled with the edge's length and put on the track grid, and core_clk and core_rst_n keep their places at the lower-left corner. The power grid's feed points follow from the new grid (signoff/feeds.toml, written by the grid stage). ``make start`` rebuilds release 1.4's routed layout from its commit, and sign-off's frozen check compares the final layout with it and keeps ports and pin order.
 
 Spare cells
 ~~~~~~~~~~~
@@ -407,7 +409,7 @@ logic, history               381     44.1
 logic, state pipeline        12,136  1,218.9
 logic, MAC array and units   18,445  2,063.9
 logic, reciprocal            1,469   162.1
-logic, output buffer         795     102.8
+logic, output buffer         794     102.8
 standard cells               51,184  7,962.9
 taps                         3,011   87.8
 ===========================  ======  ==========
@@ -441,6 +443,61 @@ where hold keeps the margin without them                     paths; setup gains 
 =========================================  ================  ====================================================
 
 Together about 255 um2, to about 7,710 um2 (3.2% less). Not taken: a lower hold margin (release 1.4's hold target stays), smaller flip-flops (560 above x1, about 8 um2, each a change of the clock tree's loads), area-oriented mapping (see above) and any RTL change. The outline follows from the expected area: the synthesized netlist after the scan swap (7,374.3 um2 in release 1.4) with the growth that the flow shows from there to the final layout, and the core at 54% of cells, taps and macros.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5's final layout (run release-1.5) holds 7,691.9 um2 of standard cells, 3.40% less than release 1.4's 7,962.9 um2, and 7,778.3 um2 with taps, which fill its core to 53.83%:
+
+===========================  ==============  ==============  ==========
+kind                         release 1.4     release 1.5     change
+                             cells, um2      cells, um2      (um2)
+===========================  ==============  ==============  ==========
+scan flip-flops SDFHx1       9,400  3,426.3  9,514  3,467.9  +41.6
+scan flip-flops SDFHx2       499    189.2    191    72.4     -116.8
+scan flip-flops SDFHx3, x4   61     26.4     255    111.9    +85.5
+clock gates                  358    126.9    358    120.2    -6.7
+clock tree buffers           316    51.9     334    54.3     +2.4
+hold buffers                 3,449  256.0    640    52.2     -203.8
+repair buffers (rebuffer)    2,963  207.3    715    46.4     -160.9
+slew buffers (load_slew)     15     1.2      740    70.3     +69.1
+port buffers                 105    7.7      105    7.8      +0.1
+spare cells                  312    33.9     312    33.9     0.0
+logic, unit not named        1      0.0      553    56.5     +56.5
+logic, decoder               241    23.4     256    24.1     +0.7
+logic, sequencer             239    20.9     240    20.6     -0.3
+logic, history               381    44.1     370    41.8     -2.3
+logic, state pipeline        12,136 1,218.9  12,046 1,207.7  -11.2
+logic, MAC array and units   18,445 2,063.9  18,283 2,041.6  -22.3
+logic, reciprocal            1,469  162.1    1,455  159.4    -2.7
+logic, output buffer         794    102.8    799    102.8    0.0
+standard cells               51,184 7,962.9  47,166 7,691.9  -271.0
+taps                         3,011  87.8     2,963  86.4     -1.4
+===========================  ==============  ==============  ==========
+
+The hold and repair buffers account for the saving. The timing repair now runs once, after the clock tree, so it sizes flip-flops on the critical paths up where the placement's own repair had buffered their loads (336 flip-flops at x3 and x4 against 61, before the recovery stage took 471 of them down again) and buffers slow nets with ``load_slew`` buffers; the cells whose names carry no unit are its buffers on nets between units. By threshold RVT holds 6,090.1 um2, LVT 1,117.9 um2 and SLVT 483.9 um2; x1 cells hold 6,366.4 um2 and x2 cells 946.1 um2.
+
+Each measure was measured on development layouts of release 1.4's synthesized netlist, added one after the other in the order below; the first five steps use release 1.0's outline, the rest the new one. Figures are the flow's at the end of the recovery stage, whose parasitics are sign-off's from the first step on.
+
+==================================================================  ==========  ==========  ==========  ==========
+step                                                                cell area   change      setup SS    hold FF
+                                                                    (um2)       (um2)       (ps)        (ps)
+==================================================================  ==========  ==========  ==========  ==========
+release 1.4 (release run, sign-off)                                 7,962.9                 +16.2       +5.5
+extraction by OpenROAD in the flow                                  7,966.0     +3.1        +11.6       +6.8
+scan chains stitched again after the tree                           7,891.3     -74.8       +11.5       +6.3
+recovery stage: sizes before thresholds                             7,862.7     -28.6       +10.4       +6.6
+recovery stage: hold buffers removed (floor 8 ps, setup over        7,774.2     -88.5       +10.1       +5.5
+100 ps)
+repair buffers removed as well, hold guard 10 ps                    7,746.7     -27.5       +10.4       +5.8
+new outline, placement density 0.55, size guard 8 ps                7,773.5     +26.8       +10.0       +7.2
+removal down to a hold floor of 6 ps, setup over 50 ps              7,760.0     -13.5       +10.2       +5.3
+placement keeps no repair of its own; buffers put back after        7,701.0     -59.0       +10.0       +5.9
+routing where hold fell within 1 ps of the limit
+recovery stage: flip-flops sized and slowed too (release 1.5)       7,691.9     -9.1        +10.1       +6.1
+==================================================================  ==========  ==========  ==========  ==========
+
+Against the plan: the scan order gave about two thirds of what was expected, since the scan links lost about 1,650 hold buffers while repair on global routes put about 600 more on short functional paths (not traced further); the extraction gave no area by itself, because the recovery stage spent the slack it freed on slower thresholds first; sizes first gave about half; the buffer removal gave more than planned, because repair buffers could go as well. The new outline cost 26.8 um2: at the placement density of 0.60 global routing left two gcell edges one track over in the MAC array under the state macros (at 0.58 one, and at 0.60 with a routing adjustment of 0.15 one), so the density came down to 0.55, which spreads the cells and lengthens the wires. Keeping the placement's own repair out saved most of the rest: timing-driven placement had kept 235 um2 (3.2%) of buffers and sizes from its estimates, which the repair after the tree then sized again. That left the registers drawing 0.33 mW more on the workload than in release 1.4 and the standard cells 10.96 mW in all, over release 1.4's 10.93 mW, so the recovery stage now also sizes the flip-flops down and moves them to slower thresholds where the slack allows (10.90 mW).
 
 Power
 -----
