@@ -214,7 +214,8 @@ proc smallest_drive {cell master_name} {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
     set load 0.0
-    if {$net ne ""} { set load [expr {1e15 * [$net capacitance $::scene max]}] }
+    # an output that drives nothing, such as an unused full-adder carry, comes back as NULL
+    if {$net ne "" && $net ne "NULL"} { set load [expr {1e15 * [$net capacitance $::scene max]}] }
     lappend loads [get_property $pin lib_pin_name] $load
   }
   foreach {other area} [dict get $::drives_of $master_name] {
