@@ -105,9 +105,9 @@ Every port keeps its edge, layer, pin shape and order along the edge, which sign
 Power
 -----
 
-The block draws 27.6 mW on the sustained workload at TT at 1.0 GHz (release-1.4 at commit 0d553d1): 10.9 mW in standard cells and 16.7 mW in the SRAM macros, their Liberty power at 1.0 GHz and the stated 4 mW and 1.5 mW, which are given at 900 MHz. With the stated power scaled to 1.0 GHz (4.44 mW and 1.67 mW) the total would be 29.2 mW, an estimate. Release 1.3 drew 26.2 mW at 900 MHz, 9.7 mW of it in standard cells, so the standard cells take 1.0% more energy a cycle at the faster clock. Their leakage is 0.07 mW at TT and 0.47 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group and unit against release 1.3's.
+The block draws 27.57 mW on the sustained workload at TT at 1.0 GHz (release-1.5): 10.90 mW in standard cells and 16.67 mW in the SRAM macros, their Liberty power at 1.0 GHz and the stated 4 mW and 1.5 mW, which are given at 900 MHz. With the stated power scaled to 1.0 GHz (4.44 mW and 1.67 mW) the total would be 29.12 mW, an estimate. Release 1.4 drew 27.60 mW, 10.93 mW of it in standard cells. The standard cells leak 0.07 mW at TT and 0.47 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group and unit against release 1.4's.
 
-The static drop in sign-off, with the stated macro power at 900 MHz, is 0.59% on VDD and 0.68% on VSS, both worst at the history bank 0 macro (limit 3%, release 1.3 0.58% and 0.66%). Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (29.16 against 27.60 mW, 1.056), it is about 0.62% and 0.71%, and at most 0.66% and 0.75% if the drop there came from the macro alone (1.111 times); these are estimates.
+The static drop in sign-off, with the stated macro power at 900 MHz, is 0.59% on VDD and 0.51% on VSS, both worst at the history bank 0 macro (limit 3%, release 1.4 0.59% and 0.68%). Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (29.12 against 27.57 mW, 1.056), it is about 0.62% and 0.54%, and at most 0.65% and 0.57% if the drop there came from the macro alone (1.111 times); these are estimates.
 
 The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points below, which ``csi_predictor_feeds.toml`` also lists one by one. The points stand at most 43.2 um apart (four pitches of the block's mesh), a pitch derived from the static drop limit of 3% on each rail. They are a requirement on the modem grid, because a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here, and the top level's drop adds to it.
 
@@ -123,23 +123,23 @@ VSS  M9     14.960, 58.160, 90.560, 122.960, 166.160  25.760, 58.160, 101.360, 1
 Spare cells
 -----------
 
-The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), four NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre (29.5 um at most in release 1.4, 23.7 um in release 1.3). The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters.
+The layout holds 24 clusters of spare cells for metal-only changes, named ``spare_N_*`` by cluster (N from 0 to 23). Each cluster has a scan flip-flop (SDFHx1), four NAND2x1, a NOR2x1, two INVx1, an AOI21x1, an OAI21x1, an XNOR2x1 and a BUFx2, enough for a register with an enable, a 2:1 mux and a small compare, and a TIELOx1 that holds every input of the cluster low through the net ``spare_N_tie_lo``. The outputs are open. A metal-only change disconnects the inputs it needs from the tie net and wires them, and the cells keep their places. Every register of the logic lies within 30 um (Manhattan) of a cluster's centre (26.7 um at most in release 1.5, 29.5 um in release 1.4). The spare flip-flops are on no scan chain and their clock pins are tied low, so they are no clock sinks. The gates and tie nets carry dont_touch in the flow. The placement picture of the README marks the clusters.
 
-Release 1.2's clamp of m was made on release 1.1's layout with ten spare cells, and needed five NAND functions in the cluster nearest the decoder, which held four; so each cluster now holds a fourth NAND2. Releases 1.3 and 1.4 are placed anew, and all 24 clusters are whole: 288 spare cells (24 of them flip-flops) and 24 tie cells.
+Release 1.2's clamp of m was made on release 1.1's layout with ten spare cells, and needed five NAND functions in the cluster nearest the decoder, which held four; so each cluster now holds a fourth NAND2. Releases 1.3 to 1.5 are placed anew, and all 24 clusters are whole: 288 spare cells (24 of them flip-flops) and 24 tie cells.
 
 Synthesis maps each unit on its own from release 1.3, and every cell's name begins with its unit's path (``u_decoder._123_``). A functional change inside one unit, synthesized again, leaves the other units' cells and connections as the layout holds them (``make unit-isolation``), so a metal-only fix meets in its equivalence check the structures that the layout holds.
 
 Scan
 ----
 
-Eight chains run between ``scan_in[i]`` and ``scan_out[i]``, with lengths within 5% of each other. ASAP7's scan flip-flop has only an inverting output, so the data on a chain alternates polarity from one flip-flop to the next, and the pattern at ``scan_out[i]`` is the shifted pattern inverted once for each flip-flop on the chain. ``scan_en`` also drives the clock gates' test enable. Shift runs at 100 MHz.
+Eight chains run between ``scan_in[i]`` and ``scan_out[i]``, with lengths within 5% of each other. ASAP7's scan flip-flop has only an inverting output, so the data on a chain alternates polarity from one flip-flop to the next, and the pattern at ``scan_out[i]`` is the shifted pattern inverted once for each flip-flop on the chain. ``scan_en`` also drives the clock gates' test enable. Shift runs at 100 MHz. From release 1.5 the chains are stitched again after the clock tree, each visiting its flip-flops one clock net at a time, so the order of the flip-flops on a chain differs from release 1.4's; the ports and the chains' lengths are the same, and the scan-shift check of the project flushes every chain on the final netlist.
 
 Estimates
 ---------
 
-The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (44,381 cells before scan, clock tree and repair, in release 1.4; 43,976 in release 1.3).
+The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (44,381 cells before scan, clock tree and repair, in releases 1.4 and 1.5; 43,976 in release 1.3).
 
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.4 at commit 0d553d1) is SIGNOFF OPEN with one open check, held as a tool item. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. The project's own utilization check fails at 52.89% against its band of 53.5 to 54.5%: the power measures of release 1.3 took cells out and made others smaller inside the fixed outline, and no cell was added to hold the figure. The flow's own timer reads setup at SS 5.7 ps worse than sign-off, because its extraction gives the nets about 11% more capacitance (runs/release-1.4.rst); it errs on the safe side. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every other check of the project's own pass on the delivered layout.
+The block is not signed off. Its whole sign-off (release-1.5) is SIGNOFF OPEN with one open check, held as a tool item. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.7 ps, just over the +10 ps of the target: the power-recovery stage, which now reads sign-off's parasitics, spends the slack above its floor, so the grade has less margin than release 1.4's +16.2 ps (``out_ready``'s input setup at SS among it, 11.7 ps). The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layout.

@@ -357,6 +357,8 @@ state registers to the MAC operands, SRAMs, ports       0         over 60    -37
 
 No endpoint lies below +10 ps. The layout would close at SS with the same uncertainty up to a period of 983.8 ps, 1.016 GHz, set by the state pipeline's forget path (``update_m`` to ``forget_result``).
 
+Release 1.5's layout, in the smaller outline, gives +10.7 ps at SS (run release-1.5): its power-recovery stage reads sign-off's parasitics and takes every class down towards the stage's floor of 10 ps, so seven classes have their worst endpoint between +10.7 ps (the multipliers, which set the highest closing frequency at 1.011 GHz) and +16.2 ps (the accumulate loops), and no endpoint lies below +10 ps. runs/release-1.5.rst gives the class table and the worst paths.
+
 Floorplan
 ---------
 
@@ -379,7 +381,7 @@ Release 1.2's clamp of m was made on release 1.1's routed layout with ten spare 
 
 The power grid has M1 and M2 rails, M5 and M6 straps, a sparse M7 strap and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps over them. Power enters on the M9 straps at landing points of the modem grid, whose pitch is derived from the 3% static drop limit on each of VDD and VSS and is stated in the integration notes. The drop is computed with Liberty power plus 4 mW for each ``fakeram7_256x256`` and 1.5 mW for each ``fakeram7_256x32``, about 45 to 55 mW in all (estimate, on typical-only SRAM views).
 
-Vt: synthesis maps to LVT, and to SLVT only where timing needs it; its flip-flops, latches and clock gates are LVT. SLVT stays at or under 28% of cells. Layout's repair after the clock tree sizes all cells together for slack and area, and moves cells on paths with slack to RVT, flip-flops included (9,198 of the 9,984 flip-flops of release 1.4, the 24 spares counted, stand at RVT, and 332 at SLVT). From release 1.3 the power-recovery stage then moves cells with setup slack one threshold step slower (7,727 cells to RVT in release 1.3, with 1,902 more from SLVT to LVT).
+Vt: synthesis maps to LVT, and to SLVT only where timing needs it; its flip-flops, latches and clock gates are LVT. SLVT stays at or under 28% of cells. Layout's repair after the clock tree sizes all cells together for slack and area, and moves cells on paths with slack to RVT, flip-flops included (9,198 of the 9,984 flip-flops of release 1.4, the 24 spares counted, stand at RVT, and 332 at SLVT). From release 1.3 the power-recovery stage then moves cells with setup slack one threshold step slower (7,727 cells to RVT in release 1.3, with 1,902 more from SLVT to LVT), and from release 1.5 it sizes cells down first and takes the scan flip-flops too (9,457 of the 9,960 flip-flops stand at RVT in release 1.5).
 
 Area
 ----
@@ -498,6 +500,8 @@ recovery stage: flip-flops sized and slowed too (release 1.5)       7,691.9     
 ==================================================================  ==========  ==========  ==========  ==========
 
 Against the plan: the scan order gave about two thirds of what was expected, since the scan links lost about 1,650 hold buffers while repair on global routes put about 600 more on short functional paths (not traced further); the extraction gave no area by itself, because the recovery stage spent the slack it freed on slower thresholds first; sizes first gave about half; the buffer removal gave more than planned, because repair buffers could go as well. The new outline cost 26.8 um2: at the placement density of 0.60 global routing left two gcell edges one track over in the MAC array under the state macros (at 0.58 one, and at 0.60 with a routing adjustment of 0.15 one), so the density came down to 0.55, which spreads the cells and lengthens the wires. Keeping the placement's own repair out saved most of the rest: timing-driven placement had kept 235 um2 (3.2%) of buffers and sizes from its estimates, which the repair after the tree then sized again. That left the registers drawing 0.33 mW more on the workload than in release 1.4 and the standard cells 10.96 mW in all, over release 1.4's 10.93 mW, so the recovery stage now also sizes the flip-flops down and moves them to slower thresholds where the slack allows (10.90 mW).
+
+What the paths still allow on release 1.5's layout (``make area-report`` with sign-off's parasitics): 592 cells with more than 50 ps of setup slack stand above their smallest adequate drive (14.1 um2, 4.3 of it in slew buffers), and 383 of the 740 slew buffers (``load_slew``, 32.1 um2) keep more than 50 ps of setup and 20 ps of hold at FF without their own delay; the recovery stage's removal takes hold and repair buffers only, so these are the next saving. Of the 640 hold buffers left, 24 keep 20 ps of hold without their own delay.
 
 Power
 -----
@@ -665,3 +669,39 @@ total                                 27.602      26.221
 
 Every unit draws 9.6 to 13.9% more than at 900 MHz, about the 11.1% of the faster clock, but for the history (21% more of 0.08 mW); the MAC units draw 12.2% more. The standard cells' leakage at SS rose from 0.415 to 0.473 mW, with SLVT at 6.8% of cells against 5.0%.
 
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 must keep the standard cells at or under release 1.4's 10.93 mW on the workload at TT at 1.0 GHz. They draw 10.90 mW (27.565 mW in all with the SRAM macros' 16.670 mW, run release-1.5; runs/power-release-1.5.rst from ``make power-report``):
+
+====================  ==========  ===================
+group                 total (mW)  release 1.4 total
+                                  (mW)
+====================  ==========  ===================
+clock network         2.551       2.617
+registers             5.299       5.040
+combinational logic   3.045       3.274
+SRAM macros, Liberty  2.670       2.670
+SRAM macros, stated   14.000      14.000
+total                 27.565      27.602
+====================  ==========  ===================
+
+====================================  ==========  ===================
+unit                                  total (mW)  release 1.4 total
+                                                  (mW)
+====================================  ==========  ===================
+decoder                               0.114       0.113
+sequencer                             0.057       0.057
+history                               0.088       0.099
+state pipeline                        0.691       0.676
+MAC units 0 to 3                      7.133       7.067
+MAC array control                     1.223       1.297
+reciprocal                            0.462       0.462
+output buffer                         0.224       0.253
+clock tree above the gates            0.902       0.907
+SRAM macros                           16.670      16.670
+total                                 27.565      27.602
+====================================  ==========  ===================
+
+The combinational logic draws 0.23 mW less, since the hold and repair buffers are gone and more cells are small, and the registers 0.26 mW more. The repair after the clock tree sized flip-flops up where release 1.4's placement had buffered their loads, and the scan inputs, no longer behind hold buffers, load the flip-flops' outputs directly (not measured apart); the recovery stage took 471 flip-flops down again and moved about 400 to RVT, which brought the registers from 5.37 to 5.30 mW. The standard cells' leakage at SS is 0.474 mW (release 1.4 0.473 mW), with SLVT at 7.8% of cells against 6.8%.

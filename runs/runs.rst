@@ -446,3 +446,163 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,051, 52.89%
      - release-1.4.rst, power-release-1.4.rst
+   * - r15-1, the flow's extraction by OpenROAD (release 1.0's outline, release 1.4's netlist)
+     - working tree on 8ac3058
+     - to the power stage
+     - +11.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 8,053.8, 52.91%
+     - release-1.5.rst
+   * - r15-2, scan chains stitched again after the tree
+     - working tree on 8ac3058
+     - to the power stage
+     - +11.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 7,979.1, 52.64%
+     - release-1.5.rst
+   * - r15-3, sizes before thresholds
+     - working tree on 8ac3058
+     - to the power stage
+     - +10.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,950.5, 52.54%
+     - release-1.5.rst
+   * - r15-4, hold buffers removed, no span guard
+     - working tree on 8ac3058
+     - power stage failed: 2 slew violations after routing (an SRAM address net merged across both state macros)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - release-1.5.rst
+   * - r15-5, hold buffers removed, nets within 20 um
+     - working tree on 8ac3058
+     - to the power stage
+     - +10.1
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,862.0, 52.23%
+     - release-1.5.rst
+   * - r15-6, repair buffers removed too, hold guard 10 ps
+     - working tree on 8ac3058
+     - to the power stage
+     - +10.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 7,834.5, 52.14%
+     - release-1.5.rst
+   * - r15-7, new outline, density 0.60
+     - working tree on 8ac3058
+     - global route
+     -
+     -
+     -
+     - 2
+     -
+     -
+     - release-1.5.rst
+   * - r15-7b, new outline, density 0.60, adjustment 0.15
+     - working tree on 8ac3058
+     - global route
+     -
+     -
+     -
+     - 1
+     -
+     -
+     - release-1.5.rst
+   * - r15-8, new outline, density 0.55, size guard 8 ps
+     - working tree on 8ac3058
+     - to the power stage
+     - +10.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 7,859.9, 54.13%
+     - release-1.5.rst
+   * - r15-8b, new outline, density 0.58
+     - working tree on 8ac3058
+     - global route
+     -
+     -
+     -
+     - 1
+     -
+     -
+     - release-1.5.rst
+   * - r15-9, buffers down to a hold floor of 6 ps, setup over 50 ps
+     - working tree on 8ac3058
+     - to the power stage
+     - +10.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 7,846.4, 54.08%
+     - release-1.5.rst
+   * - r15-10, placement keeps no repair of its own (densities 0.55 and 0.60)
+     - working tree on 8ac3058
+     - power stage failed: hold at FF under 5 ps after routing (and setup at 0.60)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - release-1.5.rst
+   * - r15-11, removed buffers put back after routing
+     - working tree on 8ac3058
+     - to the power stage, sign-off record (OPEN: mutants)
+     - +10.0 (sign-off +10.3)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 7,787.4, 53.86%
+     - release-1.5.rst
+   * - r15-12, flip-flops sized in the recovery stage
+     - working tree on a5a9803
+     - to the power stage, sign-off power
+     - +10.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,779.1, 53.83%
+     - release-1.5.rst
+   * - r15-13, flip-flops on slower thresholds too (release 1.5's layout)
+     - 1961bd0
+     - whole flow, views, sign-off record (OPEN: mutants), own checks
+     - +10.1 (sign-off +10.7)
+     - 0
+     - +6.1 (sign-off +6.0)
+     - 0
+     - 0
+     - 7,778.3, 53.83%
+     - release-1.5.rst
+   * - release-1.5, make signoff from an empty build folder in a fresh clone
+     - 5df49c6
+     - whole flow, start, views, sign-off (OPEN: mutants), own checks
+     - +10.7 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - 7,778.3, 53.83%
+     - release-1.5.rst, power-release-1.5.rst
