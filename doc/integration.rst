@@ -25,7 +25,7 @@ file                              content
 
 Each constraint file stands alone and reads no other file. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so each file holds the arrival at its own corner inside its port delays and keeps the clock propagated. On the final netlist and SPEF, every port slack under these files equals the one under the committed constraints within 0.5 ps. scripts/check_views.tcl checks every file in the table, and ``make views`` fails on any miss.
 
-Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.5 layout give every port slack of the final layout within 0.7 ps at every corner (the largest is ``out_horizon[1]``'s setup at SS; release 1.4's views also agreed within 0.7 ps). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
+Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.5 layout (commit 5df49c6) give every port slack of the final layout within 0.7 ps at every corner (the largest is ``out_horizon[1]``'s setup at SS; release 1.4's views also agreed within 0.7 ps). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
 
 The views are made and checked as follows. Every file comes from the database after the power-recovery stage (9_power), which is the layout that sign-off judges.
 
@@ -44,7 +44,7 @@ feed points                 flow/views.tcl from the power grid stage's points   
 Clock and reset
 ---------------
 
-``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.5), measured from the ``core_clk`` port.
+``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.5 at commit 5df49c6), measured from the ``core_clk`` port.
 
 ======  ====================  ======================  ==============  =====================
 corner  mean arrival (ps)     register arrivals (ps)  insertion (ps)  skew (ps)
@@ -65,7 +65,7 @@ Release 1.4 is the block at 1.0 GHz, a drop-in replacement for release 1.3: the 
 
 ``core_clk`` has a period of 1,000 ps in the functional mode, timed at SS 0.63 V 100 C with 33 ps of setup uncertainty, 8 ps of hold uncertainty, 5% on-chip variation on cells and nets and 10% on the SRAMs; scan shift stays at 100 MHz. The port budgets are the neighbours' as before: 444 ps of input and output delay on the west edge, 555 ps on the east edge, counted from the mean clock arrival at the registers, with the same drivers and loads. Sign-off gives +16.2 ps of setup at SS and +5.5 ps of hold at FF (shift mode; +7.1 ps in the functional mode), and the layout would close up to 1.016 GHz (runs/release-1.4.rst).
 
-Release 1.5 keeps the grade, the budgets, the drivers and loads and the function, and its layout gives +10.2 ps of setup at SS and +6.0 ps of hold at FF (run release-1.5). The worst port slacks against these budgets in the functional mode, on release 1.5's final netlist and SPEF under the committed constraints, are below; the hand-off constraint files give the same within 0.001 ps and the Liberty views within 0.7 ps:
+Release 1.5 keeps the grade, the budgets, the drivers and loads and the function, and its layout gives +10.7 ps of setup at SS and +6.0 ps of hold at FF (run release-1.5 at commit 5df49c6). The worst port slacks against these budgets in the functional mode, on release 1.5's final netlist and SPEF under the committed constraints, are below; the hand-off constraint files give the same within 0.001 ps and the Liberty views within 0.7 ps:
 
 ======  =================  =================  =================  =================
 corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
@@ -105,13 +105,13 @@ Every port keeps its edge, layer, pin shape and order along the edge, which sign
 Power
 -----
 
-The block draws 27.57 mW on the sustained workload at TT at 1.0 GHz (release-1.5): 10.90 mW in standard cells and 16.67 mW in the SRAM macros, their Liberty power at 1.0 GHz and the stated 4 mW and 1.5 mW, which are given at 900 MHz. With the stated power scaled to 1.0 GHz (4.44 mW and 1.67 mW) the total would be 29.12 mW, an estimate. Release 1.4 drew 27.60 mW, 10.93 mW of it in standard cells. The standard cells leak 0.07 mW at TT and 0.47 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group and unit against release 1.4's.
+The block draws 27.57 mW on the sustained workload at TT at 1.0 GHz (release-1.5 at commit 5df49c6): 10.90 mW in standard cells and 16.67 mW in the SRAM macros, their Liberty power at 1.0 GHz and the stated 4 mW and 1.5 mW, which are given at 900 MHz. With the stated power scaled to 1.0 GHz (4.44 mW and 1.67 mW) the total would be 29.12 mW, an estimate. Release 1.4 drew 27.60 mW, 10.93 mW of it in standard cells. The standard cells leak 0.07 mW at TT and 0.47 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group and unit against release 1.4's.
 
 The static drop in sign-off, with the stated macro power at 900 MHz, is 0.59% on VDD and 0.51% on VSS, both worst at the history bank 0 macro (limit 3%, release 1.4 0.59% and 0.68%). Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (29.12 against 27.57 mW, 1.056), it is about 0.62% and 0.54%, and at most 0.65% and 0.57% if the drop there came from the macro alone (1.111 times); these are estimates.
 
 The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points below, which ``csi_predictor_feeds.toml`` also lists one by one. The points stand at most 43.2 um apart (four pitches of the block's mesh), a pitch derived from the static drop limit of 3% on each rail. They are a requirement on the modem grid, because a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here, and the top level's drop adds to it.
 
-A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.5 layout. The points equal signoff/feeds.toml. Release 1.5's smaller outline moves the mesh and so the points: the top level must land its grid at these places, not at those of releases 1.0 to 1.4.
+A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.5 layout (commit 5df49c6). The points equal signoff/feeds.toml. Release 1.5's smaller outline moves the mesh and so the points: the top level must land its grid at these places, not at those of releases 1.0 to 1.4.
 
 ===  =====  ========================================  ================================
 net  layer  x (um)                                    y (um)
@@ -142,4 +142,4 @@ The SRAM macros have typical Liberty views only. Every timing figure through the
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.5) is SIGNOFF OPEN with one open check, held as a tool item. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.7 ps, just over the +10 ps of the target: the power-recovery stage, which now reads sign-off's parasitics, spends the slack above its floor, so the grade has less margin than release 1.4's +16.2 ps (``out_ready``'s input setup at SS among it, 11.7 ps). The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layout.
+The block is not signed off. Its whole sign-off (release-1.5 at commit 5df49c6) is SIGNOFF OPEN with one open check, held as a tool item. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.7 ps, just over the +10 ps of the target: the power-recovery stage, which now reads sign-off's parasitics, spends the slack above its floor, so the grade has less margin than release 1.4's +16.2 ps (``out_ready``'s input setup at SS among it, 11.7 ps). The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layout.

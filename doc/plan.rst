@@ -357,7 +357,7 @@ state registers to the MAC operands, SRAMs, ports       0         over 60    -37
 
 No endpoint lies below +10 ps. The layout would close at SS with the same uncertainty up to a period of 983.8 ps, 1.016 GHz, set by the state pipeline's forget path (``update_m`` to ``forget_result``).
 
-Release 1.5's layout, in the smaller outline, gives +10.7 ps at SS (run release-1.5): its power-recovery stage reads sign-off's parasitics and takes every class down towards the stage's floor of 10 ps, so seven classes have their worst endpoint between +10.7 ps (the multipliers, which set the highest closing frequency at 1.011 GHz) and +16.2 ps (the accumulate loops), and no endpoint lies below +10 ps. runs/release-1.5.rst gives the class table and the worst paths.
+Release 1.5's layout, in the smaller outline, gives +10.7 ps at SS (run release-1.5 at commit 5df49c6): its power-recovery stage reads sign-off's parasitics and takes every class down towards the stage's floor of 10 ps, so seven classes have their worst endpoint between +10.7 ps (the multipliers, which set the highest closing frequency at 1.011 GHz) and +16.2 ps (the accumulate loops), and no endpoint lies below +10 ps. runs/release-1.5.rst gives the class table and the worst paths.
 
 Floorplan
 ---------
@@ -449,7 +449,7 @@ Together about 255 um2, to about 7,710 um2 (3.2% less). Not taken: a lower hold 
 Release 1.5
 ~~~~~~~~~~~
 
-Release 1.5's final layout (run release-1.5) holds 7,691.9 um2 of standard cells, 3.40% less than release 1.4's 7,962.9 um2, and 7,778.3 um2 with taps, which fill its core to 53.83%:
+Release 1.5's final layout (run release-1.5 at commit 5df49c6) holds 7,691.9 um2 of standard cells, 3.40% less than release 1.4's 7,962.9 um2, and 7,778.3 um2 with taps, which fill its core to 53.83%:
 
 ===========================  ==============  ==============  ==========
 kind                         release 1.4     release 1.5     change
@@ -673,7 +673,7 @@ Every unit draws 9.6 to 13.9% more than at 900 MHz, about the 11.1% of the faste
 Release 1.5
 ~~~~~~~~~~~
 
-Release 1.5 must keep the standard cells at or under release 1.4's 10.93 mW on the workload at TT at 1.0 GHz. They draw 10.90 mW (27.565 mW in all with the SRAM macros' 16.670 mW, run release-1.5; runs/power-release-1.5.rst from ``make power-report``):
+Release 1.5 must keep the standard cells at or under release 1.4's 10.93 mW on the workload at TT at 1.0 GHz. They draw 10.90 mW (27.565 mW in all with the SRAM macros' 16.670 mW, run release-1.5 at commit 5df49c6; runs/power-release-1.5.rst from ``make power-report``):
 
 ====================  ==========  ===================
 group                 total (mW)  release 1.4 total
