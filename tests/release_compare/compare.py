@@ -12,13 +12,15 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 # release name, commit, whether its RTL knows the restart word (field code 4), and whether it clamps m
-RELEASES = {"1.4": ("0d553d1f0dffeee3a3c9a9bdb9a8e57fa5cf1e59", True, True),
+RELEASES = {"1.5": ("5df49c60a8b64a229861087168c225a140f0db6f", True, True),
+            "1.4": ("0d553d1f0dffeee3a3c9a9bdb9a8e57fa5cf1e59", True, True),
             "1.3": ("9f0152145205b7a3313ce46dacebad050a09f281", True, True),
             "1.2": ("1466a5976b6b82bc97ef99fda84e5ed75457324f", True, True),
             "1.1": ("ce61fcd59b019a881b4aec378342e3de75920c68", True, False),
             "1.0": ("22adb55fd3c849101991f8c4d3e14518986ea7d2", False, False)}
 TRACE = ROOT / "tests" / "release_compare" / "stream_trace.sv"
-SIM_MODELS = ["sim/ICGx1_ASAP7_75t_L.sv", "sim/fakeram7_256x32.sv", "sim/fakeram7_256x256.sv"]
+CLOCK_GATE_MODEL = "sim/ICGx1_ASAP7_75t_L.sv"
+SIM_MODELS = [CLOCK_GATE_MODEL, "sim/fakeram7_256x32.sv", "sim/fakeram7_256x256.sv"]
 M_FIELD = 1
 M_RANGE = range(3, 8)
 RESTART_FIELD = 4
@@ -103,16 +105,31 @@ def beats(trace):
     return [line.split()[9:] for line in trace if line.split()[7:9] == ["1", "1"]]
 
 
-def compare_release(release, args):
+def current_sources(path):
+    """the RTL files and simulation models that a design description names, relative to the tree's top"""
+    try:
+        design = json.loads(path.read_text())
+        files = design["files"]
+        macros = design["macros"]
+    except (OSError, ValueError, KeyError) as error:
+        raise RuntimeError(f"{path}: no files and macros read ({error})")
+    # only the models of the macros that the description names, so that a stray macro fails to elaborate
+    sources = [ROOT / name for name in files + [CLOCK_GATE_MODEL] + [f"sim/{macro}.sv" for macro in macros]]
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        raise RuntimeError(f"{path}: missing {' '.join(missing)}")
+    return sources
+
+
+def compare_release(release, current, args):
     commit, knows_restart, clamps = RELEASES[release]
     work = args.work.resolve() / f"release-{release}"
     old = work / "release"
     release_tree(commit, old)
     old_design = json.loads((old / "design.json").read_text())
-    new_design = json.loads((ROOT / "design.json").read_text())
     bench = [old / name for name in old_design["bench"]["files"]]
     designs = {"release": [old / name for name in old_design["files"]] + [old / name for name in SIM_MODELS],
-               "current": [ROOT / name for name in new_design["files"]] + [ROOT / name for name in SIM_MODELS]}
+               "current": current}
     runs = old_design["bench"]["plusargs"]
     if not runs:
         print(f"FAIL  release {release}: its design.json lists no testbench runs")
@@ -122,13 +139,13 @@ def compare_release(release, args):
     if args.unfiltered or clamps:
         cases = old / "tests" / "cases"
         removed = {}
-        print(f"release {release} ({commit[:7]}): its cases as they are, from {cases}")
+        print(f"release {release} ({commit[:7]}) against {args.design}: its cases as they are, from {cases}")
     else:
         cases = work / "cases_filtered"
         removed = filter_cases(old / "tests" / "cases", cases)
         listed = ", ".join(f"{name} {count}" for name, count in removed.items() if count) or "none"
-        print(f"release {release} ({commit[:7]}): m words out of range removed from its cases ({listed}), "
-              f"filtered copies in {cases}")
+        print(f"release {release} ({commit[:7]}) against {args.design}: m words out of range removed from its cases "
+              f"({listed}), filtered copies in {cases}")
 
     failures = 0
     for index, words in enumerate(runs):
@@ -192,14 +209,22 @@ def main():
     parser.add_argument("--simulator", default=VERILATOR,
                         help="command that compiles and runs a testbench, with {files} and {top} in it")
     parser.add_argument("--release", nargs="+", choices=RELEASES, default=list(RELEASES))
+    parser.add_argument("--design", default="design.json",
+                        help="design description of the current RTL, relative to the top of the tree")
     parser.add_argument("--unfiltered", action="store_true",
                         help="give both RTLs the release's cases as they are, m words out of range included")
     args = parser.parse_args()
 
+    try:
+        current = current_sources(ROOT / args.design)
+    except RuntimeError as error:
+        print(f"RELEASE COMPARE FAIL: {error}")
+        sys.exit(1)
+
     failures = 0
     total = 0
     for release in args.release:
-        failed, runs = compare_release(release, args)
+        failed, runs = compare_release(release, current, args)
         failures += failed
         total += runs
     if failures:
