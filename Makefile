@@ -1,10 +1,19 @@
 TOP = csi_predictor
 PYTHON = python3
-DESIGN_JSON = design.json
-CONFIG = signoff/$(TOP).toml
+
+# the product, or with VARIANT=ram32 the derivative csi_predictor_ram32, whose state memories are built from
+# 256x32 slices; each has its own design description, sign-off configuration, flow settings and build folder
+VARIANT ?=
+NAME = $(TOP)$(if $(VARIANT),_$(VARIANT))
+DESIGN_JSON = $(if $(VARIANT),designs/$(NAME).json,design.json)
+CONFIG = signoff/$(NAME).toml
+BUILD = $(if $(VARIANT),build/$(NAME),build)
+FLOW_SETTINGS = flow/settings.tcl $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
+OUTLINE = $(if $(VARIANT),flow/outline_$(VARIANT).tcl,flow/outline.tcl)
+export FLOW_VARIANT = $(VARIANT)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place cts route final eco power gds picture views start release-1.0 outline outline-1.0 model cases tests units num-mac mutant-proofs release-compare bench lint ci signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final eco power gds picture views start release-1.0 outline outline-1.0 model cases tests units num-mac mutant-proofs release-compare ram32-wrapper bench lint ci signoff clean FORCE
 
 all: gds
 
@@ -22,15 +31,16 @@ SHIFT_SDC = constraints/shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
 
 # results
-STAMPS = build/stamps
-SYNTH_DIR = build/synth
+STAMPS = $(BUILD)/stamps
+SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-EQUIV_DIR = build/equiv
+EQUIV_DIR = $(BUILD)/equiv
 EQUIV_NETLIST = $(SYNTH_NETLIST)
-BENCH_DIR = build/bench
-PNR_DIR = build/pnr
+BENCH_DIR = $(BUILD)/bench
+PNR_DIR = $(BUILD)/pnr
 RELEASE_1_4 = 0d553d1f0dffeee3a3c9a9bdb9a8e57fa5cf1e59
-START_DIR = build/start
+RELEASE_1_5 = 5df49c60a8b64a229861087168c225a140f0db6f
+START_DIR = $(BUILD)/start
 
 # stage stamps
 # A stamp holds the checksums of its stage's inputs and the tool's version, and is rewritten only when
@@ -46,15 +56,15 @@ include tools/tools.mk
 
 $(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth_borders.txt tools/tools.mk,$(SYNTH_VERSION)))
 $(eval $(call stamp,equiv,$(SYNTH_DIR)/reference.v $(EQUIV_NETLIST) tools/tools.mk,$(EQUIV_VERSION)))
-$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/outline.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/scan_swap.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,pdn,$(PNR_DIR)/2_scan.odb $(SDC_FILES) flow/settings.tcl flow/pdn.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/finish.tcl flow/extract.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,eco,$(PNR_DIR)/7_final.odb $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/eco.tcl flow/extract.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,power,$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(SDC_FILES) flow/settings.tcl flow/timing.tcl flow/power.tcl flow/extract.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/floorplan.tcl $(OUTLINE),$(PNR_VERSION)))
+$(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb $(FLOW_SETTINGS) flow/scan_swap.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,pdn,$(PNR_DIR)/2_scan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/pdn.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,final,$(PNR_DIR)/6_route.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/timing.tcl flow/finish.tcl flow/extract.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,eco,$(PNR_DIR)/7_final.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/timing.tcl flow/eco.tcl flow/extract.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,power,$(PNR_DIR)/8_eco.odb $(PNR_DIR)/8_eco.spef $(SDC_FILES) $(FLOW_SETTINGS) flow/timing.tcl flow/power.tcl flow/extract.tcl,$(PNR_VERSION)))
 
 # synthesis and equivalence
 synth: $(SYNTH_NETLIST)
@@ -81,7 +91,9 @@ power: $(FINAL).odb
 
 gds: $(FINAL).gds
 
-picture: runs/layout.png runs/placement.png runs/clock_tree.png
+# the derivative's pictures carry its name
+PICTURE = $(if $(VARIANT),_$(VARIANT))
+picture: runs/layout$(PICTURE).png runs/placement$(PICTURE).png runs/clock_tree$(PICTURE).png
 
 define pnr_stage
 @mkdir -p $(PNR_DIR)
@@ -124,7 +136,7 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
 # timer reads the reference pin of an output delay otherwise than sign-off does. Those sessions run for
 # all corners at once. The views are written one corner after the other, since each writes the same LEF,
 # netlist, SPEF and GDS.
-VIEW_DIR = build/views
+VIEW_DIR = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_ENV = NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR)
@@ -158,14 +170,14 @@ $(VIEW_DIR)/checked: $(FINAL).odb $(FINAL).gds flow/views.tcl flow/views_sdc.tcl
 	touch $@
 
 # the layout picture that the README shows
-runs/layout.png: $(FINAL).def flow/picture.tcl
+runs/layout$(PICTURE).png: $(FINAL).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 # standard cells by unit, and the clock tree over the placement
-runs/placement.png: $(FINAL).def flow/picture.py
+runs/placement$(PICTURE).png: $(FINAL).def flow/picture.py
 	$(PYTHON) flow/picture.py placement $< $@ > $(PNR_DIR)/placement_picture.log 2>&1 || { cat $(PNR_DIR)/placement_picture.log; exit 1; }
 
-runs/clock_tree.png: $(FINAL).def flow/picture.py
+runs/clock_tree$(PICTURE).png: $(FINAL).def flow/picture.py
 	$(PYTHON) flow/picture.py clock $< $@ > $(PNR_DIR)/clock_picture.log 2>&1 || { cat $(PNR_DIR)/clock_picture.log; exit 1; }
 
 # reference model and test cases
@@ -176,13 +188,18 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # project tests: model, schedule, arithmetic units and every NUM_MAC
-tests: units num-mac mutant-proofs release-compare
+tests: units num-mac mutant-proofs release-compare ram32-wrapper
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_schedule.py
 
-# the testbenches of releases 1.4 to 1.0, each on its own release's RTL and on this one, port by port
-# and cycle by cycle, with the m words out of range taken out of their cases
+# the testbenches of releases 1.5 to 1.0, each on its own release's RTL and on this one, port by port
+# and cycle by cycle, with the m words out of range taken out of their cases; the derivative against release 1.5
 release-compare:
-	$(PYTHON) tests/release_compare/compare.py --work build/release_compare $(COMPARE_OPTIONS)
+	$(PYTHON) tests/release_compare/compare.py --design $(DESIGN_JSON) --work $(BUILD)/release_compare \
+	  $(if $(VARIANT),--release 1.5) $(COMPARE_OPTIONS)
+
+# the derivative's state memory wrapper against the product's, access by access
+ram32-wrapper:
+	$(PYTHON) tests/ram32/check_wrapper.py --work build/ram32_wrapper $(UNITS_OPTIONS)
 
 # proofs that three mutant survivors change nothing within the range the block reaches
 mutant-proofs:
@@ -206,6 +223,15 @@ ci: lint tests
 	$(MAKE) place equiv
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
+	$(MAKE) VARIANT=ram32 ci-derivative
+
+# the derivative's function against release 1.5 and its floorplan and placement
+.PHONY: ci-derivative
+ci-derivative: release-compare
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci_function_$(VARIANT)
+	$(MAKE) place
+	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
+	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 
 # a released layout rebuilt from its own commit: $(1) the folder, $(2) the commit, $(3) the release's name,
 # $(4) the target, $(5) the files to keep
@@ -220,13 +246,16 @@ echo "$(3) rebuilt in $$(( $$(date +%s) - begin )) s"
 cp $(addprefix $(1)/tree/,$(5)) $(1)/
 endef
 
-# release 1.4's routed layout (the 1.0 GHz grade in release 1.0's outline, after power recovery), rebuilt from
-# its own commit, is the start of sign-off's frozen check
+# the start of sign-off's frozen check, a routed layout after power recovery rebuilt from its own commit:
+# release 1.4's (the 1.0 GHz grade in release 1.0's outline) for the product, and release 1.5's (the
+# product that the derivative is made from) for the derivative
+START_RELEASE = $(if $(VARIANT),1.5,1.4)
+START_COMMIT = $(if $(VARIANT),$(RELEASE_1_5),$(RELEASE_1_4))
 
 start: $(START_DIR)/9_power.def
 
 $(START_DIR)/9_power.odb $(START_DIR)/9_power.def $(START_DIR)/9_power.v $(START_DIR)/9_power.spef &:
-	$(call rebuild_release,$(START_DIR),$(RELEASE_1_4),release 1.4,power,$(addprefix build/pnr/9_power.,odb def v spef))
+	$(call rebuild_release,$(START_DIR),$(START_COMMIT),release $(START_RELEASE),power,$(addprefix build/pnr/9_power.,odb def v spef))
 
 # release 1.0's routed layout, rebuilt from its own commit, is the source of the outline
 RELEASE_1_0 = 22adb55fd3c849101991f8c4d3e14518986ea7d2
@@ -243,9 +272,13 @@ outline-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 
 # release 1.5's outline, release 1.0's made smaller for the target utilization at the standard-cell area that the
 # flow is expected to reach: the scan netlist's 7,374.3 um2 with the growth allowance of 5% (flow/settings.tcl)
-OUTLINE_CELL_AREA = 7740
-outline: flow/outline_release_1_0.tcl scripts/derive_outline.py
-	$(PYTHON) scripts/derive_outline.py flow/outline_release_1_0.tcl --cell-area $(OUTLINE_CELL_AREA) --out flow/outline.tcl
+# The derivative's outline is sized alike for its twenty macros, placed as its arrangement file places them, with
+# 60 um2 more for the address, control and clock fan-out to sixteen macros in place of two (an estimate).
+OUTLINE_CELL_AREA = $(if $(VARIANT),7800,7740)
+OUTLINE_MACROS = $(if $(VARIANT),flow/macros_$(VARIANT).tcl)
+outline: flow/outline_release_1_0.tcl scripts/derive_outline.py $(OUTLINE_MACROS)
+	$(PYTHON) scripts/derive_outline.py flow/outline_release_1_0.tcl --cell-area $(OUTLINE_CELL_AREA) \
+	  $(if $(OUTLINE_MACROS),--macros $(OUTLINE_MACROS)) --out $(OUTLINE)
 
 # the project's tests, then the whole sign-off from a clean build and the project's own checks
 # A failed view check does not stop the sign-off and the own checks; the target fails at the end.
@@ -264,7 +297,7 @@ include scripts/checks.mk
 # such as a release rebuilt by make start
 CLASS_DEF ?= $(FINAL).def
 CLASS_SPEF ?= $(FINAL).spef
-CLASS_DIR ?= build/timing_classes
+CLASS_DIR ?= $(BUILD)/timing_classes
 CLASS_THRESHOLD ?= 10
 .PHONY: timing-classes
 timing-classes:
@@ -274,4 +307,4 @@ timing-classes:
 	  grep -A30 "^class " $(CLASS_DIR)/classes.log || grep "TIMING CLASSES" $(CLASS_DIR)/classes.log; exit $$status
 
 clean:
-	find build/ -mindepth 1 -delete
+	find $(BUILD)/ -mindepth 1 -delete

@@ -21,9 +21,11 @@ foreach inst [$block getInsts] {
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    switch [$master getName] \
-      $history_macro { lappend history_banks $inst } \
-      $state_macro { lappend state_banks $inst }
+    if {[$master getName] eq $history_macro && [string match u_history.* [$inst getName]]} {
+      lappend history_banks $inst
+    } elseif {[$master getName] eq $state_macro && [string match u_state.* [$inst getName]]} {
+      lappend state_banks $inst
+    }
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -34,14 +36,15 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + $twin_area - $area}]
   }
 }
-if {[llength $history_banks] != 4 || [llength $state_banks] != 2} {
-  error "expected 4 $history_macro and 2 $state_macro, found [llength $history_banks] and [llength $state_banks]"
+if {[llength $history_banks] != $history_banks_expected || [llength $state_banks] != $state_banks_expected} {
+  error "expected $history_banks_expected $history_macro and $state_banks_expected $state_macro,\
+    found [llength $history_banks] and [llength $state_banks]"
 }
 set history_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $history_banks]
 set state_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $state_banks]
 
 # outline, macros and pins as committed (release 1.0's made smaller for release 1.5)
-source [file dirname [info script]]/outline.tcl
+source $outline_file
 lassign $outline_die die_left die_bottom die_width die_height
 lassign $outline_core core_left core_bottom core_right core_top
 set core_width [expr {$core_right - $core_left}]
@@ -77,7 +80,7 @@ set history_east [ord::dbu_to_microns [[[lindex $history_banks 2] getBBox] xMax]
 set state_west_edge [ord::dbu_to_microns [[[lindex $state_banks 0] getBBox] xMin]]
 set channel_low [expr {$history_east + $macro_halo}]
 set channel_high [expr {$state_west_edge - $macro_halo}]
-if {$channel_high - $channel_low >= $min_row_piece} {
+if {$history_channel_blockage && $channel_high - $channel_low >= $min_row_piece} {
   set blockage [odb::dbBlockage_create $block \
     [ord::microns_to_dbu $channel_low] [ord::microns_to_dbu [expr {$core_top - $state_height}]] \
     [ord::microns_to_dbu $channel_high] [ord::microns_to_dbu $core_top]]

@@ -1,9 +1,13 @@
 # design and inputs
+# a derivative (FLOW_VARIANT) builds in a folder of its own and reads its settings after these
 set design csi_predictor
-set netlist build/synth/csi_predictor.v
+set variant ""
+if {[info exists ::env(FLOW_VARIANT)]} { set variant $::env(FLOW_VARIANT) }
+set build_dir [expr {$variant eq "" ? "build" : "build/${design}_$variant"}]
+set netlist $build_dir/synth/csi_predictor.v
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc
-set result_dir build/pnr
+set result_dir $build_dir/pnr
 foreach {name variable} {NETLIST netlist FUNC_SDC func_sdc SHIFT_SDC shift_sdc PNR_DIR result_dir} {
   if {[info exists ::env($name)]} { set $variable $::env($name) }
 }
@@ -22,6 +26,8 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set history_macro fakeram7_256x32
 set state_macro fakeram7_256x256
+set history_banks_expected 4
+set state_banks_expected 2
 set macro_lefs [list $platform_dir/lef/$history_macro.lef $platform_dir/lef/$state_macro.lef]
 set macro_libs [list $lib_dir/$history_macro.lib $lib_dir/$state_macro.lib]
 set site asap7sc7p5t
@@ -59,6 +65,9 @@ proc read_corners {} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 # floorplan
+set outline_file [file dirname [info script]]/outline.tcl
+# a soft blockage over the rows between the history banks and the west state macro
+set history_channel_blockage 1
 set target_utilization 54.0
 set utilization_tolerance 1.0
 # repair, clock tree and hold buffers on top of the scan swap, as a share of the cell area; release 1.4 grew
@@ -231,3 +240,7 @@ set power_rounds 3
 set power_vt_steps {SL L R}
 # the layout handed over
 set final_stage 9_power
+
+if {$variant ne ""} {
+  source [file dirname [info script]]/settings_$variant.tcl
+}

@@ -15,7 +15,7 @@ set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 
 set final $result_dir/$final_stage
 if {[info exists ::env(FINAL_LAYOUT)]} { set final $::env(FINAL_LAYOUT) }
-set view_dir build/views
+set view_dir $build_dir/views
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
 set work_dir $view_dir/work
 file mkdir $view_dir $work_dir

@@ -6,7 +6,7 @@ proc check_fail {message} {
   exit 1
 }
 
-set view_dir build/views
+set view_dir $build_dir/views
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
 set final $result_dir/$final_stage
 if {[info exists ::env(FINAL_LAYOUT)]} { set final $::env(FINAL_LAYOUT) }

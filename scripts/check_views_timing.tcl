@@ -6,7 +6,7 @@ foreach {name values} [list CORNER $corners MODE {func shift}] {
 }
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set view_dir build/views
+set view_dir $build_dir/views
 if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
 set work_dir $view_dir/check
 file mkdir $work_dir

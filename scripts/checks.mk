@@ -1,9 +1,9 @@
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -exit -threads 4
-OWN_DIR = build/owncheck
-OWN_DEF = build/pnr/9_power.def
-OWN_SPEF = build/pnr/9_power.spef
-OWN_NETLIST = build/pnr/9_power.v
+OWN_DIR = $(BUILD)/owncheck
+OWN_DEF = $(BUILD)/pnr/9_power.def
+OWN_SPEF = $(BUILD)/pnr/9_power.spef
+OWN_NETLIST = $(BUILD)/pnr/9_power.v
 OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-share acc-loop
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
@@ -27,10 +27,10 @@ own-checks:
 	echo "own checks passed"
 
 own-scan-shift:
-	$(call own_check,scan_shift,$(PYTHON) scripts/scan_shift.py $(OWN_NETLIST) --work $(OWN_DIR)/scan_shift,SCAN SHIFT)
+	$(call own_check,scan_shift,$(PYTHON) scripts/scan_shift.py $(OWN_NETLIST) --design $(DESIGN_JSON) --work $(OWN_DIR)/scan_shift,SCAN SHIFT)
 
 own-xprop:
-	$(call own_check,xprop,$(PYTHON) tools/xprop.py --work $(OWN_DIR)/xprop,XPROP)
+	$(call own_check,xprop,$(PYTHON) tools/xprop.py --design $(DESIGN_JSON) --work $(OWN_DIR)/xprop,XPROP)
 
 own-utilization:
 	$(call own_check,utilization,$(PYTHON) scripts/utilization.py $(OWN_DEF),UTILIZATION)
@@ -48,8 +48,8 @@ own-acc-loop:
 	$(call own_check,acc_loop,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/acc_loop.tcl,ACC LOOP)
 
 # power by group, unit and register bank from the last whole sign-off, with each cell's leakage at SS
-POWER_DIR = build/power
-POWER_SIGNOFF = build/signoff/$(TOP)
+POWER_DIR = $(BUILD)/power
+POWER_SIGNOFF = build/signoff/$(NAME)
 POWER_RUN ?= $(shell git rev-parse --short HEAD)
 .PHONY: power-report
 power-report:
@@ -62,10 +62,10 @@ power-report:
 	  --leakage-ss $(POWER_DIR)/leakage_ss.tsv --run "$(POWER_RUN)" --out $(POWER_DIR)/power_report.rst $(POWER_OPTIONS)
 
 # area by kind, threshold and drive of a routed layout, and the area that its setup slack could give back
-AREA_DEF = build/pnr/9_power.def
-AREA_SPEF = build/pnr/9_power.spef
+AREA_DEF = $(BUILD)/pnr/9_power.def
+AREA_SPEF = $(BUILD)/pnr/9_power.spef
 AREA_SPEF_FF = $(AREA_SPEF)
-AREA_DIR = build/area_report
+AREA_DIR = $(BUILD)/area_report
 .PHONY: area-report
 
 # the FF runs of both modes come first, since the SS run reads their hold tables

@@ -15,6 +15,9 @@ RELEASE_1_4_TAPS = 87.8
 RELEASE_1_4_CORE = (182.844, 155.520)
 # the height moves in 2.16 um steps, which alone moves the aspect by up to 0.8%
 ASPECT_TOLERANCE = 0.02
+# macro corners: the M4 track pitch across the pins, and the M4 access and site grids along them
+MACRO_Y_GRID = 48
+MACRO_X_GRID = 108
 
 NUMBER = r"(-?\d+(?:\.\d{1,3})?)"
 BOX = re.compile(rf"set (outline_die|outline_core) \{{{NUMBER} {NUMBER} {NUMBER} {NUMBER}\}}$")
@@ -185,14 +188,17 @@ def derive_core(present, cell_area, macro_area, tap_density, target):
     return area, width, height, sites, rows
 
 
-def derive(present, sizes, tracks, core, margin):
+def derive(present, sizes, tracks, core, margin, arrangement=None):
     top, new_right, new_top = present["core"][3], core[2], core[3]
     die = [0, 0, new_right + margin, new_top + margin]
     outline = {"die": die, "core": list(core), "macros": [], "pins": []}
 
-    # macros below the north edge
-    for macro in present["macros"]:
-        outline["macros"].append(dict(macro, y=new_top - (top - macro["y"])))
+    # macros below the north edge, or as an arrangement places them
+    if arrangement is not None:
+        outline["macros"] = [dict(macro) for macro in arrangement]
+    else:
+        for macro in present["macros"]:
+            outline["macros"].append(dict(macro, y=new_top - (top - macro["y"])))
 
     # pins along each edge
     report = []
@@ -251,7 +257,58 @@ def write_outline(outline, path, header):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def check(present, outline, sizes, tracks, margin):
+def read_arrangement(path):
+    macros = []
+    section = None
+    for number, line in enumerate(read_text(path, "arrangement").splitlines(), 1):
+        if section and line == "}":
+            section = None
+        elif section and MACRO.match(line):
+            name, master, x, y, orient = MACRO.match(line).groups()
+            macros.append({"name": name, "master": master, "x": nm(x), "y": nm(y), "orient": orient})
+        elif section is None and line == "set outline_macros {":
+            section = "macros"
+        elif section is None and (line.startswith("#") or not line.strip()):
+            continue
+        else:
+            fail(f"unparsed line {number} of {path}: {line}")
+    if section or not macros:
+        fail(f"{path} holds no complete outline_macros list")
+    return macros
+
+
+def check_arrangement(present, outline, sizes):
+    # every macro inside the core, on the M4 pin grid and the M4 access grid, none overlapping another,
+    # and the macros that the present outline holds too at their place below the north edge
+    problems = []
+    core = outline["core"]
+    old_core = present["core"]
+    old_macros = {m["name"]: m for m in present["macros"]}
+    boxes = []
+    for macro in outline["macros"]:
+        if macro["master"] not in sizes:
+            problems.append(f"macro {macro['name']} is of an unknown master {macro['master']}")
+            continue
+        x0, y0, x1, y1 = macro_box(macro, sizes)
+        if x0 < core[0] or y0 < core[1] or x1 > core[2] or y1 > core[3]:
+            problems.append(f"macro {macro['name']} at {um(x0)} {um(y0)} to {um(x1)} {um(y1)} leaves the core")
+        # a macro flipped about the x axis has its pins 24 nm off the grid of one that isn't
+        flipped = MACRO_Y_GRID // 2 if macro["orient"] in ("MX", "R180") else 0
+        if (macro["y"] + flipped) % MACRO_Y_GRID or macro["x"] % MACRO_X_GRID:
+            problems.append(f"macro {macro['name']} at {um(macro['x'])} {um(macro['y'])} is off the grid of "
+                            f"{um(MACRO_X_GRID)} by {um(MACRO_Y_GRID)} um")
+        for name, box in boxes:
+            if x0 < box[2] and box[0] < x1 and y0 < box[3] and box[1] < y1:
+                problems.append(f"macros {name} and {macro['name']} overlap")
+        boxes.append((macro["name"], (x0, y0, x1, y1)))
+        old = old_macros.get(macro["name"])
+        if old and ((old["master"], old["x"], old["orient"]) != (macro["master"], macro["x"], macro["orient"])
+                    or core[3] - macro["y"] != old_core[3] - old["y"]):
+            problems.append(f"macro {macro['name']} left its place below the north edge")
+    return problems
+
+
+def check(present, outline, sizes, tracks, margin, arrangement=None):
     problems = []
     die, core = outline["die"], outline["core"]
     old_die, old_core = present["die"], present["core"]
@@ -268,8 +325,12 @@ def check(present, outline, sizes, tracks, margin):
 
     # macros
     new_macros = {m["name"]: m for m in outline["macros"]}
-    if sorted(new_macros) != sorted(m["name"] for m in present["macros"]):
-        problems.append("the macros differ from the present outline's")
+    expected = arrangement if arrangement is not None else present["macros"]
+    if sorted(new_macros) != sorted(m["name"] for m in expected):
+        problems.append("the macros differ from the " + ("arrangement's" if arrangement is not None else
+                                                          "present outline's"))
+    if arrangement is not None:
+        problems += check_arrangement(present, outline, sizes)
     shrink = (old_core[2] - old_core[0]) - (core[2] - core[0])
     for old in present["macros"]:
         new = new_macros.get(old["name"])
@@ -334,6 +395,8 @@ def main():
     parser.add_argument("--platform", default=platform, help="ASAP7 platform folder")
     parser.add_argument("--out", help="new outline file")
     parser.add_argument("--source", default="release 1.0's outline", help="words naming the present outline")
+    parser.add_argument("--macros", metavar="ARRANGEMENT", help="place the macros as this file's outline_macros "
+                                                                   "list does, in place of the present ones")
     parser.add_argument("--check", metavar="OUTLINE", help="only check an outline file against the present one")
     args = parser.parse_args()
     if not args.check and (args.cell_area is None or not args.out):
@@ -358,9 +421,11 @@ def main():
     problems = check(present, present, sizes, tracks, margin)
     if problems:
         fail(f"the present outline fails its own check: {problems[0]}")
+    arrangement = read_arrangement(args.macros) if args.macros else None
+    macros = arrangement if arrangement is not None else present["macros"]
 
     if args.check:
-        problems = check(present, read_outline(args.check), sizes, tracks, margin)
+        problems = check(present, read_outline(args.check), sizes, tracks, margin, arrangement)
         for problem in problems:
             print(f"  {problem}")
         print(f"OUTLINE CHECK {'FAIL' if problems else 'PASS'}: {args.check} against {args.outline}, "
@@ -368,7 +433,7 @@ def main():
         sys.exit(1 if problems else 0)
 
     # areas
-    macro_area = sum(math.prod(sizes[macro["master"]]) for macro in present["macros"]) / 1e6
+    macro_area = sum(math.prod(sizes[macro["master"]]) for macro in macros) / 1e6
     old_width, old_height = core[2] - core[0], core[3] - core[1]
     area, width, height, sites, rows = derive_core(present, args.cell_area, macro_area, args.tap_density,
                                                    args.utilization)
@@ -376,10 +441,10 @@ def main():
     grid_area = sites * SITE_WIDTH * rows * ROW_HEIGHT / 1e6
     taps = args.tap_density * grid_area
     utilization = 100 * (args.cell_area + taps + macro_area) / grid_area
-    outline, report = derive(present, sizes, tracks, new_core, margin)
+    outline, report = derive(present, sizes, tracks, new_core, margin, arrangement)
 
     # report
-    counts = {master: sum(1 for macro in present["macros"] if macro["master"] == master) for master in MACRO_MASTERS}
+    counts = {master: sum(1 for macro in macros if macro["master"] == master) for master in MACRO_MASTERS}
     old_die_area = die[2] * die[3] / 1e6
     new_die_area = outline["die"][2] * outline["die"][3] / 1e6
     print(f"areas: standard cells {args.cell_area:.1f} um2, macros {macro_area:.1f} um2 "
@@ -394,22 +459,26 @@ def main():
     print(f"die: {um(outline['die'][2])} x {um(outline['die'][3])} um, aspect "
           f"{outline['die'][2] / outline['die'][3]:.4f} against {die[2] / die[3]:.4f}, {new_die_area:.1f} um2 against "
           f"release 1.4's {old_die_area:.1f} um2 ({100 * (new_die_area / old_die_area - 1):+.1f}%)")
-    print(f"macros: {len(outline['macros'])} moved down {um(core[3] - new_core[3])} um, x and orientation kept")
+    if arrangement is not None:
+        print(f"macros: {len(outline['macros'])} placed as {args.macros} places them")
+    else:
+        print(f"macros: {len(outline['macros'])} moved down {um(core[3] - new_core[3])} um, x and orientation kept")
     for line in report:
         print(line)
 
-    problems = check(present, outline, sizes, tracks, margin)
+    problems = check(present, outline, sizes, tracks, margin, arrangement)
     for problem in problems:
         print(f"  {problem}")
     if problems:
         fail(f"the derived outline fails its check with {len(problems)} problems, nothing written")
 
     header = (f"# generated by scripts/derive_outline.py from {args.source} for {args.utilization:.1f}% "
-              f"utilization with {args.cell_area:,.0f} um2 of standard cells expected (taps aside); do not edit")
+              f"utilization with {args.cell_area:,.0f} um2 of standard cells expected (taps aside)"
+              + (f" and the macros of {args.macros}" if args.macros else "") + "; do not edit")
     write_outline(outline, args.out, header)
 
     # the file as written, read back
-    problems = check(present, read_outline(args.out), sizes, tracks, margin)
+    problems = check(present, read_outline(args.out), sizes, tracks, margin, arrangement)
     for problem in problems:
         print(f"  {problem}")
     if problems:

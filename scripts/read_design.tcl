@@ -11,7 +11,7 @@ set def_file $result_dir/7_final.def
 if {[info exists ::env(DEF)]} { set def_file $::env(DEF) }
 set spef_file $result_dir/7_final.spef
 if {[info exists ::env(SPEF)]} { set spef_file $::env(SPEF) }
-set work_dir build/owncheck
+set work_dir $build_dir/owncheck
 file mkdir $work_dir
 foreach file [list $def_file $func_sdc] {
   if {![file exists $file]} { check_fail "missing $file" }
