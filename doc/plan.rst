@@ -705,3 +705,69 @@ total                                 27.565      27.602
 ====================================  ==========  ===================
 
 The combinational logic draws 0.23 mW less, since the hold and repair buffers are gone and more cells are small, and the registers 0.26 mW more. The repair after the clock tree sized flip-flops up where release 1.4's placement had buffered their loads, and the scan inputs, no longer behind hold buffers, load the flip-flops' outputs directly (not measured apart); the recovery stage took 471 flip-flops down again and moved about 400 to RVT, which brought the registers from 5.37 to 5.30 mW. The standard cells' leakage at SS is 0.474 mW (release 1.4 0.473 mW), with SLVT at 7.8% of cells against 6.8%.
+
+Derivative csi_predictor_ram32
+------------------------------
+
+The derivative ``csi_predictor_ram32`` serves a top level that stocks one memory macro only. It builds each of the two state memories from eight ``fakeram7_256x32`` slices, so the block holds twenty 256x32 macros and no 256x256. Its function, cycle timing at every port, clock, modes, port names, budgets, pin edges and pin order are the product's. The product stays the default build and keeps its layout.
+
+The derivative's RTL differs in one file. rtl/sram_256x256_ram32.sv defines the module ``sram_256x256`` with the product's ports: slice s holds bits 32s+31 to 32s of every word, and the eight slices share the address, enable, write strobe and one clock gate. Its design description is designs/csi_predictor_ram32.json, its sign-off configuration signoff/csi_predictor_ram32.toml (the same limits file), its flow settings flow/settings_ram32.tcl, read after the product's, and its build folder build/csi_predictor_ram32. ``make VARIANT=ram32 TARGET`` builds and checks it. ``make ram32-wrapper`` compares the two wrappers access by access, and ``make VARIANT=ram32 release-compare`` runs release 1.5's testbench runs on the derivative's RTL.
+
+Targets
+~~~~~~~
+
+The derivative keeps release 1.5's timing targets: 1,000 ps in the functional mode with its uncertainty and derates, setup at SS at least +10 ps and hold at or above zero at every corner in both modes, scan shift at 100 MHz, the port budgets, one-cycle accumulate loops with positive slack at SS, at most 28% SLVT, signals on M2 to M7, clock insertion at most 350 ps and skew at most 80 ps at every corner with the port registers within 30 ps of the mean arrival, 24 spare clusters, coverage at least 90%, and the flow's timer within 3 ps of sign-off's. Its own targets are:
+
+==========================================  ==============  ==========================================================
+figure                                      target          derivation
+==========================================  ==============  ==========================================================
+standard-cell area (``cell_area_um2``)      at most 7,846   release 1.5's 7,691.9 um2 plus 2% for the address,
+                                            um2             control and clock fan-out to sixteen more macros
+standard-cell power, workload at TT,        at most         release 1.5's 10.895 mW plus 3%
+1.0 GHz                                     11.22 mW
+utilization (own check)                     53.5 to 54.5%   in the derivative's own outline
+static drop per rail (sign-off)             at most 3%      with the twenty macros at the stated 1.5 mW each
+die area (sign-off goal)                    at most         the product's limit
+                                            29,917 um2
+==========================================  ==============  ==========================================================
+
+Floorplan
+~~~~~~~~~
+
+A 256x32 slice is 8.36 by 42 um with its 77 signal pins on one long edge (M4, 0.528 um apart: read data lowest, then write data, address, write strobe, enable and clock at the top) and its supplies as M4 bars across its width. The history banks keep the product's places at the north-west corner by the input pins. The sixteen state slices stand in mirrored pairs whose pin edges face one channel.
+
+A channel carries the 154 pins of its two slices, and at most 77 nets leave it at each end. The vertical layers offer about 64 tracks per um (M3, M5 and M7), so at a third of them 4 um would carry those nets; the channel is 6.22 um, the halo of the derivative's macros 3.0 um (half the channel, against the product's 5 um), which leaves room for the pins' M4 stubs and their vias. Pairs stand back to back 0.172 um apart, the least gap on the 0.108 um placement grid at which the router found the two slices' M4 shapes apart (at 0.064 um it left six spacing violations along the gaps). Slices flipped about the x axis sit 24 nm higher than the others so that their pins stay on the M4 tracks (the router found no access point on 600 pins without it). scripts/derive_outline.py checks every arrangement for these rules.
+
+Two arrangements were judged after placement and the clock tree, with the placement's parasitic estimate, on the derivative's synthesized netlist:
+
+- Block: the sixteen slices in two rows of four pairs right of the history banks, in the product's state macro area (high word west, low word east), with the product's 5 um halo and 10 um channels. The state pipeline and the MAC array lie below and east of the block.
+- Split: the low word's eight slices in one row of four pairs below the north edge, read pins low on the slices; the high word's eight in one row on the south edge, flipped so that their read pins face north. The state pipeline and the MAC array fill the band between the rows, where both rows' reads and writes meet them.
+
+==========================================  ==============  ==============  ==============
+figure                                      block           split           product,
+                                                                            release 1.5
+==========================================  ==============  ==============  ==============
+state bus, half-perimeter at placement      65,726          28,144          18,122
+(um, 1,056 to 1,076 nets)
+read data (um)                              22,226          8,702           11,212
+write data (um)                             38,445          16,682          5,771
+placement's least feasible density          0.532           0.467           0.442
+total wire at placement's global route      500,880         459,916         456,655
+(um)
+setup after the tree, worst (ps)            -11.0 (ports)   +4.0 (ports)    +8.4 (ports)
+SRAM reads (ps)                             +608.6          +630.3          +610.8
+SRAM writes and addresses (ps)              +223.0          +273.9          +429.8
+MAC results to the word registers (ps)      +115.5          +74.2           +102.7
+state to the MAC units (ps)                 +162.2          +170.8          +213.8
+clock insertion at SS after the tree (ps)   345.5           317.8           314.7
+global route, gcell edges over capacity     1 (stops the    0               0
+                                            flow)
+detailed route violations                   not reached     0               0
+==========================================  ==============  ==============  ==============
+
+The split arrangement is chosen. Its state bus is 57% shorter than the block's, since every slice faces the band that holds the state pipeline's read and write registers, where the block's north row reaches them only through its channels and across the south row. It needs less placement density, routes without overflow, and keeps clock insertion 28 ps further under the limit; the block's MAC-results class is 41 ps better after the tree, but the split's state and MAC-results classes keep more than 70 ps there. The setup figures after the tree rest on the placement's estimate; the split's were taken with the first, 0.064 um back-to-back gap, and its other figures with the final 0.172 um one. runs/floorplan_ram32_block.png and runs/floorplan_ram32_split.png show the two placements. The chosen places are fixed numbers in flow/macros_ram32.tcl, and ``make outline VARIANT=ram32`` derives flow/outline_ram32.tcl from release 1.0's outline for 54% utilization at 7,800 um2 of standard cells expected (release 1.5's 7,740 um2 with 60 um2 for the fan-out to sixteen more macros, an estimate) and 7,022.4 um2 of macros: core 180.036 by 153.360 um (27,610 um2, the product's height and 1.134 um wider) and die 184.356 by 157.680 um (29,069 um2, 1.169:1). The pins keep their edges, layers, sizes and order, scaled along the edges as for release 1.5, and core_clk and core_rst_n keep their places at the lower-left corner.
+
+Power grid
+~~~~~~~~~~
+
+Each slice's supply bars lie 0.768 um apart across its full width. The macro grid puts six pairs of M5 straps (0.12 um wide, 1.44 um pitch) over each slice, as over the history banks, so every bar has a via to each pair; the core grid's M6 straps cross them every 5.4 um over the slice and take the current up to M7, M8 and M9. A slice at the stated 1.5 mW draws about 2.1 mA, so each of its six straps of a supply carries about 0.36 mA; no ring is needed, since the core grid reaches every slice from above. The twenty macros draw 30 mW at the stated power against the product's 14 mW, so the grid stage derives a finer pitch of feed points on M9 from the drop target at the floorplan (signoff/feeds_ram32.toml).

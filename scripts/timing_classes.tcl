@@ -15,7 +15,8 @@ if {[info exists ::env(CLASS_DIR)]} { set class_dir $::env(CLASS_DIR) }
 set limit 200000
 if {[info exists ::env(CLASS_LIMIT)]} { set limit $::env(CLASS_LIMIT) }
 file mkdir $class_dir
-if {!$extracted} { check_fail "no extracted parasitics for $def_file" }
+# a placed layout may be judged on the placement estimate, as when floorplans are compared
+if {!$extracted && ![info exists ::env(CLASS_ESTIMATE)]} { check_fail "no extracted parasitics for $def_file" }
 
 set period [get_property [get_clocks core_clk] period]
 puts "period $period ps, corner $corner, endpoints with setup slack below $threshold ps"
@@ -39,6 +40,7 @@ set classes {
   history          "history"
   output_buffer    "output buffer"
   clock_gate       "clock-gate enables"
+  top              "registers of the top level (reset synchroniser)"
 }
 proc classify {start start_macro end end_macro end_pin} {
   if {$start eq "" || $end eq ""} { return ports }
@@ -57,6 +59,7 @@ proc classify {start start_macro end end_macro end_pin} {
   if {[string match u_decoder.* $end] || [string match u_sequencer.* $end]} { return decoder_seq }
   if {[string match u_history.* $end]} { return history }
   if {[string match u_output.* $end]} { return output_buffer }
+  if {![string match u_* $end]} { return top }
   return ""
 }
 
@@ -73,7 +76,7 @@ foreach path $paths {
   set ends {}
   foreach pin [list $start_pin $end_pin] {
     set instance [get_cells -quiet -of_objects $pin]
-    if {$instance eq ""} {
+    if {$instance eq "" || [get_property $pin is_port]} {
       lappend ends "" 0 [get_full_name $pin]
     } else {
       set master [get_property $instance ref_name]
