@@ -97,6 +97,19 @@ proc cell_slack {inst} {
   list $setup $hold
 }
 
+# A configuration may bar threshold steps on cells whose output transition is over power_vt_slew_limit (ps);
+# without it slack alone decides.
+if {![info exists power_vt_slew_limit]} { set power_vt_slew_limit "" }
+
+# worst transition at a cell's outputs over every scene, in ps
+proc output_slew {inst} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
 # worst hold slack at the drivers of a cell's inputs, in ps
 proc driver_hold {inst} {
   set hold 1e30
@@ -231,6 +244,7 @@ proc change_rounds {kind twin_proc guard {hold_guard ""} {cells ""}} {
       set setup [lindex [cell_slack $inst] 0]
       if {$setup <= $::power_setup_margin + $guard} { continue }
       if {$hold_guard ne "" && [driver_hold $inst] < $::hold_margin + $hold_guard} { continue }
+      if {$kind eq "threshold" && $::power_vt_slew_limit ne "" && [output_slew $inst] > $::power_vt_slew_limit} { continue }
       lappend candidates [list $inst $now $next $setup]
     }
     set candidates [lsort -real -decreasing -index 3 $candidates]

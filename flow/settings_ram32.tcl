@@ -13,3 +13,12 @@ set outline_file [file dirname [info script]]/outline_ram32.tcl
 # the vertical layers at a third of their tracks, so the halo is half the channel. With the product's 5 um halo and
 # 10 um channels the placement needed a density of 0.57, over its target of 0.55.
 set macro_halo 3.0
+
+# power recovery
+# Weighed on release 1.5's review, on the derivative's layout after the ECO stage: slew buffers in the removal
+# list took 10 more buffers (2.7 um2 less; the rest would add slew violations or miss the guards), and a
+# transition limit of 100 ps on threshold steps kept fast the weak drivers of long nets, such as an INVx1 with
+# 16 loads that slack alone had moved to LVT (setup +0.2 ps, leakage at SS 2% less, 3.5 um2 more). Together:
+# setup +10.3 ps against +10.1 at SS, hold alike, 3.0 um2 more and 2% less leakage.
+set removable_buffers {hold* rebuffer* load_slew*}
+set power_vt_slew_limit 100
