@@ -21,7 +21,10 @@ module sram_256x256 (
     .gated_clk   (macro_clk)
   );
 
+  // The high word's top slice holds bits that no reader uses, and synthesis that follows the loads drops
+  // it; every slice is kept so that the memory is the same eight macros wherever it is read.
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    (* keep *)
     fakeram7_256x32 u_macro (
       .clk     (macro_clk),
       .ce_in   (enable),
