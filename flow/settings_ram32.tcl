@@ -22,3 +22,9 @@ set macro_halo 3.0
 # setup +10.3 ps against +10.1 at SS, hold alike, 3.0 um2 more and 2% less leakage.
 set removable_buffers {hold* rebuffer* load_slew*}
 set power_vt_slew_limit 100
+
+# timing
+# Sign-off timed out_ready 3.7 ps worse at SS than the flow (+9.2 against +12.0 ps on the layout before this
+# setting), since its reference register for the port budgets arrives later than the flow's; the flow times the
+# ports' setup 5 ps tighter, so the recovery stage leaves them that much more.
+set port_budget_margin 5

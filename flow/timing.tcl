@@ -30,6 +30,33 @@ proc read_constraints {} {
     set_mode func
     set_propagated_clock [all_clocks]
   }
+  if {$::port_budget_margin > 0} {
+    tighten_ports shift $::shift_sdc
+    tighten_ports func $::func_sdc
+  }
+}
+
+# A configuration may time its ports' setup port_budget_margin ps tighter than their budgets. Sign-off takes as
+# the ports' reference the register clock pin nearest the mean arrival, one corner a session, and the pins whose
+# midway arrival lies at the mean differ in their late arrival by a few ps; the flow's pin can lie earlier.
+if {![info exists port_budget_margin]} { set port_budget_margin 0 }
+proc tighten_ports {mode sdc} {
+  set file [open $sdc]
+  set lines [split [read $file] \n]
+  close $file
+  set_mode $mode
+  set ::outside [at_mean_arrival core_clk]
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$outside\s+-max\s+(\S+)\s+(.+)$} $line -> command budget ports]} {
+      continue
+    }
+    uplevel #0 "$command {*}\$::outside -max [expr {$budget + $::port_budget_margin}] -add_delay $ports"
+    incr count
+  }
+  if {!$count} { error "no port budget of $sdc to tighten" }
+  set_mode func
+  puts "ports of mode $mode: $count budgets tightened by $::port_budget_margin ps"
 }
 
 # parasitics of every scene, from a file name with %s for the corner or one file for all

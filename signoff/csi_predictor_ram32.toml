@@ -18,6 +18,11 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# not in the derivative's layout, but in release 1.5's, which the frozen check reads
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
