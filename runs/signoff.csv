@@ -13,3 +13,16 @@ csi_predictor,setup_slack_ns,0.010703
 csi_predictor,synth_cells,44375
 csi_predictor,timed_endpoints,52020
 csi_predictor,wire_length_um,358012
+csi_predictor_ram32,bench_steady_sweep_cycles,3840
+csi_predictor_ram32,bench_sweep_cycles,3911
+csi_predictor_ram32,cell_area_um2,7679.4
+csi_predictor_ram32,core_area_um2,27610.3
+csi_predictor_ram32,die_area_um2,29069.3
+csi_predictor_ram32,excepted_endpoints,0
+csi_predictor_ram32,exceptions,1
+csi_predictor_ram32,hold_slack_ns,0.005741
+csi_predictor_ram32,period_ns,1
+csi_predictor_ram32,setup_slack_ns,0.010361
+csi_predictor_ram32,synth_cells,44341
+csi_predictor_ram32,timed_endpoints,52300
+csi_predictor_ram32,wire_length_um,366035
