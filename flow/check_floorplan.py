@@ -11,8 +11,15 @@ SETTINGS = ["design", "result_dir", "tech_lef", "cell_lefs", "macro_lefs", "targ
             "scan_chains", "scan_balance_pct", "scan_in_port", "scan_out_port"]
 
 
+# settings that a configuration may leave out, with the product's value
+OPTIONAL = {"macro_orientations": "R0 MY"}
+DEF_ORIENTATIONS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+
+
 def read_settings(path):
     script = "source %s\n" % path + "".join('puts "%s=[set %s]"\n' % (name, name) for name in SETTINGS)
+    script += "".join('puts "%s=[expr {[info exists %s] ? [set %s] : {%s}}]"\n' % (name, name, name, default)
+                      for name, default in OPTIONAL.items())
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     values = dict(line.split("=", 1) for line in output.splitlines() if "=" in line)
     missing = [name for name in SETTINGS if name not in values]
@@ -108,9 +115,10 @@ def main():
     # macros
     halo = float(settings["macro_halo"])
     epsilon = 1e-6
+    allowed = settings["macro_orientations"].split()
     for name, (box, orient) in macros.items():
-        if orient not in ("N", "FN"):
-            faults.append("macro %s in orientation %s, not R0 or MY" % (name, orient))
+        if orient not in [DEF_ORIENTATIONS.get(allowed_one) for allowed_one in allowed]:
+            faults.append("macro %s in orientation %s, not %s" % (name, orient, " or ".join(allowed)))
         if box[0] < core[0] - epsilon or box[1] < core[1] - epsilon or box[2] > core[2] + epsilon or box[3] > core[3] + epsilon:
             faults.append("macro %s lies outside the core" % name)
         for other, (other_box, _) in macros.items():

@@ -28,3 +28,6 @@ set power_vt_slew_limit 100
 # setting), since its reference register for the port budgets arrives later than the flow's; the flow times the
 # ports' setup 5 ps tighter, so the recovery stage leaves them that much more.
 set port_budget_margin 5
+
+# the high word's slices are flipped about the x axis so that their read pins face the logic above them
+set macro_orientations {R0 MY MX R180}
