@@ -4,7 +4,12 @@ OWN_DIR = $(BUILD)/owncheck
 OWN_DEF = $(BUILD)/pnr/9_power.def
 OWN_SPEF = $(BUILD)/pnr/9_power.spef
 OWN_NETLIST = $(BUILD)/pnr/9_power.v
-OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-share acc-loop
+OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-share acc-loop power ir
+# the workload's pin activity from the last sign-off run of this configuration
+OWN_ACTIVITY = build/signoff/$(NAME)/activity/activity.tcl
+# standard cells on the workload at TT: the product keeps release 1.4's 10.93 mW, the derivative
+# release 1.5's 10.895 mW plus 3%
+POWER_LIMIT_MW = $(if $(VARIANT),11.22,10.93)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -46,6 +51,12 @@ own-vt-share:
 
 own-acc-loop:
 	$(call own_check,acc_loop,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/acc_loop.tcl,ACC LOOP)
+
+own-power:
+	$(call own_check,power,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) ACTIVITY=$(OWN_ACTIVITY) POWER_LIMIT_MW=$(POWER_LIMIT_MW) $(OPENROAD) scripts/power_check.tcl,POWER CHECK)
+
+own-ir:
+	$(call own_check,ir,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) ACTIVITY=$(OWN_ACTIVITY) IR_DIR=$(OWN_DIR) $(OPENROAD) scripts/ir_check.tcl,IR CHECK)
 
 # power by group, unit and register bank from the last whole sign-off, with each cell's leakage at SS
 POWER_DIR = $(BUILD)/power
