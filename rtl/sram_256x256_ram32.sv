@@ -1,7 +1,6 @@
-// The state memory of the derivative csi_predictor_ram32: the module and ports of the product's
-// sram_256x256, built from eight fakeram7_256x32 slices. Slice s holds bits [32s+31:32s] of every
-// word; all eight share the address, the enable, the write strobe and one clock gate, so the word is
-// read and written in one access as in the product's single macro.
+// Eight 256x32 slices stand in for the product's 256x256 macro, slice s holding bits 32s+31 to 32s. The module
+// keeps the product's name, so that the state pipeline instantiates it unchanged.
+/* verilator lint_off DECLFILENAME */
 module sram_256x256 (
   input  logic         clk,
   input  logic         enable,
@@ -36,3 +35,4 @@ module sram_256x256 (
   end
 
 endmodule
+/* verilator lint_on DECLFILENAME */
