@@ -225,9 +225,9 @@ ci: lint tests
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 	$(MAKE) VARIANT=ram32 ci-derivative
 
-# the derivative's function against release 1.5 and its floorplan and placement
+# the derivative's lint, its function against release 1.5, and its floorplan and placement
 .PHONY: ci-derivative
-ci-derivative: release-compare
+ci-derivative: lint release-compare
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci_function_$(VARIANT)
 	$(MAKE) place
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
