@@ -103,6 +103,32 @@ puts "stated macro power: [join $stated_parts {, }], given at 900 MHz and added 
 puts [format "workload at %s: %s, %d pins annotated, parasitics %s" \
   [string toupper $corner] [file tail $activity_file] $annotated $parasitics]
 
+# standard cells by the unit that their name carries; tree, repair and hold buffers carry none
+set units {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} { continue }
+  set name [$inst getName]
+  if {[regexp {^u_mac_array\.g_unit\\?\[(\d+)\\?\]} $name -> index]} {
+    set unit "MAC unit $index"
+  } elseif {[regexp {^(u_[a-z_]+)\.} $name -> prefix]} {
+    set unit $prefix
+  } else {
+    set unit "no unit in the name"
+  }
+  dict set units $unit [expr {[expr {[dict exists $units $unit] ? [dict get $units $unit] : 0.0}] \
+    + 1e3 * [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]}]
+}
+set unit_sum 0.0
+puts [format "%-22s %10s" unit "total (mW)"]
+foreach unit [lsort [dict keys $units]] {
+  puts [format "%-22s %10.3f" $unit [dict get $units $unit]]
+  set unit_sum [expr {$unit_sum + [dict get $units $unit]}]
+}
+if {abs($unit_sum - [lindex $cells_mw 3]) > 1e-3} {
+  check_fail [format "the units add up to %.6f mW, the groups to %.6f mW" $unit_sum [lindex $cells_mw 3]]
+}
+
 set cells_total [lindex $cells_mw 3]
 if {$cells_total > $limit_mw} {
   puts [format "POWER CHECK FAIL: standard cells %.3f mW, over the limit of %.3f mW" $cells_total $limit_mw]
