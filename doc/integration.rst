@@ -139,6 +139,62 @@ Estimates
 
 The SRAM macros have typical Liberty views only. Every timing figure through them is taken with the typical view at each corner and twice the cells' derate (10%), and the power and drop figures use the stated 4 mW for each 256x256 and 1.5 mW for each 256x32 macro at 900 MHz. These figures are estimates. The cell count is an estimate of the synthesized design (44,381 cells before scan, clock tree and repair, in releases 1.4 and 1.5; 43,976 in release 1.3).
 
+Derivative with 256x32 state memories
+-------------------------------------
+
+``csi_predictor_ram32`` is a second configuration of the block for a top level that stocks the 256x32 SRAM macro only: its two state memories are each built from eight ``fakeram7_256x32`` slices, so it holds twenty 256x32 macros and no 256x256. Its function, the cycle at every port, the clock, both modes, the port names, budgets, drivers and loads, and each interface's edge and pin order are the product's (release 1.5). Release 1.5's twelve testbench runs give the same port activity cycle for cycle on its RTL, and sign-off's frozen check finds the ports and their order on every edge unchanged against release 1.5's layout.
+
+The top level chooses one configuration and reads its views. ``make VARIANT=ram32 views`` writes the derivative's views into build/csi_predictor_ram32/views/, with the same file and cell names as the product's (``csi_predictor.lef``, ``csi_predictor_ss.lib`` and so on), so the two are exchanged by the folder that the top level reads, with no change to its netlist or its port connections. Its outline is its own, so the top level places it from its own LEF:
+
+=====================  ===================================  ===================================
+figure                 product (release 1.5)                derivative (release 1.6)
+=====================  ===================================  ===================================
+die (um)               183.222 x 157.680 (28,890 um2)       184.356 x 157.680 (29,069 um2)
+core (um)              2.160 to 181.062, 2.160 to 155.520   2.160 to 182.196, 2.160 to 155.520
+aspect (width:height)  1.162                                1.169
+west pins (M4), y      49.596 to 59.292                     49.596 to 59.292
+east pins (M4), y      15.900 to 51.852                     15.900 to 51.852
+south pins (M5), x     5.772 to 177.468                     5.820 to 178.572
+SRAM macros            4 x 256x32, 2 x 256x256              20 x 256x32
+=====================  ===================================  ===================================
+
+The west and east pins keep their places, since the height is the same; the south pins are spread over the 1.134 um longer edge. core_clk and core_rst_n stay at the lower-left corner. The high word's eight slices stand along the south edge, under the scan pins, which the router reaches over them on M5.
+
+Timing at the ports uses the product's budgets. The worst port slacks of the derivative's views (run release-1.6 at commit 2677858):
+
+======  =================  =================  =================  =================
+corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
+======  =================  =================  =================  =================
+SS      16.9               34.5               138.8              117.7
+TT      131.6              18.3               231.4              75.4
+FF      189.7              7.4                284.8              52.0
+======  =================  =================  =================  =================
+
+The clock tree reaches 9,960 register and 20 SRAM clock pins, the slices behind their wrapper's clock gate (two state-memory gates for sixteen slices, four history gates for four banks); by the own clock check (run release-1.6 at commit 2677858):
+
+======  ==============  =====================
+corner  insertion (ps)  skew (ps)
+======  ==============  =====================
+SS      305.0           51.0
+TT      226.0           37.1
+FF      182.5           28.8
+======  ==============  =====================
+
+The derivative draws 51.13 mW on the sustained workload at TT at 1.0 GHz by the project's own power check (run release-1.6 at commit 2677858): 11.03 mW in standard cells (release 1.5 10.90 mW), 10.09 mW of the twenty macros' Liberty power and their stated 30.0 mW (1.5 mW each, given at 900 MHz). The eight slices of a state word all see each access, and by their Liberty views sixteen slices draw more than two 256x256 macros, so the macros' Liberty power is almost four times the product's 2.67 mW. Sign-off's own power and drop checks do not run on the derivative, because the locked limits state the power of a 256x256 macro that it does not hold; the project's own checks stand in, and on release 1.5's layout they gave sign-off's power within 0.02% and a drop about 10% above sign-off's.
+
+The static drop with the stated macro power is 1.28% on VDD (8.97 mV) and 0.66% on VSS (4.59 mV), against 3%. Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (1.065), it is about 1.36% and 0.70%, an estimate. The VDD figure is set by the first cell row above the south row's halo, whose rail along x 40 to 130 um has no via up to the M5 straps and is fed from its ends (8.97 mV in its middle, about 1.8 mV one row higher); the VSS figure lies at a slice of the south row.
+
+The derivative's feed points stand closer than the product's (32.4 um against 43.2 um), since the grid stage derives their pitch from the drop target with the twenty macros' stated power. signoff/feeds_ram32.toml holds them, and ``csi_predictor_feeds.toml`` of the derivative's views lists them one by one:
+
+===  =====  =================================================  ========================================
+net  layer  x (um)                                             y (um)
+===  =====  =================================================  ========================================
+VDD  M9     17.560, 49.960, 82.360, 103.960, 136.360, 168.760  17.560, 49.960, 82.360, 114.760, 136.360
+VSS  M9     14.960, 47.360, 79.760, 112.160, 133.760, 166.160  14.960, 47.360, 79.760, 112.160, 144.560
+===  =====  =================================================  ========================================
+
+The spare cells, scan chains and reset behave as in the product: 24 clusters (every register within 26.4 um of one), eight chains of 1,245 flip-flops.
+
 Open items
 ----------
 

@@ -372,6 +372,8 @@ Release 1.2 was a metal-only fix after tape-out: release 1.1's routed layout, re
 
 Release 1.5, the same grade with less area, has a smaller outline of the same shape. Release 1.0's outline stays committed as flow/outline_release_1_0.tcl, and ``make outline`` derives flow/outline.tcl from it (scripts/derive_outline.py) for 54% utilization at the cell area that the flow is expected to reach: the scan netlist's 7,374.3 um2 with the growth allowance of 5%, 7,740 um2, plus the taps at release 1.4's share of the core and the 6,990.5 um2 of macros. The core height moves in whole 8-row groups (2.16 um, also 45 M4 pitches), so the macros keep their places on the pin grid flush with the core top; the width then sets the utilization. The result is a core of 178.902 by 153.360 um (27,436 um2, one group lower and 3.942 um narrower) and a die of 183.222 by 157.680 um (28,890 um2, 1.162:1), 3.4% less than release 1.4's 29,916 um2. Every macro keeps its x, orientation and distance from the north edge, so each moves down by 2.16 um, the shrink itself. Every signal pin keeps its edge, layer, size and order: its place along the edge is scaled with the edge's length and put on the track grid, and core_clk and core_rst_n keep their places at the lower-left corner. The power grid's feed points follow from the new grid (signoff/feeds.toml, written by the grid stage). ``make start`` rebuilds release 1.4's routed layout from its commit, and sign-off's frozen check compares the final layout with it and keeps ports and pin order.
 
+The derivative ``csi_predictor_ram32`` of release 1.6 has an outline and a macro arrangement of its own, given with the two arrangements judged in the section on the derivative.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -771,3 +773,22 @@ Power grid
 ~~~~~~~~~~
 
 Each slice's supply bars lie 0.768 um apart across its full width. The macro grid puts six pairs of M5 straps (0.12 um wide, 1.44 um pitch) over each slice, as over the history banks, so every bar has a via to each pair; the core grid's M6 straps cross them every 5.4 um over the slice and take the current up to M7, M8 and M9. A slice at the stated 1.5 mW draws about 2.1 mA, so each of its six straps of a supply carries about 0.36 mA; no ring is needed, since the core grid reaches every slice from above. The twenty macros draw 30 mW at the stated power against the product's 14 mW, so the grid stage derives a finer pitch of feed points on M9 from the drop target at the floorplan (signoff/feeds_ram32.toml).
+
+Recovery, repair and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two findings of release 1.5's layout were weighed in the derivative's power-recovery stage, each on the derivative's layout after the ECO stage with the stage run alone (figures the flow's, cell area with taps):
+
+==================================================  ==========  ===========  ===========  =============
+recovery stage                                      cell area   setup SS     hold FF      leakage SS
+                                                    (um2)       (ps)         (ps)         (uW)
+==================================================  ==========  ===========  ===========  =============
+as for the product (slack alone decides)            7,748.4     +10.1        +6.0         394.7
+slew buffers (``load_slew``) in the removal list    7,745.7     +10.1        +6.1         394.6
+threshold steps barred over a 100 ps transition     7,751.9     +10.3        +5.9         386.7
+both (the derivative's setting)                     7,751.4     +10.3        +6.0         386.5
+==================================================  ==========  ===========  ===========  =============
+
+The removal list took only 10 more buffers with the slew buffers in it (2,111 against 2,101): most slew buffers would add slew violations on their merged nets, or miss the span, setup or hold guards, which the area report of release 1.5 did not judge. The transition limit keeps weak drivers of long nets at their threshold, such as the INVx1 with 16 loads at 135 ps on release 1.5's worst path, and gave 0.2 ps of setup and 2% less leakage at SS for 3.5 um2. Both are taken for the derivative (flow/settings_ram32.tcl), with the port budgets below; the product keeps release 1.5's stage.
+
+Sign-off found the derivative's layout with these settings at +9.2 ps of setup at SS (+10.4 ps without them), where the flow read +12.0 ps, on the path from ``out_ready`` to the output buffer's read pointer. The data path was the same in both timers; the port's reference differed. The budgets count from the register clock pin nearest the mean clock arrival, which sign-off picks one corner a session and the flow, with every corner in one session, picks nearest the mean at all corners. Many pins lie at the mean midway between their early and late arrival, and their late arrivals spread by a few ps: sign-off's pin arrived 3.7 ps later than the flow's at SS. The derivative's flow therefore times its ports' setup 5 ps tighter than the budgets (``port_budget_margin``), so that the recovery stage leaves the port paths that much more; its layout then closes at +10.4 ps in sign-off, with the flow reading +10.1 ps. The product keeps the flow as it was, which release 1.5 left 0.6 ps pessimistic.

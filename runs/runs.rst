@@ -606,3 +606,93 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,778.3, 53.83%
      - release-1.5.rst, power-release-1.5.rst
+   * - r16-1, derivative, block arrangement (two rows of four slice pairs right of the history banks, halo 5 um)
+     - working tree on 59f0359
+     - route stage stopped: global route left 1 gcell edge over capacity
+     - -11.0 after the tree (estimate)
+     - 
+     - 
+     - 1
+     - 
+     - placement least density 0.532
+     - the specification's derivative section
+   * - r16-2, derivative, split arrangement, halo 5 um, south row 6.48 um up
+     - working tree on 59f0359
+     - placement only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placement least density 0.569
+     - the specification's derivative section
+   * - r16-3, split, halo 3 um, flipped slices on the plain grid
+     - working tree on 59f0359
+     - detailed route stopped: no access point on 600 pins of the flipped slices
+     - +20.5 after the tree (estimate)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - the specification's derivative section
+   * - r16-4, split, flipped slices 24 nm higher, pairs 0.064 um apart
+     - working tree on 59f0359
+     - to the finishing stage
+     - +4.0 after the tree (estimate)
+     - 0
+     - 
+     - 0
+     - 6 (M4 spacing across the 0.064 um gaps)
+     - 
+     - the specification's derivative section
+   * - r16-5, split, pairs 0.172 um apart (the chosen arrangement)
+     - working tree on 59f0359
+     - to the finishing stage
+     - 
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - the specification's derivative section
+   * - r16-6, derivative, first whole flow and sign-off
+     - b131b35
+     - whole flow, views, sign-off (FAIL: rtl drops the unused slice, frozen start unread, power and ir stop, no record)
+     - +10.1 (sign-off +10.4)
+     - 0
+     - +6.0 (sign-off +6.0)
+     - 0
+     - 0
+     - 7,748.4
+     - release-1.6.rst
+   * - r16-7 to r16-9, recovery stage alone: slew buffers removable, transition limit, both
+     - working tree on b131b35
+     - power stage
+     - +10.1, +10.3, +10.3
+     - 0
+     - +6.1, +5.9, +6.0
+     - 0
+     - 0
+     - 7,745.7, 7,751.9, 7,751.4
+     - the specification's derivative section
+   * - r16-10, both recovery settings
+     - 26da0f5 to 132c232
+     - whole flow, views, sign-off record (OPEN: mutants, power, ir)
+     - +10.3 (sign-off +9.2 at out_ready)
+     - 0
+     - +6.0 (sign-off +6.0)
+     - 0
+     - 0
+     - 7,751.4, 53.51%
+     - the specification's derivative section
+   * - r16-11, ports timed 5 ps tighter in the flow (release 1.6's derivative)
+     - 3b7445d
+     - whole flow, views, sign-off record (OPEN: mutants, power, ir), own checks
+     - +10.1 (sign-off +10.4)
+     - 0
+     - +5.8 (sign-off +5.7)
+     - 0
+     - 0
+     - 7,751.4, 53.51%
+     - release-1.6.rst
