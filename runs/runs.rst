@@ -696,3 +696,23 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,751.4, 53.51%
      - release-1.6.rst
+   * - release-1.6, product, make signoff from an empty build folder in a fresh clone
+     - 2677858
+     - whole flow, start (release 1.4), views, sign-off (OPEN: mutants), own checks
+     - +10.7 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - 7,778.3, 53.83% (release 1.5's DEF byte for byte)
+     - release-1.6.rst
+   * - release-1.6, derivative, make VARIANT=ram32 signoff after the product's
+     - 2677858
+     - whole flow, start (release 1.5), views, sign-off (OPEN: mutants, power, ir), own checks
+     - +10.4 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 7,751.4, 53.51%
+     - release-1.6.rst
