@@ -1,4 +1,4 @@
-include = ["signoff/csi_predictor.limits.toml", "signoff/feeds_ram32.toml"]
+include = ["signoff/csi_predictor_ram32.limits.toml", "signoff/feeds_ram32.toml"]
 design = "designs/csi_predictor_ram32.json"
 
 [files]
