@@ -228,6 +228,7 @@ module csi_predictor #(
   reciprocal u_reciprocal (
     .clk      (core_clk),
     .rst_n    (core_reset_n),
+    .scan_en  (scan_en),
     .start    (recip_start),
     .q        (recip_q),
     .exponent (recip_exponent),

@@ -1,6 +1,7 @@
 module p_renorm (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [319:0] y,
   input  logic [4:0]   exponent,
@@ -56,12 +57,23 @@ module p_renorm (
       magnitude_any = magnitude_any | (parts_in[part][15] ? 16'(-parts_in[part]) : parts_in[part]);
   end
 
+  // first stage, loaded only with a start
+  // The stage is read only in the cycle after a start (stage_valid[0], when the result
+  // registers load), so its clock is gated by start; in the shift mode the gate stays open.
   logic signed [15:0] parts1 [PARTS];
   logic [15:0]        magnitude1;
   logic [4:0]         exponent1;
   logic               invalid1;
+  logic               stage1_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     for (int part = 0; part < PARTS; part++)
       if (!is_zero_part(part))
         parts1[part] <= parts_in[part];
@@ -192,6 +204,31 @@ module p_renorm (
     end
     return largest;
   endfunction
+
+  // gated first stage against the free-running stage that it replaced
+  // In every cycle that reads the stage, it holds what a register loaded at every edge
+  // would hold: the stage's inputs at the last edge.
+  logic [255:0] parts_in_kept;
+  logic [255:0] parts1_kept;
+
+  always_comb begin
+    int kept;
+    kept          = 0;
+    parts_in_kept = '0;
+    parts1_kept   = '0;
+    for (int part = 0; part < PARTS; part++)
+      if (!is_zero_part(part)) begin
+        parts_in_kept[16 * kept +: 16] = parts_in[part];
+        parts1_kept[16 * kept +: 16]   = parts1[part];
+        kept++;
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n) && stage_valid[0])
+      assert ({parts1_kept, magnitude1, exponent1, invalid1} == $past({parts_in_kept, magnitude_any, exponent, invalid}))
+      else $error("p_renorm: gated first stage read with a value that the free-running stage would have replaced");
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n && $past(rst_n) && start) begin

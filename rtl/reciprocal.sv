@@ -1,6 +1,7 @@
 module reciprocal (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [39:0] q,
   input  logic [4:0]  exponent,
@@ -29,12 +30,41 @@ module reciprocal (
     end
   end
 
+  // stage clocks
+  // The input register and the first two stages are read only in the cycle after they
+  // load with the start travelling down stage_valid, so each loads only then; in the
+  // shift mode the gates stay open.
+  logic input_clk;
+  logic g1_clk;
+  logic g2_clk;
+
+  clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  clock_gate u_gate_g1 (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (g1_clk)
+  );
+
+  clock_gate u_gate_g2 (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (g2_clk)
+  );
+
   // input register
   logic signed [39:0] in_q;
   logic [4:0]         in_exponent;
   logic [2:0]         in_m;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     in_q        <= q;
     in_exponent <= exponent;
     in_m        <= m;
@@ -52,7 +82,7 @@ module reciprocal (
   logic [47:0] g1;
   logic        invalid1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g1_clk) begin
     g1       <= g_next;
     invalid1 <= in_q[39];
   end
@@ -71,7 +101,7 @@ module reciprocal (
   logic [5:0]  t2;
   logic        invalid2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge g2_clk) begin
     g2       <= g1;
     t2       <= t_next;
     invalid2 <= invalid1;
@@ -147,6 +177,24 @@ module reciprocal (
       rh      <= rh8;
       sr      <= 5'(t8 - 6'd19);
       invalid <= invalid_delay[4];
+    end
+  end
+
+  // gated stages against the free-running stages that they replaced
+  // In every cycle that reads a stage, it holds what a register loaded at every edge
+  // would hold: its inputs at the last edge. The input register is read in stage 0,
+  // g1 in stage 1 and g2 in stage 2.
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n)) begin
+      if (stage_valid[0])
+        assert ({in_q, in_exponent, in_m} == $past({q, exponent, m}))
+        else $error("reciprocal: gated input register read with a value that the free-running register would have replaced");
+      if (stage_valid[1])
+        assert ({g1, invalid1} == $past({g_next, in_q[39]}))
+        else $error("reciprocal: gated g1 read with a value that the free-running register would have replaced");
+      if (stage_valid[2])
+        assert ({g2, t2, invalid2} == $past({g1, t_next, invalid1}))
+        else $error("reciprocal: gated g2 read with a value that the free-running register would have replaced");
     end
   end
 

@@ -134,6 +134,7 @@ module state_pipeline #(
   p_renorm u_renorm (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (renorm_start),
     .y        (forget_result),
     .exponent (update_exponent),
