@@ -13,7 +13,7 @@ OUTLINE = $(if $(VARIANT),flow/outline_$(VARIANT).tcl,flow/outline.tcl)
 export FLOW_VARIANT = $(VARIANT)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv floorplan place cts route final eco power gds picture views start release-1.0 outline outline-1.0 model cases tests units num-mac mutant-proofs release-compare ram32-wrapper bench lint ci signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final eco power gds picture views start release-1.0 outline outline-1.0 model cases tests units num-mac mutant-proofs release-compare ram32-wrapper gated-banks bench lint ci signoff clean FORCE
 
 all: gds
 
@@ -188,7 +188,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # project tests: model, schedule, arithmetic units and every NUM_MAC
-tests: units num-mac mutant-proofs release-compare ram32-wrapper
+tests: units num-mac mutant-proofs release-compare ram32-wrapper gated-banks
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_schedule.py
 
 # the testbenches of releases 1.5 to 1.0, each on its own release's RTL and on this one, port by port
@@ -200,6 +200,11 @@ release-compare:
 # the derivative's state memory wrapper against the product's, access by access
 ram32-wrapper:
 	$(PYTHON) tests/ram32/check_wrapper.py --work build/ram32_wrapper $(UNITS_OPTIONS)
+
+# the assertions on the four gated register banks, each seen firing on a copy whose enable misses one load
+.PHONY: gated-banks
+gated-banks:
+	$(PYTHON) tests/gated_banks/check_assertions.py --design $(DESIGN_JSON) --work $(BUILD)/gated_banks $(UNITS_OPTIONS)
 
 # proofs that three mutant survivors change nothing within the range the block reaches
 mutant-proofs:
