@@ -38,8 +38,8 @@ EQUIV_DIR = $(BUILD)/equiv
 EQUIV_NETLIST = $(SYNTH_NETLIST)
 BENCH_DIR = $(BUILD)/bench
 PNR_DIR = $(BUILD)/pnr
-RELEASE_1_4 = 0d553d1f0dffeee3a3c9a9bdb9a8e57fa5cf1e59
 RELEASE_1_5 = 5df49c60a8b64a229861087168c225a140f0db6f
+RELEASE_1_6 = 2677858d6bbb1eb400b8b54d04e984cb0bf37bfb
 START_DIR = $(BUILD)/start
 
 # stage stamps
@@ -252,15 +252,16 @@ cp $(addprefix $(1)/tree/,$(5)) $(1)/
 endef
 
 # the start of sign-off's frozen check, a routed layout after power recovery rebuilt from its own commit:
-# release 1.4's (the 1.0 GHz grade in release 1.0's outline) for the product, and release 1.5's (the
-# product that the derivative is made from) for the derivative
-START_RELEASE = $(if $(VARIANT),1.5,1.4)
-START_COMMIT = $(if $(VARIANT),$(RELEASE_1_5),$(RELEASE_1_4))
+# release 1.5's for the product and release 1.6's derivative for the derivative, the layouts that this
+# release lays out again in the same outline, macro places and pins
+START_RELEASE = $(if $(VARIANT),1.6,1.5)
+START_COMMIT = $(if $(VARIANT),$(RELEASE_1_6),$(RELEASE_1_5))
+START_TARGET = $(if $(VARIANT),VARIANT=$(VARIANT)) power
 
 start: $(START_DIR)/9_power.def
 
 $(START_DIR)/9_power.odb $(START_DIR)/9_power.def $(START_DIR)/9_power.v $(START_DIR)/9_power.spef &:
-	$(call rebuild_release,$(START_DIR),$(START_COMMIT),release $(START_RELEASE),power,$(addprefix build/pnr/9_power.,odb def v spef))
+	$(call rebuild_release,$(START_DIR),$(START_COMMIT),release $(START_RELEASE),$(START_TARGET),$(addprefix $(BUILD)/pnr/9_power.,odb def v spef))
 
 # release 1.0's routed layout, rebuilt from its own commit, is the source of the outline
 RELEASE_1_0 = 22adb55fd3c849101991f8c4d3e14518986ea7d2

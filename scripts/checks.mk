@@ -7,9 +7,9 @@ OWN_NETLIST = $(BUILD)/pnr/9_power.v
 OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-share acc-loop power ir
 # the workload's pin activity from the last sign-off run of this configuration
 OWN_ACTIVITY = build/signoff/$(NAME)/activity/activity.tcl
-# standard cells on the workload at TT: the product keeps release 1.4's 10.93 mW, the derivative
-# release 1.5's 10.895 mW plus 3%
-POWER_LIMIT_MW = $(if $(VARIANT),11.22,10.93)
+# standard cells on the workload at TT: 0.25 mW below release 1.5's 10.895 mW for the product and below
+# release 1.6's 11.033 mW for the derivative
+POWER_LIMIT_MW = $(if $(VARIANT),10.783,10.645)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 

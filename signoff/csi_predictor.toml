@@ -28,14 +28,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# release 1.5, the 1.0 GHz grade with less area, is placed and routed again in a smaller outline of the same shape,
-# with each interface on its edge in its order and the pins spread over the shorter edges
+# release 1.5 laid out again after the clock-gating change, in its own outline, macro places and pins
 [frozen]
 start = "build/start/9_power.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.4's 1.0 GHz grade, synthesized alike and placed and routed again in an outline 3.4% smaller that the block fills at the specified utilization, so the die, the core and the pin places change while every port keeps its edge and order"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.5's layout, synthesized again with clock gates on four register banks and placed and routed again in the same outline with the same macro places, pins and feed points, so cells and wires change while every port, pin shape, pin order and the die and core stay"
 
 # the feed points come from the grid of the outline, and the power grid stage must write the same ones
 [[rebuilt]]
 committed = "signoff/feeds.toml"
 built = "build/pnr/feeds.toml"
+
+# release 1.7's own targets against release 1.5 (7,691.9 um2 of standard cells, 10.895 mW on the workload at TT)
+[[goal]]
+figure = "cell_area_um2"
+max = 7730
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.645

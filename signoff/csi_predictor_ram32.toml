@@ -18,24 +18,29 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
-# not in the derivative's layout, but in release 1.5's, which the frozen check reads
-[[macro]]
-name = "fakeram7_256x256"
-model = ["sim/fakeram7_256x256.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# the derivative of release 1.5 whose state memories are built from 256x32 slices, laid out in an outline of its own
+# release 1.6's derivative laid out again after the clock-gating change, in its own outline, macro places and pins
 [frozen]
 start = "build/csi_predictor_ram32/start/9_power.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.5, the product that the derivative is made from, with each 256x256 state memory replaced by eight 256x32 slices, so the macros, the outline, the macro places and the pin places change while every port keeps its edge and order"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.6's derivative, synthesized again with clock gates on four register banks and placed and routed again in the same outline with the same macro places, pins and feed points, so cells and wires change while every port, pin shape, pin order and the die and core stay"
 
 # the feed points come from the grid of the derivative's outline, and the power grid stage must write the same ones
 [[rebuilt]]
 committed = "signoff/feeds_ram32.toml"
 built = "build/csi_predictor_ram32/pnr/feeds.toml"
+
+# release 1.7's own targets against release 1.6's derivative (7,679.4 um2 of standard cells, 11.033 mW on the workload at TT)
+[[goal]]
+figure = "cell_area_um2"
+max = 7717
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.783
