@@ -708,6 +708,24 @@ total                                 27.565      27.602
 
 The combinational logic draws 0.23 mW less, since the hold and repair buffers are gone and more cells are small, and the registers 0.26 mW more. The repair after the clock tree sized flip-flops up where release 1.4's placement had buffered their loads, and the scan inputs, no longer behind hold buffers, load the flip-flops' outputs directly (not measured apart); the recovery stage took 471 flip-flops down again and moved about 400 to RVT, which brought the registers from 5.37 to 5.30 mW. The standard cells' leakage at SS is 0.474 mW (release 1.4 0.473 mW), with SLVT at 7.8% of cells against 6.8%.
 
+Release 1.7
+~~~~~~~~~~~
+
+Four register banks had no enable in the RTL and clocked every cycle: the renormalization's first stage (``parts1``, 256 bits, with ``magnitude1``, ``exponent1`` and ``invalid1``) and the reciprocal's input register (``in_q`` with ``in_exponent`` and ``in_m``), ``g1`` and ``g2`` (with ``invalid1``, ``t2`` and ``invalid2``). In release 1.5 they drew 0.484 mW at 1.0 GHz (``parts1`` 0.307, ``g1`` and ``g2`` 0.062 each, ``in_q`` 0.053), nearly all of it clock power, while their data changed in under 8% of the cycles. Each stage is read only in the cycle after it loads from a start that travels down the stage's valid bits, so release 1.7 gives each one an instantiated ``clock_gate`` with that load cycle as its enable:
+
+==========================  ===================  =================================  ================
+bank                        enable               read in the cycle of               loads per cycle
+==========================  ===================  =================================  ================
+renormalization stage 1     ``start``            ``stage_valid[0]`` (result load)   0.063 (workload)
+reciprocal input register   ``start``            ``stage_valid[0]`` (``g1`` load)   0.063 (workload)
+reciprocal ``g1``           ``stage_valid[0]``   ``stage_valid[1]`` (``g2`` load)   0.063
+reciprocal ``g2``           ``stage_valid[1]``   ``stage_valid[2]`` (``gn3`` load)  0.063
+==========================  ===================  =================================  ================
+
+The registers after each stage (``gn3``, ``t3`` to ``t8`` and the invalid bits) keep loading every cycle. They take a held value in the cycles between starts, but are read only in the cycles that the valid bits mark. Starts are at least four cycles apart (asserted), so no stage is asked to hold two values. The gates' scan enable is ``scan_en``, as for the RTL's other gates, so every register shifts in the ``shift`` mode. Each bank has an assertion that, in every cycle that reads it, the bank holds the value that a free-running register would hold, which is its inputs at the last edge (``$past``). ``make gated-banks`` shows each assertion firing on a copy of the RTL whose enable drops one load.
+
+The expected saving is about 0.45 mW, from the banks' clock power at a load in 6.3% of the cycles (768 starts in the workload's 12,155 cycles) and four gates of about 5 uW each. That is an estimate from release 1.5's bank table. The target asks for 0.25 mW below each configuration's release, so the layout may give back about 0.2 mW to placement and repair noise. Both configurations are synthesized again with the committed border times, which leave every unit but the reciprocal and the state pipeline cell for cell as before, and placed and routed again in their released outlines, macro places, pins and feed points.
+
 Derivative csi_predictor_ram32
 ------------------------------
 
