@@ -362,6 +362,10 @@ proc remove_batch {names} {
   foreach record [lreverse $records] {
     restore_buffer $record
   }
+  # A buffer put back is a new cell on a new net, which the timer estimates, so the slack can end a few
+  # hundredths of a ps under its floor and every later batch then misses. The start's parasitics, read
+  # again, give those nets their wires back by name.
+  if {[llength [misses]]} { read_parasitics $::power_spef }
   if {[llength $names] == 1} { return {} }
   set half [expr {[llength $names] / 2}]
   concat [remove_batch [lrange $names 0 $half-1]] [remove_batch [lrange $names $half end]]
