@@ -24,10 +24,8 @@ set removable_buffers {hold* rebuffer* load_slew*}
 set power_vt_slew_limit 100
 
 # timing
-# Sign-off timed out_ready 3.7 ps worse at SS than the flow (+9.2 against +12.0 ps on the layout before this
-# setting), since its reference register for the port budgets arrives later than the flow's; the flow times the
-# ports' setup 5 ps tighter, so the recovery stage leaves them that much more.
-set port_budget_margin 5
+# the port margin of flow/settings.tcl was set here first: sign-off timed out_ready 3.7 ps worse at SS than
+# the flow (+9.2 against +12.0 ps on a layout before the margin), and 2.4 ps worse on release 1.6's.
 
 # the high word's slices are flipped about the x axis so that their read pins face the logic above them
 set macro_orientations {R0 MY MX R180}

@@ -37,8 +37,9 @@ proc read_constraints {} {
 }
 
 # A configuration may time its ports' setup port_budget_margin ps tighter than their budgets. Sign-off takes as
-# the ports' reference the register clock pin nearest the mean arrival, one corner a session, and the pins whose
-# midway arrival lies at the mean differ in their late arrival by a few ps; the flow's pin can lie earlier.
+# the ports' reference the register clock pin nearest the mean arrival with the parasitics read, and the pins
+# whose midway arrival lies at the mean differ in their late arrival by a few ps; the flow picks its pin when
+# the constraints are read, ahead of the parasitics, and it can lie earlier.
 if {![info exists port_budget_margin]} { set port_budget_margin 0 }
 proc tighten_ports {mode sdc} {
   set file [open $sdc]
