@@ -260,7 +260,13 @@ START_TARGET = $(if $(VARIANT),VARIANT=$(VARIANT)) power
 
 start: $(START_DIR)/9_power.def
 
-$(START_DIR)/9_power.odb $(START_DIR)/9_power.def $(START_DIR)/9_power.v $(START_DIR)/9_power.spef &:
+# the release's commit and target as the stamp, so that a start of another release is rebuilt
+$(STAMPS)/start.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "release $(START_RELEASE) $(START_COMMIT) $(START_TARGET)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "start: release changed"; fi
+
+$(START_DIR)/9_power.odb $(START_DIR)/9_power.def $(START_DIR)/9_power.v $(START_DIR)/9_power.spef &: $(STAMPS)/start.txt
 	$(call rebuild_release,$(START_DIR),$(START_COMMIT),release $(START_RELEASE),$(START_TARGET),$(addprefix $(BUILD)/pnr/9_power.,odb def v spef))
 
 # release 1.0's routed layout, rebuilt from its own commit, is the source of the outline
