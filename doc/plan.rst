@@ -809,4 +809,8 @@ both (the derivative's setting)                     7,751.4     +10.3        +6.
 
 The removal list took only 10 more buffers with the slew buffers in it (2,111 against 2,101): most slew buffers would add slew violations on their merged nets, or miss the span, setup or hold guards, which the area report of release 1.5 did not judge. The transition limit keeps weak drivers of long nets at their threshold, such as the INVx1 with 16 loads at 135 ps on release 1.5's worst path, and gave 0.2 ps of setup and 2% less leakage at SS for 3.5 um2. Both are taken for the derivative (flow/settings_ram32.tcl), with the port budgets below; the product keeps release 1.5's stage.
 
-Sign-off found the derivative's layout with these settings at +9.2 ps of setup at SS (+10.4 ps without them), where the flow read +12.0 ps, on the path from ``out_ready`` to the output buffer's read pointer. The data path was the same in both timers; the port's reference differed. The budgets count from the register clock pin nearest the mean clock arrival, which sign-off picks one corner a session and the flow, with every corner in one session, picks nearest the mean at all corners. Many pins lie at the mean midway between their early and late arrival, and their late arrivals spread by a few ps: sign-off's pin arrived 3.7 ps later than the flow's at SS. The derivative's flow therefore times its ports' setup 5 ps tighter than the budgets (``port_budget_margin``), so that the recovery stage leaves the port paths that much more; its layout then closes at +10.4 ps in sign-off, with the flow reading +10.1 ps. The product keeps the flow as it was, which release 1.5 left 0.6 ps pessimistic.
+Sign-off found the derivative's layout with these settings at +9.2 ps of setup at SS (+10.4 ps without them), where the flow read +12.0 ps, on the path from ``out_ready`` to the output buffer's read pointer. The data path was the same in both timers; the port's reference differed. The budgets count from the register clock pin nearest the mean clock arrival. Many pins lie at the mean midway between their early and late arrival, and their late arrivals spread by a few ps: sign-off's pin arrived 3.7 ps later than the flow's at SS. The derivative's flow therefore times its ports' setup 5 ps tighter than the budgets (``port_budget_margin``), so that the recovery stage leaves the port paths that much more; its layout then closes at +10.4 ps in sign-off, with the flow reading +10.1 ps.
+
+Release 1.7 traced the difference on both released layouts. The flow's stages read the constraints before the parasitics, so the flow picks its pin on arrivals without wires (a mean of 180.5 ps at SS on release 1.5's layout, against 273.9 ps with them), while sign-off picks on the extracted arrivals. On release 1.5's layout sign-off's pin (``u_state.forget_valid``) arrives 1.4 ps later than the flow's (``u_state.state_row[256]``), and sign-off reads ``out_ready`` at +11.7 ps where the flow reads +13.2 ps. The worst input port, ``in_data[16]``, is +305.5 ps against +307.0 ps. Forcing each timer to the other's pin accounts for all but 0.1 ps of the difference. At SS, 189 pins lie within 0.1 ps of the mean, with late arrivals from 292.9 to 297.7 ps, and the flow's pin lies at 293.7 ps. From release 1.7 the product's flow also times its ports 5 ps tighter than the budgets, which covers the latest of those pins. On release 1.6's derivative sign-off's pin arrived 2.4 ps later than the flow's, and sign-off read ``out_ready`` at +16.9 ps against the flow's +14.4 ps with the margin.
+
+The derivative has 2,469 taps and end caps against the product's 2,963 in a core 174 um2 larger. Its slices' 0.22 um channels (6.22 um less two 3 um halos) and the gaps beside the history banks are narrower than the 14 um that a row piece needs, so its 568 rows break into 735 pieces against the product's 898, where the product's two macros leave a 25.9 um channel that forms a second piece in 330 rows. That takes 326 end caps and about 80 taps of short pieces away, and rows 3,409 um shorter in all take about 88 taps more.
