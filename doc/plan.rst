@@ -792,6 +792,8 @@ Power grid
 
 Each slice's supply bars lie 0.768 um apart across its full width. The macro grid puts six pairs of M5 straps (0.12 um wide, 1.44 um pitch) over each slice, as over the history banks, so every bar has a via to each pair; the core grid's M6 straps cross them every 5.4 um over the slice and take the current up to M7, M8 and M9. A slice at the stated 1.5 mW draws about 2.1 mA, so each of its six straps of a supply carries about 0.36 mA; no ring is needed, since the core grid reaches every slice from above. The twenty macros draw 30 mW at the stated power against the product's 14 mW, so the grid stage derives a finer pitch of feed points on M9 from the drop target at the floorplan (signoff/feeds_ram32.toml).
 
+Release 1.6's worst VDD drop, 9.07 mV (1.30%) by sign-off, lay on the bottom rail of the first cell row above the south slices (y 47.25 um). The flipped slices' top edge is at 44.184 um, so their 3 um halo ended 66 nm below that row, and the core grid's M5 straps began inside the via stack that joins the rail to them. The grid stage then removed the 18 stacks between x 35.1 and 137.7 um, and the rail, which has no row below it there, was fed only from its two ends over 102.6 um. The row draws 33 uA on the workload in that stretch (clock leaf buffers mostly), and M1 and M2 in parallel are 27.9 ohm/um, which gives 9.7 mV at x 68 um, as sign-off found. From release 1.7 the grid halo of a derivative macro ends one row short of the first row above or below it (``macro_grid_row_clearance``), so the straps reach that rail at their 5.4 um pitch like every other rail, and the grid stage fails when any rail goes more than two strap pitches without a via up. On release 1.6's derivative layout with only this change the worst VDD drop by sign-off fell to 4.54 mV (0.65%) over a south slice, and the worst on that row to 2.58 mV. The product has no such gap: its outer rails beside the 5 um halos lie 100 nm (VSS) and 370 nm (VDD) past the halo's edge, every one of its 899 M2 rails has a via up at most 5.4 um away, and its grid stage gives the same layout as before with the check.
+
 Recovery, repair and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
