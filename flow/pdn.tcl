@@ -37,6 +37,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 set reach [ord::microns_to_dbu $macro_halo]
+# A configuration may end each macro grid's halo this far short of the first cell row above or below the
+# macro (um). Where the halo ends just short of a row, the core straps stop inside the via of that row's outer
+# rail and pdngen drops the via, so the rail is fed only from its ends.
+if {![info exists macro_grid_row_clearance]} { set macro_grid_row_clearance "" }
 foreach inst $macros {
   set box [$inst getBBox]
   set halo {}
@@ -54,6 +58,26 @@ foreach inst $macros {
         top    { set gap [expr {$beside_y ? [$near yMin] - [$box yMax] : -1}] }
       }
       if {$gap >= 0 && $gap < $reach} { set width 0.0 }
+    }
+
+    # rows across the straps' ends
+    if {$macro_grid_row_clearance ne "" && $width > 0 && $side in {bottom top}} {
+      set first ""
+      foreach row [$block getRows] {
+        set edge [$row getBBox]
+        if {[$edge xMax] <= [$box xMin] || [$edge xMin] >= [$box xMax]} { continue }
+        if {$side eq "top" && [$edge yMin] >= [$box yMax]} {
+          set distance [expr {[$edge yMin] - [$box yMax]}]
+        } elseif {$side eq "bottom" && [$edge yMax] <= [$box yMin]} {
+          set distance [expr {[$box yMin] - [$edge yMax]}]
+        } else {
+          continue
+        }
+        if {$first eq "" || $distance < $first} { set first $distance }
+      }
+      if {$first ne ""} {
+        set width [expr {min($width, max(0.0, [ord::dbu_to_microns $first] - $macro_grid_row_clearance))}]
+      }
     }
     lappend halo $width
   }
@@ -115,6 +139,48 @@ foreach net_name {VDD VSS} {
     }
     if {$unjoined > 0} { error "$unjoined of $bars M4 bars of [$inst getName]/$net_name have no via to the grid" }
   }
+}
+
+# every rail must have a via up to the straps at least every two strap pitches
+# At two pitches the largest clock buffer in a row (14 uA) still drops about 1 mV on the rail itself.
+set stretch_limit [ord::microns_to_dbu [expr {2 * $m5_pitch}]]
+foreach net_name {VDD VSS} {
+  set rails {}
+  set cuts {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} { set via [$wire getTechVia] }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict lappend cuts [expr {([$wire yMin] + [$wire yMax]) / 2}] [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        }
+      } elseif {[[$wire getTechLayer] getName] eq "M2"} {
+        lappend rails [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  set unjoined {}
+  foreach rail $rails {
+    lassign $rail x0 y0 x1 y1
+    set points [list $x0 $x1]
+    dict for {y xs} $cuts {
+      if {$y < $y0 || $y > $y1} { continue }
+      foreach x $xs {
+        if {$x >= $x0 && $x <= $x1} { lappend points $x }
+      }
+    }
+    set points [lsort -integer $points]
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      set from [lindex $points [expr {$i - 1}]]
+      set to [lindex $points $i]
+      if {$to - $from > $stretch_limit} {
+        lappend unjoined [format "%s rail at y %.3f from x %.3f to %.3f" $net_name \
+          [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]] [ord::dbu_to_microns $from] [ord::dbu_to_microns $to]]
+      }
+    }
+  }
+  if {[llength $unjoined]} { error "[llength $unjoined] stretches of rail without a via up: [join $unjoined {; }]" }
 }
 
 write_db $result_dir/3_pdn.odb
