@@ -716,3 +716,113 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,751.4, 53.51%
      - release-1.6.rst
+   * - r17-1, release 1.6's derivative, sign-off's power and ir under the derivative's own limits
+     - 4fee693
+     - sign-off power and ir (PASS)
+     - +10.4 (sign-off, release 1.6)
+     - 0
+     - +5.7 (sign-off, release 1.6)
+     - 0
+     - 0
+     - 7,679.4 (sign-off), drop VDD 1.30% VSS 0.59%
+     - derivative-power-ir.rst
+   * - r17-2 (p1), product, first flow on the gated RTL
+     - working tree on 4fee693 with 15ad6ee's RTL
+     - power stage (FAIL: setup at SS 12.0 ps under its 12 ps floor before routing)
+     - +19.6 after the ECO stage
+     - 0
+     - +8.8 after the ECO stage
+     - 0
+     - 0
+     - 7,982.3 after the ECO stage
+     - release-1.7.rst
+   * - r17-3 (p2), product, parasitics read again once after the buffer rounds
+     - working tree on 76cdffa
+     - whole flow, sign-off size and power
+     - +10.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 7,845.5; 974 buffers removed; 10.172 mW
+     - release-1.7.rst
+   * - r17-4 (d1), derivative, first flow on the gated RTL with that read
+     - working tree on 1ede286
+     - power stage (FAIL: hold at FF 3.8 ps before routing)
+     - +24.1 after the ECO stage
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 7,981.3 after the ECO stage
+     - release-1.7.rst
+   * - r17-5 (p3), product, parasitics read again after a put-back that misses, ports 5 ps tighter
+     - working tree on 5549f10 (the changes of e7faec0 and 62c9166)
+     - whole flow, sign-off placement and power
+     - +10.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,819.2 (sign-off 7,732.8, over 7,730); 10.164 mW
+     - release-1.7.rst
+   * - r17-6 (d2), derivative, the same read, ports 5 ps
+     - working tree on 5549f10 (the changes of e7faec0 and 62c9166)
+     - whole flow, sign-off placement and power
+     - +10.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,755.7 (sign-off 7,683.7); 10.259 mW
+     - release-1.7.rst
+   * - r17-7 (m0), product, ports at their budgets
+     - working tree on 696f474
+     - whole flow
+     - +10.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,798.6 (sign-off 7,712.2)
+     - release-1.7.rst
+   * - r17-8 (m3), product, ports 3 ps tighter
+     - working tree on 696f474
+     - whole flow, sign-off slack
+     - +10.2 (sign-off +10.2)
+     - 0
+     - +6.0 (sign-off +5.3)
+     - 0
+     - 0
+     - 7,800.3 (sign-off 7,713.9)
+     - release-1.7.rst
+   * - r17-9, release 1.6's derivative netlist with grid halos one row short of the rows
+     - working tree on 4fee693
+     - whole flow, sign-off grid, power, ir, drc, rebuilt, slack, clocks, electrical
+     - +10.1 (sign-off +10.5)
+     - 0
+     - +6.0 (sign-off +6.0)
+     - 0
+     - 0
+     - 7,750.3; drop VDD 0.65% VSS 0.59%
+     - the specification's derivative section
+   * - r17-10, product, development sign-off recorded (runs p4 and m3 give this DEF byte for byte)
+     - ef08070
+     - whole flow, views, sign-off record (OPEN: mutants), own checks
+     - +10.2 (sign-off +10.2)
+     - 0
+     - +6.0 (sign-off +5.3)
+     - 0
+     - 0
+     - 7,800.3 (sign-off 7,713.9), 53.91%; 10.190 mW
+     - release-1.7.rst
+   * - r17-11, derivative, development sign-off recorded (grid halos and ports 5 ps)
+     - ef08070
+     - whole flow, views, sign-off record (OPEN: mutants), own checks
+     - +10.3 (sign-off +10.5)
+     - 0
+     - +6.1 (sign-off +6.1)
+     - 0
+     - 0
+     - 7,773.5 (sign-off 7,701.5), 53.59%; 10.262 mW
+     - release-1.7.rst

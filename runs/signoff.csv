@@ -1,28 +1,31 @@
 name,figure,value
 csi_predictor,bench_steady_sweep_cycles,3840
 csi_predictor,bench_sweep_cycles,3911
-csi_predictor,cell_area_um2,7691.9
+csi_predictor,cell_area_um2,7713.88
+csi_predictor,cell_power_mw,10.1905
 csi_predictor,core_area_um2,27436.4
 csi_predictor,die_area_um2,28890.4
 csi_predictor,excepted_endpoints,0
 csi_predictor,exceptions,1
-csi_predictor,hold_slack_ns,0.006048
+csi_predictor,hold_slack_ns,0.005269
 csi_predictor,period_ns,1
-csi_predictor,power_mw,27.5653
-csi_predictor,setup_slack_ns,0.010703
-csi_predictor,synth_cells,44375
-csi_predictor,timed_endpoints,52020
-csi_predictor,wire_length_um,358012
+csi_predictor,power_mw,26.8609
+csi_predictor,setup_slack_ns,0.010215
+csi_predictor,synth_cells,44474
+csi_predictor,timed_endpoints,52032
+csi_predictor,wire_length_um,359266
 csi_predictor_ram32,bench_steady_sweep_cycles,3840
 csi_predictor_ram32,bench_sweep_cycles,3911
-csi_predictor_ram32,cell_area_um2,7679.4
+csi_predictor_ram32,cell_area_um2,7701.54
+csi_predictor_ram32,cell_power_mw,10.2625
 csi_predictor_ram32,core_area_um2,27610.3
 csi_predictor_ram32,die_area_um2,29069.3
 csi_predictor_ram32,excepted_endpoints,0
 csi_predictor_ram32,exceptions,1
-csi_predictor_ram32,hold_slack_ns,0.005741
+csi_predictor_ram32,hold_slack_ns,0.006085
 csi_predictor_ram32,period_ns,1
-csi_predictor_ram32,setup_slack_ns,0.010361
-csi_predictor_ram32,synth_cells,44341
-csi_predictor_ram32,timed_endpoints,52300
-csi_predictor_ram32,wire_length_um,366035
+csi_predictor_ram32,power_mw,50.3583
+csi_predictor_ram32,setup_slack_ns,0.010543
+csi_predictor_ram32,synth_cells,44456
+csi_predictor_ram32,timed_endpoints,52312
+csi_predictor_ram32,wire_length_um,364537
