@@ -67,8 +67,9 @@ def renorm_modules(rtl, part, bit):
   logic [319:0] m_a, m_b;
   logic [4:0]   e_a, e_b;
 
-  p_renorm u_a (.clk, .rst_n, .start, .y, .exponent, .invalid, .done(done_a), .m_out(m_a), .e_out(e_a));
-  p_renorm_mutant u_b (.clk, .rst_n, .start, .y, .exponent, .invalid, .done(done_b), .m_out(m_b), .e_out(e_b));
+  p_renorm u_a (.clk, .rst_n, .scan_en(1'b0), .start, .y, .exponent, .invalid, .done(done_a), .m_out(m_a), .e_out(e_a));
+  p_renorm_mutant u_b (.clk, .rst_n, .scan_en(1'b0), .start, .y, .exponent, .invalid, .done(done_b), .m_out(m_b),
+                       .e_out(e_b));
 
   always_comb begin
     assert (done_a == done_b);
@@ -80,7 +81,7 @@ endmodule
     return mutant, pair
 
 
-def run_proof(work, name, files, top, depth, modules=(), multiclock=False):
+def run_proof(work, name, files, top, depth, modules=(), multiclock=False, engine="smtbmc z3"):
     folder = work / name
     if folder.exists():
         shutil.rmtree(folder)
@@ -91,7 +92,7 @@ def run_proof(work, name, files, top, depth, modules=(), multiclock=False):
     options = ["mode prove", f"depth {depth}"] + (["multiclock on"] if multiclock else [])
     (folder / "proof.sby").write_text("\n".join([
         "[options]", *options, "",
-        "[engines]", "smtbmc z3", "",
+        "[engines]", engine, "",
         "[script]", f"read_slang {reads} --top {top}", f"hierarchy -top {top}",
         # the units' own assertions hold only for the block's operands, so the pair proves equality alone
         # (the reader flattens the pair, so they are found by their source file)
@@ -121,6 +122,11 @@ def main():
     renorm = (ROOT / "rtl" / "p_renorm.sv").read_text()
     mutant, pair = renorm_modules(renorm, 17, 0)
     live_mutant, live_pair = renorm_modules(renorm, 17, 12)
+    # The first stage loads through a clock gate from release 1.7, so the pair runs with the gate's cell model and
+    # a free clock. A held stage can differ between the copies in states that induction starts from, which
+    # k-induction did not rule out at depth 8 in 15 minutes; property-directed reachability finds the invariant.
+    gate = {"clock_gate.sv": (ROOT / "rtl" / "clock_gate.sv").read_text(),
+            "ICGx1_ASAP7_75t_L.sv": (ROOT / "sim" / "ICGx1_ASAP7_75t_L.sv").read_text()}
 
     # each proof with the result it must give: the bounded and real cases pass, and the
     # unbounded shift and a live change must fail, which shows that each proof can fail
@@ -130,14 +136,17 @@ def main():
         ("sticky mask, every shift (17, 19)", "round_split_any",
          {"round_split_pair.sv": round_split_module(mac_unit, None)}, "round_split_pair", 1, "fail"),
         ("magnitude OR, bit 0 of part 17 (22)", "renorm_bit0",
-         {"p_renorm.sv": renorm, "p_renorm_mutant.sv": mutant, "p_renorm_pair.sv": pair}, "p_renorm_pair", 4, "pass"),
+         {"p_renorm.sv": renorm, "p_renorm_mutant.sv": mutant, "p_renorm_pair.sv": pair, **gate}, "p_renorm_pair", 8,
+         "pass"),
         ("magnitude OR, bit 12 of part 17 (live)", "renorm_bit12",
-         {"p_renorm.sv": renorm, "p_renorm_mutant.sv": live_mutant, "p_renorm_pair.sv": live_pair}, "p_renorm_pair", 4, "fail"),
+         {"p_renorm.sv": renorm, "p_renorm_mutant.sv": live_mutant, "p_renorm_pair.sv": live_pair, **gate}, "p_renorm_pair",
+         8, "fail"),
     ]
     misses = []
     for title, name, files, top, depth, wanted in proofs:
         modules = ("p_renorm", "p_renorm_mutant") if top == "p_renorm_pair" else ()
-        verdict = run_proof(args.work, name, files, top, depth, modules)
+        verdict = run_proof(args.work, name, files, top, depth, modules, multiclock=bool(modules),
+                            engine="abc pdr" if modules else "smtbmc z3")
         print(f"{title:45s} {verdict:6s} (must {wanted})")
         if verdict != wanted:
             misses.append(name)

@@ -14,9 +14,9 @@ from csi_model import (DIAGONAL_LOAD, ENTRIES, MAX_EXPONENT, RELOAD_EXPONENT,  #
 
 UNITS = {
     "mac_unit": ["rtl/mac_unit.sv", "rtl/clock_gate.sv", "sim/ICGx1_ASAP7_75t_L.sv"],
-    "reciprocal": ["rtl/reciprocal.sv"],
+    "reciprocal": ["rtl/reciprocal.sv", "rtl/clock_gate.sv", "sim/ICGx1_ASAP7_75t_L.sv"],
     "p_forget": ["rtl/p_forget.sv"],
-    "p_renorm": ["rtl/p_renorm.sv"],
+    "p_renorm": ["rtl/p_renorm.sv", "rtl/clock_gate.sv", "sim/ICGx1_ASAP7_75t_L.sv"],
 }
 DIAGONAL = [index for index, (i, j) in enumerate(ENTRIES) if i == j]
 

@@ -15,6 +15,7 @@ module tb_p_renorm;
   p_renorm u_dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .start    (start),
     .y        (y),
     .exponent (exponent),

@@ -16,6 +16,7 @@ module tb_reciprocal;
   reciprocal u_dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .start    (start),
     .q        (q),
     .exponent (exponent),
