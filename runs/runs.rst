@@ -826,3 +826,33 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,773.5 (sign-off 7,701.5), 53.59%; 10.262 mW
      - release-1.7.rst
+   * - release-1.7, first attempt at the product's make signoff
+     - f9bb36a
+     - lint and the project's tests (FAIL: the unit benches of the reciprocal and the renormalization lacked the clock gate; the mutant proofs' renormalization pair lacked scan_en)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release-1.7.rst
+   * - release-1.7, product, make signoff from an empty build folder in a fresh clone
+     - ebd5277
+     - whole flow, start (release 1.5), views, sign-off (OPEN: mutants), own checks
+     - +10.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 7,800.3 (sign-off 7,713.9), 53.91%; 10.190 mW
+     - release-1.7.rst
+   * - release-1.7, derivative, make VARIANT=ram32 signoff after the product's
+     - ebd5277
+     - whole flow, start (release 1.6's derivative), views, sign-off (OPEN: mutants), own checks
+     - +10.5 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 7,773.5 (sign-off 7,701.5), 53.59%; 10.262 mW
+     - release-1.7.rst
