@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). Release 1.5 is the same 1.0 GHz grade with 3.4% less standard-cell area in a smaller outline, with the same function, edges and pin order; release 1.4 (commit 0d553d1) stays the grade in release 1.0's outline. This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
+The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). Release 1.5 is the same 1.0 GHz grade with 3.4% less standard-cell area in a smaller outline, with the same function, edges and pin order; release 1.4 (commit 0d553d1) stays the grade in release 1.0's outline. Release 1.7 (commit ebd5277) is release 1.5 with clock enables on four register banks, laid out again in release 1.5's outline with its macro places, pins and feed points, at 0.7 mW less power. This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
 
 Deliverables
 ------------
@@ -25,7 +25,7 @@ file                              content
 
 Each constraint file stands alone and reads no other file. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so each file holds the arrival at its own corner inside its port delays and keeps the clock propagated. On the final netlist and SPEF, every port slack under these files equals the one under the committed constraints within 0.5 ps. scripts/check_views.tcl checks every file in the table, and ``make views`` fails on any miss.
 
-Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.5 layout (commit 5df49c6) give every port slack of the final layout within 0.7 ps at every corner (the largest is ``out_horizon[1]``'s setup at SS; release 1.4's views also agreed within 0.7 ps). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
+Each Liberty view is written in a session with its own corner alone, so the fast view carries the fast clock-to-output. The views hold the block's on-chip variation in their setup and hold checks, while their clock-to-output arcs are nominal and take the top level's derates. With the derates, drivers and loads of the constraint files, the views of the release-1.7 layout (commit ebd5277) give every port slack of the final layout within 0.6 ps at every corner (the largest is ``scan_out[7]``'s setup at SS; release 1.5's views agreed within 0.7 ps). The views of releases 1.1 and 1.2 gave ``out_ready`` 2.4 ps less hold slack at SS than their layout, through a repair buffer that drove 12.9 fF at a 71 ps slew; in release 1.3 the port's input buffer (BUFx3) drives its three gates directly, and that port agrees with the layout like the others. The SRAM macros have typical Liberty views only, so every figure that passes through them is an estimate.
 
 The views are made and checked as follows. Every file comes from the database after the power-recovery stage (9_power), which is the layout that sign-off judges.
 
@@ -44,17 +44,17 @@ feed points                 flow/views.tcl from the power grid stage's points   
 Clock and reset
 ---------------
 
-``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.5 at commit 5df49c6), measured from the ``core_clk`` port.
+``core_clk`` enters on the west edge at the lowest track, at the lower-left corner, on M4. The top level balances the estimator and the report engine against the block's tree on the same spine, and the port budgets count from the mean clock arrival at the block's registers. The figures below are from the final layout with extracted parasitics (own clock check in release-1.7 at commit ebd5277), measured from the ``core_clk`` port.
 
 ======  ====================  ======================  ==============  =====================
 corner  mean arrival (ps)     register arrivals (ps)  insertion (ps)  skew (ps)
 ======  ====================  ======================  ==============  =====================
-SS      274.0                 264.9 to 286.6          308.1           30.1
-TT      201.4                 193.8 to 210.5          225.9           20.4
-FF      160.1                 152.9 to 167.3          179.5           15.0
+SS      279.7                 268.9 to 293.5          316.4           33.7
+TT      205.7                 195.7 to 216.6          233.1           23.8
+FF      164.0                 152.0 to 173.6          186.8           21.6
 ======  ====================  ======================  ==============  =====================
 
-Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,960 register and 6 SRAM clock pins, the SRAMs' arrivals (256.5 to 275.6 ps at SS) included; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. Release 1.5's tree arrives 18 ps later at SS on average than release 1.4's (mean 255.7 ps, insertion 290.9 ps, skew 36.3 ps), with the same tree settings on the new placement; a top level balanced to release 1.4's views must take the new arrivals from the new views. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
+Insertion is the latest late arrival with 5% OCV, and skew is taken over the 9,960 register and 6 SRAM clock pins, the SRAMs' arrivals (259.9 to 265.6 ps at SS) included; the 24 spare flip-flops have their clock pins tied low and are no sinks. The limits are 350 ps and 80 ps at every corner. Release 1.7's tree arrives 6 ps later at SS on average than release 1.5's (mean 274.0 ps, insertion 308.1 ps, skew 30.1 ps), with four more clock gates and the same tree settings on a new placement; a top level balanced to release 1.5's views must take the new arrivals from the new views. The hand-off constraints carry the arrivals of the register nearest the mean inside their port delays, so a top level that times the block from its views or its netlist and SPEF with a propagated clock needs no latency setting of its own for the block.
 
 ``core_rst_n`` is synchronous, active low, and must be held low for at least 4 cycles. It may be driven from a register of the ``core_clk`` domain without a synchronizer. After the reset ends the block clears every link and raises ``in_ready`` after edge 258, counting the first edge that samples the reset high as edge 1. The interface specification gives what a reset drops and what it keeps.
 
@@ -76,6 +76,26 @@ FF      187.4              9.2                286.2              41.9
 ======  =================  =================  =================  =================
 
 The input with least setup slack at SS is ``out_ready`` on the east edge, which reaches the output FIFO's count; it had 33.4 ps in release 1.4, and the power-recovery stage, which now reads sign-off's parasitics, spent the difference on slower thresholds down to its floor. The Liberty views give the arcs a top level times against: at SS, setup times of -113.0 to 106.6 ps and hold times of 158.0 to 204.5 ps at the 53 timed inputs, and clock-to-output of 337.9 to 495.4 ps at the 52 outputs, measured from the ``core_clk`` pin with the clock tree inside.
+
+Clock enables of release 1.7
+----------------------------
+
+Release 1.7 changes no port, pin, pin order, outline, macro place or feed point of release 1.5, which sign-off's frozen check confirms against release 1.5's layout rebuilt from its commit, and the function and the cycle at every port are release 1.5's (its twelve testbench runs give the same port activity cycle for cycle). Four register banks that clocked every cycle now load through clock gates (the specification's Power section). The block was synthesized and laid out again, so the top level must take the new views. For the top level it changes:
+
+=============================================  ========================  ========================
+figure                                         release 1.5 (5df49c6)     release 1.7 (ebd5277)
+=============================================  ========================  ========================
+power on the workload at TT, 1.0 GHz           27.57 mW                  26.86 mW
+standard cells                                 10.90 mW                  10.19 mW
+static drop, VDD / VSS (stated macro power)    0.59% / 0.51%             0.59% / 0.51%
+mean clock arrival, SS / TT / FF               274.0 / 201.4 / 160.1 ps  279.7 / 205.7 / 164.0 ps
+setup at SS / hold at FF, sign-off             +10.7 / +6.0 ps           +10.2 / +5.3 ps
+worst input setup at SS (``out_ready``)        11.7 ps                   22.0 ps
+worst input hold at FF                         9.2 ps                    5.3 ps
+worst output setup at SS                       137.3 ps                  116.8 ps
+=============================================  ========================  ========================
+
+The port slacks are those of the committed constraints on the final netlist and SPEF in the functional mode, which the hand-off constraint files give within 0.001 ps. The flow now times the ports' setup 3 ps tighter than the budgets, which raised ``out_ready``'s slack. Release 1.7's worst input hold at FF, in both modes, is ``scan_in[7]`` to the scan input of a MAC unit's flip-flop, through its port buffer and three hold buffers.
 
 Link restart
 ------------
@@ -105,13 +125,13 @@ Every port keeps its edge, layer, pin shape and order along the edge, which sign
 Power
 -----
 
-The block draws 27.57 mW on the sustained workload at TT at 1.0 GHz (release-1.5 at commit 5df49c6): 10.90 mW in standard cells and 16.67 mW in the SRAM macros, their Liberty power at 1.0 GHz and the stated 4 mW and 1.5 mW, which are given at 900 MHz. With the stated power scaled to 1.0 GHz (4.44 mW and 1.67 mW) the total would be 29.12 mW, an estimate. Release 1.4 drew 27.60 mW, 10.93 mW of it in standard cells. The standard cells leak 0.07 mW at TT and 0.47 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group and unit against release 1.4's.
+The block draws 26.86 mW on the sustained workload at TT at 1.0 GHz (release-1.7 at commit ebd5277): 10.19 mW in standard cells and 16.67 mW in the SRAM macros, their Liberty power at 1.0 GHz and the stated 4 mW and 1.5 mW, which are given at 900 MHz. With the stated power scaled to 1.0 GHz (4.44 mW and 1.67 mW) the total would be 28.42 mW, an estimate. Release 1.5 drew 27.57 mW, 10.90 mW of it in standard cells. The standard cells leak 0.07 mW at TT and 0.52 mW at SS 100 C; the SRAMs' typical views give 0.77 mW. The specification's Power section splits these figures by group against release 1.5's, and runs/release-1.7.rst by unit and register bank.
 
-The static drop in sign-off, with the stated macro power at 900 MHz, is 0.59% on VDD and 0.51% on VSS, both worst at the history bank 0 macro (limit 3%, release 1.4 0.59% and 0.68%). Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (29.12 against 27.57 mW, 1.056), it is about 0.62% and 0.54%, and at most 0.65% and 0.57% if the drop there came from the macro alone (1.111 times); these are estimates.
+The static drop in sign-off, with the stated macro power at 900 MHz, is 0.59% on VDD and 0.51% on VSS, both worst at the history bank 0 macro (release-1.7 at commit ebd5277; limit 3%, release 1.5 the same). Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (28.42 against 26.86 mW, 1.058), it is about 0.62% and 0.54%, and at most 0.65% and 0.57% if the drop there came from the macro alone (1.111 times); these are estimates.
 
 The block has VDD and VSS only. Its M8 and M9 straps form a mesh, and the top level must land its grid on the M9 straps at the feed points below, which ``csi_predictor_feeds.toml`` also lists one by one. The points stand at most 43.2 um apart (four pitches of the block's mesh), a pitch derived from the static drop limit of 3% on each rail. They are a requirement on the modem grid, because a sparser landing, or one that feeds along whole straps only at the block's edge, breaks the block's drop budget. The block's own share of a hierarchical drop budget is the whole 3% here, and the top level's drop adds to it.
 
-A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.5 layout (commit 5df49c6). The points equal signoff/feeds.toml. Release 1.5's smaller outline moves the mesh and so the points: the top level must land its grid at these places, not at those of releases 1.0 to 1.4.
+A feed point stands at every pairing of an x and a y of its net, 20 points for each net, in um from the lower-left corner of the outline. flow/views.tcl writes this table into the views' work folder (feeds_table.rst) from the points of the power grid stage, and the one below comes from the release-1.7 layout (commit ebd5277), with release 1.5's points. The points equal signoff/feeds.toml. Release 1.5's smaller outline moves the mesh and so the points: the top level must land its grid at these places, not at those of releases 1.0 to 1.4.
 
 ===  =====  ========================================  ================================
 net  layer  x (um)                                    y (um)
@@ -147,7 +167,7 @@ Derivative with 256x32 state memories
 The top level chooses one configuration and reads its views. ``make VARIANT=ram32 views`` writes the derivative's views into build/csi_predictor_ram32/views/, with the same file and cell names as the product's (``csi_predictor.lef``, ``csi_predictor_ss.lib`` and so on), so the two are exchanged by the folder that the top level reads, with no change to its netlist or its port connections. Its outline is its own, so the top level places it from its own LEF:
 
 =====================  ===================================  ===================================
-figure                 product (release 1.5)                derivative (release 1.6)
+figure                 product (releases 1.5 and 1.7)       derivative (releases 1.6 and 1.7)
 =====================  ===================================  ===================================
 die (um)               183.222 x 157.680 (28,890 um2)       184.356 x 157.680 (29,069 um2)
 core (um)              2.160 to 181.062, 2.160 to 155.520   2.160 to 182.196, 2.160 to 155.520
@@ -160,29 +180,29 @@ SRAM macros            4 x 256x32, 2 x 256x256              20 x 256x32
 
 The west and east pins keep their places, since the height is the same; the south pins are spread over the 1.134 um longer edge. core_clk and core_rst_n stay at the lower-left corner. The high word's eight slices stand along the south edge, under the scan pins, which the router reaches over them on M5.
 
-Timing at the ports uses the product's budgets. The worst port slacks of the derivative's views (run release-1.6 at commit 2677858):
+Release 1.7 lays the derivative out again with the clock enables of the product, in release 1.6's outline with its macro places, pins and feed points (sign-off's frozen check against release 1.6's derivative, rebuilt from its commit), and its grid now joins the cell row above the south slices to the straps. Timing at the ports uses the product's budgets. The worst port slacks of the derivative's views in the functional mode (run release-1.7 at commit ebd5277; release 1.6's in brackets):
 
 ======  =================  =================  =================  =================
 corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
 ======  =================  =================  =================  =================
-SS      16.9               34.5               138.8              117.7
-TT      131.6              18.3               231.4              75.4
-FF      189.7              7.4                284.8              52.0
+SS      13.6 (16.9)        33.9 (34.5)        168.0 (138.8)      121.7 (117.7)
+TT      130.0 (131.6)      19.0 (18.3)        252.3 (231.4)      78.5 (75.4)
+FF      183.7 (189.7)      7.7 (7.4)          300.5 (284.8)      54.3 (52.0)
 ======  =================  =================  =================  =================
 
-The clock tree reaches 9,960 register and 20 SRAM clock pins, the slices behind their wrapper's clock gate (two state-memory gates for sixteen slices, four history gates for four banks); by the own clock check (run release-1.6 at commit 2677858):
+The clock tree reaches 9,960 register and 20 SRAM clock pins, the slices behind their wrapper's clock gate (two state-memory gates for sixteen slices, four history gates for four banks); by the own clock check (run release-1.7 at commit ebd5277; release 1.6's in brackets):
 
-======  ==============  =====================
-corner  insertion (ps)  skew (ps)
-======  ==============  =====================
-SS      305.0           51.0
-TT      226.0           37.1
-FF      182.5           28.8
-======  ==============  =====================
+======  ==============  =====================  ==================
+corner  insertion (ps)  skew (ps)              mean arrival (ps)
+======  ==============  =====================  ==================
+SS      319.0 (305.0)   43.1 (51.0)            281.3 (268.3)
+TT      233.1 (226.0)   29.6 (37.1)            206.7 (199.0)
+FF      185.5 (182.5)   22.0 (28.8)            165.0 (159.5)
+======  ==============  =====================  ==================
 
-The derivative draws 51.13 mW on the sustained workload at TT at 1.0 GHz by the project's own power check (run release-1.6 at commit 2677858): 11.03 mW in standard cells (release 1.5 10.90 mW), 10.09 mW of the twenty macros' Liberty power and their stated 30.0 mW (1.5 mW each, given at 900 MHz). The eight slices of a state word all see each access, and by their Liberty views sixteen slices draw more than two 256x256 macros, so the macros' Liberty power is almost four times the product's 2.67 mW. Sign-off's own power and drop checks do not run on the derivative, because the locked limits state the power of a 256x256 macro that it does not hold; the project's own checks stand in, and on release 1.5's layout they gave sign-off's power within 0.02% and a drop about 10% above sign-off's.
+The derivative draws 50.36 mW on the sustained workload at TT at 1.0 GHz by sign-off's power check (run release-1.7 at commit ebd5277): 10.26 mW in standard cells (release 1.6 11.03 mW), 10.10 mW of the twenty macros' Liberty power and their stated 30.0 mW (1.5 mW each, given at 900 MHz). The eight slices of a state word all see each access, and by their Liberty views sixteen slices draw more than two 256x256 macros, so the macros' Liberty power is almost four times the product's 2.67 mW. From release 1.7 the derivative reads limits of its own, with the stated power of the 256x32 macro alone, so sign-off's power and drop checks judge it; on release 1.6's derivative they gave 11.03 mW and a drop of 1.30% and 0.59% (runs/derivative-power-ir.rst).
 
-The static drop with the stated macro power is 1.28% on VDD (8.97 mV) and 0.66% on VSS (4.59 mV), against 3%. Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (1.065), it is about 1.36% and 0.70%, an estimate. The VDD figure is set by the first cell row above the south row's halo, whose rail along x 40 to 130 um has no via up to the M5 straps and is fed from its ends (8.97 mV in its middle, about 1.8 mV one row higher); the VSS figure lies at a slice of the south row.
+The static drop in sign-off with the stated macro power is 0.65% on VDD (4.55 mV) and 0.60% on VSS (4.17 mV), both at slice 2 of the high word, against 3% (release 1.6: 1.30% and 0.59%). Scaled by the ratio of the block's currents with the macro power at 1.0 GHz (1.066), it is about 0.69% and 0.64%, an estimate. Release 1.6's VDD figure lay in the first cell row above the south slices, whose rail had no via up to the straps between x 35 and 138 um; the grid's halos now end one row short of that row, and its worst node there fell from 9.07 to 2.45 mV.
 
 The derivative's feed points stand closer than the product's (32.4 um against 43.2 um), since the grid stage derives their pitch from the drop target with the twenty macros' stated power. signoff/feeds_ram32.toml holds them, and ``csi_predictor_feeds.toml`` of the derivative's views lists them one by one:
 
@@ -193,9 +213,9 @@ VDD  M9     17.560, 49.960, 82.360, 103.960, 136.360, 168.760  17.560, 49.960, 8
 VSS  M9     14.960, 47.360, 79.760, 112.160, 133.760, 166.160  14.960, 47.360, 79.760, 112.160, 144.560
 ===  =====  =================================================  ========================================
 
-The spare cells, scan chains and reset behave as in the product: 24 clusters (every register within 26.4 um of one), eight chains of 1,245 flip-flops.
+The spare cells, scan chains and reset behave as in the product: 24 clusters (every register within 28.7 um of one, release-1.7), eight chains of 1,245 flip-flops.
 
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.5 at commit 5df49c6) is SIGNOFF OPEN with one open check, held as a tool item. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.7 ps, just over the +10 ps of the target: the power-recovery stage, which now reads sign-off's parasitics, spends the slack above its floor, so the grade has less margin than release 1.4's +16.2 ps (``out_ready``'s input setup at SS among it, 11.7 ps). The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layout.
+The block is not signed off. Its whole sign-off (release-1.7 at commit ebd5277) is SIGNOFF OPEN with one open check, held as a tool item, and so is the derivative's. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.2 ps, just over the +10 ps of the target: the power-recovery stage spends the slack above its floor, so the grade has little margin. The gated banks' assertions are checked in simulation, not by a formal proof. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layouts.

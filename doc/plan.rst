@@ -726,6 +726,21 @@ The registers after each stage (``gn3``, ``t3`` to ``t8`` and the invalid bits) 
 
 The expected saving is about 0.45 mW, from the banks' clock power at a load in 6.3% of the cycles (768 starts in the workload's 12,155 cycles) and four gates of about 5 uW each. That is an estimate from release 1.5's bank table. The target asks for 0.25 mW below each configuration's release, so the layout may give back about 0.2 mW to placement and repair noise. Both configurations are synthesized again with the committed border times, which leave every unit but the reciprocal and the state pipeline cell for cell as before, and placed and routed again in their released outlines, macro places, pins and feed points.
 
+The run release-1.7 (commit ebd5277) met the target on both configurations. The product's standard cells draw 10.19 mW against release 1.5's 10.90 mW, and the derivative's 10.26 mW against release 1.6's 11.03 mW, each with sign-off's power check on its own workload activity:
+
+====================  ===========  ===========  ===========  ===========
+group                 release 1.5  product 1.7  release 1.6  derivative
+                      (mW)         (mW)         derivative   1.7 (mW)
+                                                (mW)
+====================  ===========  ===========  ===========  ===========
+clock network         2.551        2.431        2.666        2.445
+registers             5.299        4.707        5.123        4.686
+combinational logic   3.045        3.053        3.245        3.132
+standard cells        10.895       10.190       11.034       10.262
+====================  ===========  ===========  ===========  ===========
+
+The four banks with their stages fell from 0.542 to 0.039 mW in the product (0.534 to 0.039 mW in the derivative), and their gates draw 5 to 9 uW. The clock tree above the gates draws 0.21 mW less in both, since the leaf buffers that reached the banks' 430 flip-flops now hang below the gates. The state pipeline and the reciprocal lose 0.31 and 0.22 mW, and the other units move by less than 0.1 mW. runs/release-1.7.rst gives the unit and bank tables. On the new netlists the power-recovery stage put back buffers whose estimated nets left setup a few hundredths of a ps under its floor, after which every batch failed; it now reads its start's parasitics again where a batch put back leaves a miss, and the standard cells grew by 0.29% (7,713.9 and 7,701.5 um2) where 0.5% was allowed.
+
 Derivative csi_predictor_ram32
 ------------------------------
 
@@ -750,6 +765,8 @@ static drop per rail (sign-off)             at most 3%      with the twenty macr
 die area (sign-off goal)                    at most         the product's limit
                                             29,917 um2
 ==========================================  ==============  ==========================================================
+
+Release 1.7 holds these targets and adds its own against release 1.6's derivative: standard-cell area at most 7,717 um2 (0.5% above 7,679.4 um2) and standard-cell power on the workload at most 10.783 mW (0.25 mW below 11.034 mW). From release 1.7 the derivative reads limits of its own, the product's with the stated power of the 256x32 macro alone, so sign-off's power and ir checks judge it.
 
 Floorplan
 ~~~~~~~~~
