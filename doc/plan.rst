@@ -833,3 +833,70 @@ Sign-off found the derivative's layout with these settings at +9.2 ps of setup a
 Release 1.7 traced the difference on both released layouts. The flow's stages read the constraints before the parasitics, so the flow picks its pin on arrivals without wires (a mean of 180.5 ps at SS on release 1.5's layout, against 273.9 ps with them), while sign-off picks on the extracted arrivals. On release 1.5's layout sign-off's pin (``u_state.forget_valid``) arrives 1.4 ps later than the flow's (``u_state.state_row[256]``), and sign-off reads ``out_ready`` at +11.7 ps where the flow reads +13.2 ps. The worst input port, ``in_data[16]``, is +305.5 ps against +307.0 ps. Forcing each timer to the other's pin accounts for all but 0.1 ps of the difference. At SS, 189 pins lie within 0.1 ps of the mean, with late arrivals from 292.9 to 297.7 ps, and the flow's pin lies at 293.7 ps. From release 1.7 the product's flow also times its ports 5 ps tighter than the budgets, which covers the latest of those pins. On release 1.6's derivative sign-off's pin arrived 2.4 ps later than the flow's, and sign-off read ``out_ready`` at +16.9 ps against the flow's +14.4 ps with the margin.
 
 The derivative has 2,469 taps and end caps against the product's 2,963 in a core 174 um2 larger. Its slices' 0.22 um channels (6.22 um less two 3 um halos) and the gaps beside the history banks are narrower than the 14 um that a row piece needs, so its 568 rows break into 735 pieces against the product's 898, where the product's two macros leave a 25.9 um channel that forms a second piece in 330 rows. That takes 326 end caps and about 80 taps of short pieces away, and rows 3,409 um shorter in all take about 88 taps more.
+
+Derivative csi_predictor_tall
+-----------------------------
+
+The derivative ``csi_predictor_tall`` of release 1.8 serves a second modem whose floorplan gives the block a portrait slot, about 1.2 times as tall as it is wide: the product's aspect turned. Its RTL, synthesis, constraints, macros (four ``fakeram7_256x32`` and two ``fakeram7_256x256``), clock and modes are release 1.7's product unchanged; only the outline, the macro places and the pin places differ. It reads the product's design description (design.json), has its own sign-off configuration signoff/csi_predictor_tall.toml (the product's limits file with its own feed points and goals), its own flow settings flow/settings_tall.tcl, read after the product's, and its own build folder build/csi_predictor_tall. ``make VARIANT=tall TARGET`` builds and checks it. The product and ``csi_predictor_ram32`` keep their release 1.7 layouts.
+
+Slot
+~~~~
+
+The channel estimator still abuts the west edge, which carries the ``in_*`` ports; the CSI report engine lies across a channel of about 50 um from the east edge, which carries the ``out_*`` ports; test reaches the south edge (``scan_*``); and the modem spine's clock enters at the lower-left corner, where ``core_clk`` and ``core_rst_n`` stand as in the product. West and east are the long edges.
+
+Outline
+~~~~~~~
+
+The die is a rectangle whose height is 1.15 to 1.25 times its width, aimed at 1.2, with the product's core margin of 2.16 um. ``make outline VARIANT=tall`` derives flow/outline_tall.tcl (scripts/derive_outline.py with the aspect 1.2 and the derivative's macro arrangement) for 54% utilization at 7,740 um2 of standard cells expected, the figure from which the product's outline was derived and at which release 1.7's product filled its core to 53.91% with 7,713.9 um2, plus the taps at release 1.4's share of the core and the 6,990.5 um2 of macros. The core height is a whole number of 8-row groups (2.16 um, 45 M4 pitches), as in the product, so the macros sit on the pin grid below the north edge; the width then sets the utilization. The die area stays within the locked goal of 29,917 um2. The own utilization check judges the derivative against the band of 53.5 to 54.5% and its own aspect range, height over width 1.15 to 1.25. A miss of the band by the layout's own area is listed with its figure, never padded.
+
+Pins
+~~~~
+
+Every port keeps the edge, layer, pin shape and order along its edge of release 1.7's product: ``in_*`` on the west edge (M4), ``out_*`` on the east edge (M4), ``scan_*`` on the south edge (M5), and ``core_clk`` and ``core_rst_n`` at the product's places at the lower-left corner. The places along the edges are the derivative's own, on the track grid:
+
+- west and east: each edge's group keeps the product's spacing from pin to pin and is centred on the unit that takes it, the ``in_*`` ports on the decoder and the ``out_*`` ports on the output buffer, at the centre of that unit's cells in the chosen arrangement's placement;
+- south: one ``scan_in`` and ``scan_out`` pair under each eighth of the width, at the product's offsets within its eighth scaled to the new width, and ``scan_en`` in the middle.
+
+Macro arrangements
+~~~~~~~~~~~~~~~~~~
+
+The data flow runs west to east as in the product: input ports, decoder and history at the west, the MAC array and the state pipeline in the middle, the output buffer at the east by its ports. Macros sit on the placement and pin grid in R0 or MY with the product's 5 um halo, and channels between macros keep soft placement blockages. Two arrangements are weighed:
+
+- North row, the product's narrowed: the history banks in their 2 by 2 block at the north-west corner; the two state macros against the north edge with pins facing each other (the west one mirrored) across a channel that holds the state pipeline, the east one flush with the core's east edge. The MAC array, the reciprocal and the output buffer fill the taller band below.
+- East column: the history banks as above; the two state macros stacked against the east edge from the north edge down, pins facing west, so that the state pipeline lies along their west face and the MAC array between them and the history banks; the output buffer and its ports south of the stack.
+
+Each is judged at placement and after the clock tree, with the placement's parasitic estimate, on the state bus's wire (half-perimeter of the nets to the state macros' pins), the history banks' distance to the decoder, congestion at global route (gcell edges over capacity), clock insertion and skew, and setup by timing class after the tree, with a picture of each placement. The chosen places become fixed numbers in the derivative's arrangement file with the reason, and the runs that decided are added here.
+
+Power grid, clock, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the product's: M1 and M2 rails, M5 and M6 straps, M7 and the M8 and M9 mesh, with the feed pitch on M9 derived by the grid stage from the 3% static drop target as for the product, and the feed points written to the derivative's own file (signoff/feeds_tall.toml), which sign-off compares with the grid stage's output and the views carry. The grid stage's rail check stands: a rail with no via to the straps over more than two strap pitches stops the stage. The macros' grid halos end one row short of the first cell row beside them, as in ``csi_predictor_ram32``.
+
+The clock enters at the lower-left corner and the tree settings are the product's. The Manhattan distance from the entry to the farthest clock sink is reported against the product's (the half-perimeters of the two dies differ by less than 1 um, so the far corner lies about as far), with insertion, skew and the port registers' arrival per corner.
+
+Scan is the product's: eight chains within 5% of each other, stitched by placement after global placement and reordered after the tree, ``scan_en`` free in the flow. The 24 spare clusters follow the registers' places, every register within 30 um of one, off the chains.
+
+Targets
+~~~~~~~
+
+The derivative holds release 1.7's targets: core_clk at 1,000 ps in the functional mode with 33 ps setup and 8 ps hold uncertainty, 5% OCV on cells and wires and the SRAMs' 10%; setup at SS at least +10 ps in both modes; hold at or above zero at every corner in both modes; scan shift at 100 MHz with eight chains within 5%; port budgets of 444 ps (west) and 555 ps (east) with the same drivers and loads; each accumulate loop one cycle and one register deep with positive slack at SS (own check); reciprocal latency at most 9 cycles; SLVT at most 28% of cells; signals no higher than M7, M8 and M9 for power only; DRC and LVS clean; coverage at least 90% of lines and branches; 24 spare clusters within 30 um; insertion at most 350 ps and skew at most 80 ps at every corner, port registers within 30 ps of the mean arrival; static drop at most 3% per rail by sign-off's ir check; the flow's timer within 3 ps of sign-off's for setup at SS and hold at FF and never more than 1 ps optimistic. Its own:
+
+==========================================  ==============  ==========================================================
+figure                                      target          derivation
+==========================================  ==============  ==========================================================
+standard-cell area (``cell_area_um2``)      at most 7,791   1% above release 1.7's product (7,713.9 um2)
+                                            um2
+standard-cell power, workload at TT,        at most         2% above release 1.7's product (10.190 mW), measured
+1.0 GHz                                     10.394 mW       as release 1.7 measured it
+utilization (own check)                     53.5 to 54.5%   in the derivative's own outline
+aspect, die height over width               1.15 to 1.25    the slot
+die area (sign-off goal)                    at most         the product's limit
+                                            29,917 um2
+==========================================  ==============  ==========================================================
+
+The area and power targets are goals of the derivative's sign-off configuration, and the power target is the own power check's limit. Should three different, well-founded attempts miss a target, the best figure, what limits it and each attempt are listed in the README's open items and in tb/pending.
+
+Sign-off
+~~~~~~~~
+
+signoff/csi_predictor_tall.toml includes the product's locked limits unchanged. Its frozen check starts from release 1.7's product rebuilt by ``make VARIANT=tall start`` from its commit, and keeps the ports (the same names and directions: the block drops into the same interface) and the pin order (each edge's order, which the top level's buses follow); it leaves out the pin shapes' places and the outline, which change by design. equiv and rtl compare with release 1.7's RTL, the locked bench runs on the RTL and the final netlist, ``make VARIANT=tall release-compare`` runs release 1.5's twelve testbench runs port by port and cycle by cycle, and the mutants are drawn from the same RTL as the product's.
