@@ -2,10 +2,12 @@ TOP = csi_predictor
 PYTHON = python3
 
 # the product, or with VARIANT=ram32 the derivative csi_predictor_ram32, whose state memories are built from
-# 256x32 slices; each has its own design description, sign-off configuration, flow settings and build folder
+# 256x32 slices, or with VARIANT=tall the derivative csi_predictor_tall, the product's RTL in a portrait
+# outline; each has its own sign-off configuration, flow settings and build folder, and a derivative with RTL
+# of its own its own design description
 VARIANT ?=
 NAME = $(TOP)$(if $(VARIANT),_$(VARIANT))
-DESIGN_JSON = $(if $(VARIANT),designs/$(NAME).json,design.json)
+DESIGN_JSON = $(if $(wildcard designs/$(NAME).json),designs/$(NAME).json,design.json)
 CONFIG = signoff/$(NAME).toml
 BUILD = $(if $(VARIANT),build/$(NAME),build)
 FLOW_SETTINGS = flow/settings.tcl $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
@@ -40,6 +42,7 @@ BENCH_DIR = $(BUILD)/bench
 PNR_DIR = $(BUILD)/pnr
 RELEASE_1_5 = 5df49c60a8b64a229861087168c225a140f0db6f
 RELEASE_1_6 = 2677858d6bbb1eb400b8b54d04e984cb0bf37bfb
+RELEASE_1_7 = ebd52772c9e8eb5063de2bb0b8130d8b2b74b04e
 START_DIR = $(BUILD)/start
 
 # stage stamps
@@ -252,11 +255,15 @@ cp $(addprefix $(1)/tree/,$(5)) $(1)/
 endef
 
 # the start of sign-off's frozen check, a routed layout after power recovery rebuilt from its own commit:
-# release 1.5's for the product and release 1.6's derivative for the derivative, the layouts that this
-# release lays out again in the same outline, macro places and pins
-START_RELEASE = $(if $(VARIANT),1.6,1.5)
-START_COMMIT = $(if $(VARIANT),$(RELEASE_1_6),$(RELEASE_1_5))
-START_TARGET = $(if $(VARIANT),VARIANT=$(VARIANT)) power
+# release 1.5's for the product and release 1.6's derivative for csi_predictor_ram32, the layouts that release
+# 1.7 laid out again in the same outline, macro places and pins, and release 1.7's product for
+# csi_predictor_tall, whose ports and pin order it keeps in its own outline
+START_RELEASE = $(if $(filter tall,$(VARIANT)),1.7,$(if $(VARIANT),1.6,1.5))
+START_COMMIT = $(if $(filter tall,$(VARIANT)),$(RELEASE_1_7),$(if $(VARIANT),$(RELEASE_1_6),$(RELEASE_1_5)))
+# csi_predictor_tall's start is the product's, so the rebuild's command line clears the variant, which would
+# reach it through make's flags
+START_TARGET = $(if $(filter tall,$(VARIANT)),VARIANT=,$(if $(VARIANT),VARIANT=$(VARIANT))) power
+START_BUILD = $(if $(filter tall,$(VARIANT)),build,$(BUILD))
 
 start: $(START_DIR)/9_power.def
 
@@ -267,7 +274,7 @@ $(STAMPS)/start.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "start: release changed"; fi
 
 $(START_DIR)/9_power.odb $(START_DIR)/9_power.def $(START_DIR)/9_power.v $(START_DIR)/9_power.spef &: $(STAMPS)/start.txt
-	$(call rebuild_release,$(START_DIR),$(START_COMMIT),release $(START_RELEASE),$(START_TARGET),$(addprefix $(BUILD)/pnr/9_power.,odb def v spef))
+	$(call rebuild_release,$(START_DIR),$(START_COMMIT),release $(START_RELEASE),$(START_TARGET),$(addprefix $(START_BUILD)/pnr/9_power.,odb def v spef))
 
 # release 1.0's routed layout, rebuilt from its own commit, is the source of the outline
 RELEASE_1_0 = 22adb55fd3c849101991f8c4d3e14518986ea7d2
@@ -284,13 +291,25 @@ outline-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 
 # release 1.5's outline, release 1.0's made smaller for the target utilization at the standard-cell area that the
 # flow is expected to reach: the scan netlist's 7,374.3 um2 with the growth allowance of 5% (flow/settings.tcl)
-# The derivative's outline is sized alike for its twenty macros, placed as its arrangement file places them, with
-# 60 um2 more for the address, control and clock fan-out to sixteen macros in place of two (an estimate).
-OUTLINE_CELL_AREA = $(if $(VARIANT),7800,7740)
+# csi_predictor_ram32's outline is sized alike for its twenty macros, placed as its arrangement file places them,
+# with 60 um2 more for the address, control and clock fan-out to sixteen macros in place of two (an estimate).
+# csi_predictor_tall's is derived from the product's for the same cells in a die 1.2 times as tall as wide, with
+# its arrangement's macros and each long edge's pins centred on the unit that takes them (decoder and output
+# buffer, at their cells' centre in the chosen arrangement's placement).
+OUTLINE_CELL_AREA = $(if $(filter ram32,$(VARIANT)),7800,7740)
 OUTLINE_MACROS = $(if $(VARIANT),flow/macros_$(VARIANT).tcl)
-outline: flow/outline_release_1_0.tcl scripts/derive_outline.py $(OUTLINE_MACROS)
-	$(PYTHON) scripts/derive_outline.py flow/outline_release_1_0.tcl --cell-area $(OUTLINE_CELL_AREA) \
-	  $(if $(OUTLINE_MACROS),--macros $(OUTLINE_MACROS)) --out $(OUTLINE)
+# The west pins are centred on the decoder's cells in the east column's placement (run r18-2, runs/runs.rst).
+# The east pins stand at 0.192 um, the product's least gap between them, centred on the 13.44 um of the east
+# edge below the state macros, since the output buffer's centre (y 15.3 um in run r18-2) lies level with the
+# stack's lower edge and a pin behind the stack could be reached only around it.
+TALL_WEST_CENTRE = 79.4
+TALL_EAST_CENTRE = 8.88
+OUTLINE_SOURCE = $(if $(filter tall,$(VARIANT)),flow/outline.tcl,flow/outline_release_1_0.tcl)
+OUTLINE_OPTIONS = $(if $(filter tall,$(VARIANT)),--portrait 1.2 --centre west=$(TALL_WEST_CENTRE) \
+  --centre east=$(TALL_EAST_CENTRE) --pitch east=0.192 --source "release 1.7's product outline")
+outline: $(OUTLINE_SOURCE) scripts/derive_outline.py $(OUTLINE_MACROS)
+	$(PYTHON) scripts/derive_outline.py $(OUTLINE_SOURCE) --cell-area $(OUTLINE_CELL_AREA) \
+	  $(if $(OUTLINE_MACROS),--macros $(OUTLINE_MACROS)) $(OUTLINE_OPTIONS) --out $(OUTLINE)
 
 # the project's tests, then the whole sign-off from a clean build and the project's own checks
 # A failed view check does not stop the sign-off and the own checks; the target fails at the end.

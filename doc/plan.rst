@@ -855,6 +855,7 @@ Pins
 Every port keeps the edge, layer, pin shape and order along its edge of release 1.7's product: ``in_*`` on the west edge (M4), ``out_*`` on the east edge (M4), ``scan_*`` on the south edge (M5), and ``core_clk`` and ``core_rst_n`` at the product's places at the lower-left corner. The places along the edges are the derivative's own, on the track grid:
 
 - west and east: each edge's group keeps the product's spacing from pin to pin and is centred on the unit that takes it, the ``in_*`` ports on the decoder and the ``out_*`` ports on the output buffer, at the centre of that unit's cells in the chosen arrangement's placement;
+- where the chosen arrangement leaves an edge too little room for that spacing, the group stands at the product's least gap between its pins, centred on the free stretch nearest the unit (decided with the arrangement below);
 - south: one ``scan_in`` and ``scan_out`` pair under each eighth of the width, at the product's offsets within its eighth scaled to the new width, and ``scan_en`` in the middle.
 
 Macro arrangements
@@ -866,6 +867,42 @@ The data flow runs west to east as in the product: input ports, decoder and hist
 - East column: the history banks as above; the two state macros stacked against the east edge from the north edge down, pins facing west, so that the state pipeline lies along their west face and the MAC array between them and the history banks; the output buffer and its ports south of the stack.
 
 Each is judged at placement and after the clock tree, with the placement's parasitic estimate, on the state bus's wire (half-perimeter of the nets to the state macros' pins), the history banks' distance to the decoder, congestion at global route (gcell edges over capacity), clock insertion and skew, and setup by timing class after the tree, with a picture of each placement. The chosen places become fixed numbers in the derivative's arrangement file with the reason, and the runs that decided are added here.
+
+Both were laid out to the clock tree on release 1.7's synthesized netlist in the outline below (runs r18-1 and r18-2 at commit 212f93a with the outline script of this release, runs/runs.rst), the west pins centred 15 um below the history banks as in the product, and the east pins at the product's spacing centred at the product's height scaled (north row) or at 0.192 um below the stack (east column). The product's column is release 1.7's development build at the same stages. scripts/floorplan_figures.py gives the distances, scripts/state_bus.tcl the bus and scripts/timing_classes.tcl the classes (endpoints at SS with the placement's estimate).
+
+=================================================  ==============  ==============  ==============
+figure                                             north row       east column     product,
+                                                                                   release 1.7
+=================================================  ==============  ==============  ==============
+state bus, half-perimeter at placement (um)        20,530          16,387          17,844
+read data (um)                                     14,848          10,208          11,565
+write data (um)                                    4,726           4,883           5,184
+history banks' pins to the decoder's centre,       67.2, 94.3      65.0, 91.5      65.9, 92.9
+mean and farthest (um)
+global route at placement, first routes            55 (59          188 (250        1,679 (2,256
+over capacity (gcell edges)                        tracks)         tracks)         tracks)
+global route at placement, at the end              0               0               0
+total wire at placement's global route (um)        434,080         418,536         455,222
+clock insertion at SS after the tree (ps)          298.8           279.9           325.0
+clock skew at SS after the tree (ps)               42.5            26.0            31.5
+farthest clock sink from core_clk (um, Manhattan)  301.2           301.2           312.3
+setup after the tree, the flow's worst (ps)        +18.6 (ports)   +25.4           +17.7
+                                                                   (multipliers)
+setup by class, worst of each (ps): ports          +26.0           +43.5           +15.5
+multipliers                                        +30.7           +24.0           +16.2
+state pipeline                                     +31.7           +20.1           +5.4
+reciprocal                                         +33.4           +36.2           +20.5
+other MAC datapath                                 +41.7           +40.3           +24.3
+accumulate loops                                   +60.9           +56.3           +70.7
+MAC results to the word registers                  +105.2          +62.2           +80.0
+state to the MAC units                             +185.0          +177.0          +204.1
+SRAM writes and addresses                          +498.8          +545.2          +495.7
+SRAM reads                                         +606.2          +612.3          +640.1
+=================================================  ==============  ==============  ==============
+
+The east column is chosen. Its state bus is 20% shorter than the north row's and 8% shorter than the product's, since each state macro's pins face the state pipeline along the stack's west face, where the north row's east macro reaches the pipeline in the channel only across its own width; the whole route is 3.6% shorter, which serves the power target, and the tree arrives 19 ps sooner with 16 ps less skew. The north row routes its first pass with fewer edges over capacity (55 against 188), but both end without overflow, far below the product's 1,679. The history banks lie alike in both. Setup after the tree is met by more than 20 ps in every class of both, and the recovery stage after routing takes every class down to its floor anyway. runs/floorplan_tall_north.png and runs/floorplan_tall_east.png show the two placements. The chosen places are fixed numbers in flow/macros_tall.tcl: the history banks at the product's places below the north edge, and the state macros in R0 against the east edge, the low word from the north edge down to 99.6 um and the high word below it down to 15.6 um; the weighed north row stays in flow/macros_tall_north.tcl, read by no build.
+
+The stack leaves 13.44 um of the east edge free below it, too little for the ``out_*`` ports at the product's spacing (36 um from first to last). They stand at 0.192 um, the product's least gap between them, centred on that stretch (y 8.88 um), since the output buffer's cells centre at y 15.3 um, level with the stack's lower edge, and a pin behind the stack could be reached only around it. The ``in_*`` ports keep the product's spacing, centred on the decoder's cells at y 79.4 um in the east column's placement.
 
 Power grid, clock, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -856,3 +856,23 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,773.5 (sign-off 7,701.5), 53.59%; 10.262 mW
      - release-1.7.rst
+   * - r18-1, csi_predictor_tall, north row arrangement (state macros against the north edge facing each other, the east one flush with the east edge)
+     - working tree on 212f93a
+     - clock tree (estimate)
+     - +18.6 after the tree (estimate; ports)
+     - 0
+     - +19.3 (estimate)
+     - 0 at the end of placement's global route (55 edges in its first routes)
+     - 
+     - placement 53.11%; state bus 20,530 um
+     - the specification's section on csi_predictor_tall, floorplan_tall_north.png
+   * - r18-2, csi_predictor_tall, east column arrangement (state macros stacked against the east edge, pins west; the chosen one)
+     - working tree on 212f93a
+     - clock tree (estimate)
+     - +25.4 after the tree (estimate; multipliers)
+     - 0
+     - +19.8 (estimate)
+     - 0 at the end of placement's global route (188 edges in its first routes)
+     - 
+     - placement 53.12%; state bus 16,387 um
+     - the specification's section on csi_predictor_tall, floorplan_tall_east.png

@@ -8,8 +8,11 @@ OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-s
 # the workload's pin activity from the last sign-off run of this configuration
 OWN_ACTIVITY = build/signoff/$(NAME)/activity/activity.tcl
 # standard cells on the workload at TT: 0.25 mW below release 1.5's 10.895 mW for the product and below
-# release 1.6's 11.033 mW for the derivative
-POWER_LIMIT_MW = $(if $(VARIANT),10.783,10.645)
+# release 1.6's 11.033 mW for csi_predictor_ram32, and 2% above release 1.7's product (10.190 mW) for
+# csi_predictor_tall
+POWER_LIMIT_MW = $(if $(filter tall,$(VARIANT)),10.394,$(if $(VARIANT),10.783,10.645))
+# csi_predictor_tall's die is judged as height over width
+UTILIZATION_OPTIONS = $(if $(filter tall,$(VARIANT)),--portrait)
 
 .PHONY: own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -38,7 +41,7 @@ own-xprop:
 	$(call own_check,xprop,$(PYTHON) tools/xprop.py --design $(DESIGN_JSON) --work $(OWN_DIR)/xprop,XPROP)
 
 own-utilization:
-	$(call own_check,utilization,$(PYTHON) scripts/utilization.py $(OWN_DEF),UTILIZATION)
+	$(call own_check,utilization,$(PYTHON) scripts/utilization.py $(OWN_DEF) $(UTILIZATION_OPTIONS),UTILIZATION)
 
 own-spares:
 	$(call own_check,spares,$(PYTHON) scripts/spares.py $(OWN_DEF),SPARES)

@@ -15,6 +15,8 @@ RELEASE_1_4_TAPS = 87.8
 RELEASE_1_4_CORE = (182.844, 155.520)
 # the height moves in 2.16 um steps, which alone moves the aspect by up to 0.8%
 ASPECT_TOLERANCE = 0.02
+# a portrait outline: the die's height over its width
+PORTRAIT_RANGE = (1.15, 1.25)
 # macro corners: the M4 track pitch across the pins, and the M4 access and site grids along them
 MACRO_Y_GRID = 48
 MACRO_X_GRID = 108
@@ -157,20 +159,33 @@ def edges(outline, tracks):
     return grouped
 
 
+def closest_pins(grouped):
+    # an outline of another shape scales its edges unlike today's, so no pins may come closer than today's
+    # closest pair on any edge
+    return min(smallest_gap(pins, edge) for edge, pins in grouped.items())
+
+
 def smallest_gap(pins, edge):
     places = [p[along(edge)] for p in pins]
     return min(b - a for a, b in zip(places, places[1:])) if len(places) > 1 else 0
 
 
-def derive_core(present, cell_area, macro_area, tap_density, target):
+def derive_core(present, cell_area, macro_area, tap_density, target, portrait=None, margin=0):
     left, bottom, right, top = present["core"]
     aspect = (right - left) / (top - bottom)
     share = target / 100 - tap_density
     if share <= 0:
         fail(f"taps alone take {100 * tap_density:.2f}% of the core, above the target {target}%")
     area = (cell_area + macro_area) / share
-    height = math.sqrt(area / aspect) * 1000
-    width = height * aspect
+    if portrait is None:
+        height = math.sqrt(area / aspect) * 1000
+        width = height * aspect
+    else:
+        # the die's height over its width is given: height + 2 m = r (width + 2 m) with width x height = area
+        m = 2 * margin / 1000
+        a, b = portrait, m * (portrait - 1)
+        width = (-b + math.sqrt(b * b + 4 * a * area)) / (2 * a) * 1000
+        height = area / (width / 1000) * 1e6 / 1000
 
     # grid sizes
     # The height is a whole number of 8-row groups (2.16 um, also 45 M4 pitches), so that the macros keep
@@ -188,7 +203,7 @@ def derive_core(present, cell_area, macro_area, tap_density, target):
     return area, width, height, sites, rows
 
 
-def derive(present, sizes, tracks, core, margin, arrangement=None):
+def derive(present, sizes, tracks, core, margin, arrangement=None, centres=None, pitches=None, floor=None):
     top, new_right, new_top = present["core"][3], core[2], core[3]
     die = [0, 0, new_right + margin, new_top + margin]
     outline = {"die": die, "core": list(core), "macros": [], "pins": []}
@@ -208,8 +223,29 @@ def derive(present, sizes, tracks, core, margin, arrangement=None):
         new_low, new_high = span(core, edge)
         scale = (new_high - new_low) / (high - low)
         gap = smallest_gap(pins, edge)
+        if floor is not None:
+            gap = floor
         previous = None
         drift = 0
+        # On an edge with a centre, the movable pins keep their spacing (or take a pitch) and the group is
+        # centred on the given place; the grid step keeps every pin on its tracks.
+        movable = [pin for pin in pins if pin["name"] not in (CLOCK_PORT, RESET_PORT)]
+        wanted = {}
+        if movable and (edge in (centres or {}) or edge in (pitches or {})):
+            grid = track_grid(tracks, movable[0], edge)
+            if any(track_grid(tracks, pin, edge) != grid for pin in movable):
+                fail(f"the pins of the {edge} edge lie on more than one track grid")
+            if edge in (pitches or {}):
+                step = pitches[edge]
+                if step % grid[1] or step < gap:
+                    fail(f"pitch {um(step)} on the {edge} edge is off the track pitch or below the gap {um(gap)}")
+                offsets = [index * step for index in range(len(movable))]
+            else:
+                offsets = [pin[axis] - movable[0][axis] for pin in movable]
+            centre = (centres or {}).get(edge, (movable[0][axis] + movable[-1][axis]) // 2)
+            first = centre - offsets[-1] // 2
+            first = grid[0] + round((first - grid[0]) / grid[1]) * grid[1]
+            wanted = {pin["name"]: first + offset for pin, offset in zip(movable, offsets)}
         for pin in pins:
             grid = track_grid(tracks, pin, edge)
             moved = dict(pin)
@@ -217,6 +253,10 @@ def derive(present, sizes, tracks, core, margin, arrangement=None):
                 place = pin[axis]
                 if previous is not None and place - previous < gap:
                     fail(f"pin {pin['name']} must stay at {um(place)} but the pin below it reaches {um(previous)}")
+            elif pin["name"] in wanted:
+                place = wanted[pin["name"]]
+                if previous is not None and place < previous + gap:
+                    fail(f"pin {pin['name']} at {um(place)} comes closer than {um(gap)} to the pin below it")
             else:
                 scaled = new_low + (pin[axis] - low) * scale
                 place = grid[0] + round((scaled - grid[0]) / grid[1]) * grid[1]
@@ -235,8 +275,15 @@ def derive(present, sizes, tracks, core, margin, arrangement=None):
                 moved["y"] = die[3] - pin["height"] // 2
             outline["pins"].append(moved)
             previous = place
-        report.append(f"{edge} pins: {len(pins)}, scaled by {scale:.4f}, at least {um(gap)} apart, "
-                      f"at most {um(round(drift))} um from the scaled place after snapping and pushing")
+        if wanted:
+            places = sorted(wanted.values())
+            report.append(f"{edge} pins: {len(pins)}, {len(wanted)} from {um(places[0])} to {um(places[-1])} "
+                          f"centred on {um((places[0] + places[-1]) // 2)}"
+                          + (f" at a pitch of {um(pitches[edge])}" if edge in (pitches or {}) else
+                             ", the present spacing kept"))
+        else:
+            report.append(f"{edge} pins: {len(pins)}, scaled by {scale:.4f}, at least {um(gap)} apart, "
+                          f"at most {um(round(drift))} um from the scaled place after snapping and pushing")
     outline["pins"].sort(key=lambda pin: pin["name"])
     return outline, report
 
@@ -277,7 +324,7 @@ def read_arrangement(path):
     return macros
 
 
-def check_arrangement(present, outline, sizes):
+def check_arrangement(present, outline, sizes, reshaped=False):
     # every macro inside the core, on the M4 pin grid and the M4 access grid, none overlapping another,
     # and the macros that the present outline holds too at their place below the north edge
     problems = []
@@ -301,14 +348,14 @@ def check_arrangement(present, outline, sizes):
             if x0 < box[2] and box[0] < x1 and y0 < box[3] and box[1] < y1:
                 problems.append(f"macros {name} and {macro['name']} overlap")
         boxes.append((macro["name"], (x0, y0, x1, y1)))
-        old = old_macros.get(macro["name"])
+        old = None if reshaped else old_macros.get(macro["name"])
         if old and ((old["master"], old["x"], old["orient"]) != (macro["master"], macro["x"], macro["orient"])
                     or core[3] - macro["y"] != old_core[3] - old["y"]):
             problems.append(f"macro {macro['name']} left its place below the north edge")
     return problems
 
 
-def check(present, outline, sizes, tracks, margin, arrangement=None):
+def check(present, outline, sizes, tracks, margin, arrangement=None, portrait=None):
     problems = []
     die, core = outline["die"], outline["core"]
     old_die, old_core = present["die"], present["core"]
@@ -319,9 +366,15 @@ def check(present, outline, sizes, tracks, margin, arrangement=None):
     if (core[2] - core[0]) % SITE_WIDTH or (core[3] - core[1]) % ROW_HEIGHT or core[0] % SITE_WIDTH \
             or core[1] % ROW_HEIGHT:
         problems.append("core is off the site and row grid")
-    old_aspect = old_die[2] / old_die[3]
-    if abs(die[2] / die[3] / old_aspect - 1) > ASPECT_TOLERANCE:
-        problems.append(f"die aspect {die[2] / die[3]:.4f} strays from {old_aspect:.4f}")
+    if portrait is None:
+        old_aspect = old_die[2] / old_die[3]
+        if abs(die[2] / die[3] / old_aspect - 1) > ASPECT_TOLERANCE:
+            problems.append(f"die aspect {die[2] / die[3]:.4f} strays from {old_aspect:.4f}")
+    elif not PORTRAIT_RANGE[0] <= die[3] / die[2] <= PORTRAIT_RANGE[1]:
+        problems.append(f"die height over width {die[3] / die[2]:.4f} lies outside "
+                        f"{PORTRAIT_RANGE[0]} to {PORTRAIT_RANGE[1]}")
+    elif abs(die[3] / die[2] / portrait - 1) > ASPECT_TOLERANCE:
+        problems.append(f"die height over width {die[3] / die[2]:.4f} strays from {portrait}")
 
     # macros
     new_macros = {m["name"]: m for m in outline["macros"]}
@@ -330,9 +383,10 @@ def check(present, outline, sizes, tracks, margin, arrangement=None):
         problems.append("the macros differ from the " + ("arrangement's" if arrangement is not None else
                                                           "present outline's"))
     if arrangement is not None:
-        problems += check_arrangement(present, outline, sizes)
+        problems += check_arrangement(present, outline, sizes, portrait is not None)
     shrink = (old_core[2] - old_core[0]) - (core[2] - core[0])
-    for old in present["macros"]:
+    # in an outline of another shape the arrangement alone places the macros
+    for old in present["macros"] if portrait is None else []:
         new = new_macros.get(old["name"])
         if not new:
             continue
@@ -362,9 +416,9 @@ def check(present, outline, sizes, tracks, margin, arrangement=None):
                             f"{' '.join(old_order[first:first + 3])}")
             continue
         gap = smallest_gap(new_pins, edge)
-        if gap < smallest_gap(old_pins, edge):
-            problems.append(f"pins on the {edge} edge come {um(gap)} apart, closer than today's "
-                            f"{um(smallest_gap(old_pins, edge))}")
+        least = smallest_gap(old_pins, edge) if portrait is None else closest_pins(old_edges)
+        if gap < least:
+            problems.append(f"pins on the {edge} edge come {um(gap)} apart, closer than today's {um(least)}")
         low, high = span(core, edge)
         for old, new in zip(old_pins, new_pins):
             if any(old[key] != new[key] for key in ("layer", "width", "height", "status")):
@@ -398,7 +452,30 @@ def main():
     parser.add_argument("--macros", metavar="ARRANGEMENT", help="place the macros as this file's outline_macros "
                                                                    "list does, in place of the present ones")
     parser.add_argument("--check", metavar="OUTLINE", help="only check an outline file against the present one")
+    parser.add_argument("--portrait", type=float, metavar="RATIO",
+                        help="another shape: the die's height over its width, within "
+                             f"{PORTRAIT_RANGE[0]} to {PORTRAIT_RANGE[1]}; the arrangement then places every macro")
+    parser.add_argument("--centre", action="append", default=[], metavar="EDGE=UM",
+                        help="centre the edge's pins, clock and reset aside, on this place along it, keeping "
+                             "their present spacing")
+    parser.add_argument("--pitch", action="append", default=[], metavar="EDGE=UM",
+                        help="set the edge's pins, clock and reset aside, this far apart")
     args = parser.parse_args()
+    if args.portrait is not None and not PORTRAIT_RANGE[0] <= args.portrait <= PORTRAIT_RANGE[1]:
+        parser.error(f"--portrait {args.portrait} lies outside {PORTRAIT_RANGE[0]} to {PORTRAIT_RANGE[1]}")
+    if args.portrait is not None and not args.macros:
+        parser.error("--portrait needs --macros, the arrangement of the new shape")
+
+    def edge_places(items, option):
+        places = {}
+        for item in items:
+            edge, _, value = item.partition("=")
+            if edge not in ("west", "east", "south", "north") or not re.fullmatch(NUMBER, value):
+                parser.error(f"{option} {item} is not EDGE=UM")
+            places[edge] = nm(value)
+        return places
+    centres = edge_places(args.centre, "--centre")
+    pitches = edge_places(args.pitch, "--pitch")
     if not args.check and (args.cell_area is None or not args.out):
         parser.error("--cell-area and --out are needed unless --check is given")
 
@@ -425,7 +502,7 @@ def main():
     macros = arrangement if arrangement is not None else present["macros"]
 
     if args.check:
-        problems = check(present, read_outline(args.check), sizes, tracks, margin, arrangement)
+        problems = check(present, read_outline(args.check), sizes, tracks, margin, arrangement, args.portrait)
         for problem in problems:
             print(f"  {problem}")
         print(f"OUTLINE CHECK {'FAIL' if problems else 'PASS'}: {args.check} against {args.outline}, "
@@ -436,12 +513,13 @@ def main():
     macro_area = sum(math.prod(sizes[macro["master"]]) for macro in macros) / 1e6
     old_width, old_height = core[2] - core[0], core[3] - core[1]
     area, width, height, sites, rows = derive_core(present, args.cell_area, macro_area, args.tap_density,
-                                                   args.utilization)
+                                                   args.utilization, args.portrait, margin)
     new_core = [margin, margin, margin + sites * SITE_WIDTH, margin + rows * ROW_HEIGHT]
     grid_area = sites * SITE_WIDTH * rows * ROW_HEIGHT / 1e6
     taps = args.tap_density * grid_area
     utilization = 100 * (args.cell_area + taps + macro_area) / grid_area
-    outline, report = derive(present, sizes, tracks, new_core, margin, arrangement)
+    floor = closest_pins(edges(present, tracks)) if args.portrait is not None else None
+    outline, report = derive(present, sizes, tracks, new_core, margin, arrangement, centres, pitches, floor)
 
     # report
     counts = {master: sum(1 for macro in macros if macro["master"] == master) for master in MACRO_MASTERS}
@@ -450,15 +528,17 @@ def main():
     print(f"areas: standard cells {args.cell_area:.1f} um2, macros {macro_area:.1f} um2 "
           f"({', '.join(f'{count} {master}' for master, count in counts.items())}), "
           f"taps {100 * args.tap_density:.3f}% of the core")
-    print(f"core for {args.utilization:.1f}%: {area:.1f} um2, {width / 1000:.3f} x {height / 1000:.3f} um "
-          f"at the present core's aspect {old_width / old_height:.4f}")
+    shape = (f"for a die {args.portrait} times as tall as wide" if args.portrait is not None else
+             f"at the present core's aspect {old_width / old_height:.4f}")
+    print(f"core for {args.utilization:.1f}%: {area:.1f} um2, {width / 1000:.3f} x {height / 1000:.3f} um {shape}")
     print(f"core on the grid: {um(sites * SITE_WIDTH)} x {um(rows * ROW_HEIGHT)} um ({sites} sites, {rows} rows), "
           f"{grid_area:.1f} um2 with {taps:.1f} um2 of taps, against {um(old_width)} x {um(old_height)} um")
     print(f"utilization expected: {utilization:.2f}% = ({args.cell_area:.1f} + {taps:.1f} + {macro_area:.1f}) "
           f"/ {grid_area:.1f}")
     print(f"die: {um(outline['die'][2])} x {um(outline['die'][3])} um, aspect "
-          f"{outline['die'][2] / outline['die'][3]:.4f} against {die[2] / die[3]:.4f}, {new_die_area:.1f} um2 against "
-          f"release 1.4's {old_die_area:.1f} um2 ({100 * (new_die_area / old_die_area - 1):+.1f}%)")
+          f"{outline['die'][2] / outline['die'][3]:.4f} (height over width {outline['die'][3] / outline['die'][2]:.4f}) "
+          f"against {die[2] / die[3]:.4f}, {new_die_area:.1f} um2 against the present "
+          f"{old_die_area:.1f} um2 ({100 * (new_die_area / old_die_area - 1):+.1f}%)")
     if arrangement is not None:
         print(f"macros: {len(outline['macros'])} placed as {args.macros} places them")
     else:
@@ -466,7 +546,7 @@ def main():
     for line in report:
         print(line)
 
-    problems = check(present, outline, sizes, tracks, margin, arrangement)
+    problems = check(present, outline, sizes, tracks, margin, arrangement, args.portrait)
     for problem in problems:
         print(f"  {problem}")
     if problems:
@@ -474,11 +554,15 @@ def main():
 
     header = (f"# generated by scripts/derive_outline.py from {args.source} for {args.utilization:.1f}% "
               f"utilization with {args.cell_area:,.0f} um2 of standard cells expected (taps aside)"
-              + (f" and the macros of {args.macros}" if args.macros else "") + "; do not edit")
+              + (f" and the macros of {args.macros}" if args.macros else "")
+              + (f", the die {args.portrait} times as tall as wide" if args.portrait is not None else "")
+              + "".join(f", the {edge} pins centred on {um(value)}" for edge, value in sorted(centres.items()))
+              + "".join(f", the {edge} pins {um(value)} apart" for edge, value in sorted(pitches.items()))
+              + "; do not edit")
     write_outline(outline, args.out, header)
 
     # the file as written, read back
-    problems = check(present, read_outline(args.out), sizes, tracks, margin, arrangement)
+    problems = check(present, read_outline(args.out), sizes, tracks, margin, arrangement, args.portrait)
     for problem in problems:
         print(f"  {problem}")
     if problems:

@@ -69,6 +69,8 @@ def main():
     parser = argparse.ArgumentParser(description="utilization and outline of a DEF")
     parser.add_argument("def_file", nargs="?", default=default_def())
     parser.add_argument("--lef", action="append", help="LEF file, repeated; the platform's by default")
+    parser.add_argument("--portrait", action="store_true",
+                        help="judge the die's height over its width against the band, for a portrait outline")
     args = parser.parse_args()
 
     if not os.path.exists(args.def_file):
@@ -139,10 +141,11 @@ def main():
     core_width, core_height = core_x1 - core_x0, core_y1 - core_y0
     core_area = core_width * core_height
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    aspect = die_width / die_height
+    aspect = die_height / die_width if args.portrait else die_width / die_height
+    shape = "height over width" if args.portrait else "width over height"
 
     print(f"design {args.def_file}")
-    print(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f} (width over height)")
+    print(f"die {die_width:.3f} x {die_height:.3f} um, aspect {aspect:.3f} ({shape})")
     print(f"core {core_width:.3f} x {core_height:.3f} um, {core_area:.1f} um2")
     print(f"standard cells {cell_count} at {cell_area:.1f} um2 (taps {tap_area:.1f} um2), "
           f"macros {macro_count} at {macro_area:.1f} um2, fill and decap {excluded_area:.1f} um2 not counted")
@@ -151,11 +154,11 @@ def main():
     if not TARGET_LOW <= utilization <= TARGET_HIGH:
         misses.append(f"utilization outside {TARGET_LOW} to {TARGET_HIGH}%")
     if not ASPECT_LOW <= aspect <= ASPECT_HIGH:
-        misses.append(f"aspect outside {ASPECT_LOW} to {ASPECT_HIGH}")
+        misses.append(f"aspect ({shape}) outside {ASPECT_LOW} to {ASPECT_HIGH}")
     verdict = "FAIL" if misses else "PASS"
     detail = f" ({', '.join(misses)})" if misses else ""
     print(f"UTILIZATION {verdict}: {utilization:.2f}% (target 54%, band {TARGET_LOW} to {TARGET_HIGH}%), "
-          f"aspect {aspect:.3f} (band {ASPECT_LOW} to {ASPECT_HIGH}){detail}")
+          f"aspect {aspect:.3f} {shape} (band {ASPECT_LOW} to {ASPECT_HIGH}){detail}")
     sys.exit(1 if misses else 0)
 
 
