@@ -232,8 +232,9 @@ ci: lint tests
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 	$(MAKE) VARIANT=ram32 ci-derivative
+	$(MAKE) VARIANT=tall ci-derivative
 
-# the derivative's lint, its function against release 1.5, and its floorplan and placement
+# a derivative's lint, its function against release 1.5, and its floorplan and placement
 .PHONY: ci-derivative
 ci-derivative: lint release-compare
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci_function_$(VARIANT)
@@ -299,11 +300,11 @@ outline-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 OUTLINE_CELL_AREA = $(if $(filter ram32,$(VARIANT)),7800,7740)
 OUTLINE_MACROS = $(if $(VARIANT),flow/macros_$(VARIANT).tcl)
 # The west pins are centred on the decoder's cells in the east column's placement (run r18-2, runs/runs.rst).
-# The east pins stand at 0.192 um, the product's least gap between them, centred on the 13.44 um of the east
+# The east pins stand at 0.192 um, the product's least gap between them, centred on the 13.248 um of the east
 # edge below the state macros, since the output buffer's centre (y 15.3 um in run r18-2) lies level with the
 # stack's lower edge and a pin behind the stack could be reached only around it.
 TALL_WEST_CENTRE = 79.4
-TALL_EAST_CENTRE = 8.88
+TALL_EAST_CENTRE = 8.784
 OUTLINE_SOURCE = $(if $(filter tall,$(VARIANT)),flow/outline.tcl,flow/outline_release_1_0.tcl)
 OUTLINE_OPTIONS = $(if $(filter tall,$(VARIANT)),--portrait 1.2 --centre west=$(TALL_WEST_CENTRE) \
   --centre east=$(TALL_EAST_CENTRE) --pitch east=0.192 --source "release 1.7's product outline")

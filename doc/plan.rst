@@ -849,6 +849,8 @@ Outline
 
 The die is a rectangle whose height is 1.15 to 1.25 times its width, aimed at 1.2, with the product's core margin of 2.16 um. ``make outline VARIANT=tall`` derives flow/outline_tall.tcl (scripts/derive_outline.py with the aspect 1.2 and the derivative's macro arrangement) for 54% utilization at 7,740 um2 of standard cells expected, the figure from which the product's outline was derived and at which release 1.7's product filled its core to 53.91% with 7,713.9 um2, plus the taps at release 1.4's share of the core and the 6,990.5 um2 of macros. The core height is a whole number of 8-row groups (2.16 um, 45 M4 pitches), as in the product, so the macros sit on the pin grid below the north edge; the width then sets the utilization. The die area stays within the locked goal of 29,917 um2. The own utilization check judges the derivative against the band of 53.5 to 54.5% and its own aspect range, height over width 1.15 to 1.25. A miss of the band by the layout's own area is listed with its figure, never padded.
 
+The derivation gives a core of 151.200 by 181.440 um (2,800 sites by 672 rows, 84 groups; 27,433.7 um2, 0.01% less than the product's) and a die of 155.520 by 185.760 um (28,889.4 um2), whose height is 1.194 times its width; with 84.7 um2 of taps at release 1.4's share and the 6,990.5 um2 of macros it expects 54.00%.
+
 Pins
 ~~~~
 
@@ -900,9 +902,9 @@ SRAM writes and addresses                          +498.8          +545.2       
 SRAM reads                                         +606.2          +612.3          +640.1
 =================================================  ==============  ==============  ==============
 
-The east column is chosen. Its state bus is 20% shorter than the north row's and 8% shorter than the product's, since each state macro's pins face the state pipeline along the stack's west face, where the north row's east macro reaches the pipeline in the channel only across its own width; the whole route is 3.6% shorter, which serves the power target, and the tree arrives 19 ps sooner with 16 ps less skew. The north row routes its first pass with fewer edges over capacity (55 against 188), but both end without overflow, far below the product's 1,679. The history banks lie alike in both. Setup after the tree is met by more than 20 ps in every class of both, and the recovery stage after routing takes every class down to its floor anyway. runs/floorplan_tall_north.png and runs/floorplan_tall_east.png show the two placements. The chosen places are fixed numbers in flow/macros_tall.tcl: the history banks at the product's places below the north edge, and the state macros in R0 against the east edge, the low word from the north edge down to 99.6 um and the high word below it down to 15.6 um; the weighed north row stays in flow/macros_tall_north.tcl, read by no build.
+The east column is chosen. Its state bus is 20% shorter than the north row's and 8% shorter than the product's, since each state macro's pins face the state pipeline along the stack's west face, where the north row's east macro reaches the pipeline in the channel only across its own width; the whole route is 3.6% shorter, which serves the power target, and the tree arrives 19 ps sooner with 16 ps less skew. The north row routes its first pass with fewer edges over capacity (55 against 188), but both end without overflow, far below the product's 1,679. The history banks lie alike in both. Setup after the tree is met by more than 20 ps in every class of both, and the recovery stage after routing takes every class down to its floor anyway. runs/floorplan_tall_north.png and runs/floorplan_tall_east.png show the two placements. The chosen places are fixed numbers in flow/macros_tall.tcl: the history banks at the product's places below the north edge, and the state macros in R0 against the east edge, the low word from the north edge down to 99.6 um and the high word below it, 0.192 um (four M4 tracks) lower, down to 15.408 um; the weighed north row stays in flow/macros_tall_north.tcl, read by no build. In the first whole flow the two macros abutted, and the router could not leave the low word's lowest pin (``rd_out[0]``, 48 nm above its lower edge) on M4 without two shorts and a spacing violation against the high word's obstruction (run r18-3); the gap gives that pin the room that the core's edge gives it elsewhere.
 
-The stack leaves 13.44 um of the east edge free below it, too little for the ``out_*`` ports at the product's spacing (36 um from first to last). They stand at 0.192 um, the product's least gap between them, centred on that stretch (y 8.88 um), since the output buffer's cells centre at y 15.3 um, level with the stack's lower edge, and a pin behind the stack could be reached only around it. The ``in_*`` ports keep the product's spacing, centred on the decoder's cells at y 79.4 um in the east column's placement.
+The stack leaves 13.248 um of the east edge free below it, too little for the ``out_*`` ports at the product's spacing (36 um from first to last). They stand at 0.192 um, the product's least gap between them, centred on that stretch (y 8.784 um), since the output buffer's cells centre at y 15.3 um, level with the stack's lower edge, and a pin behind the stack could be reached only around it. The ``in_*`` ports keep the product's spacing, centred on the decoder's cells at y 79.4 um in the east column's placement.
 
 Power grid, clock, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

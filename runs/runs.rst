@@ -861,7 +861,7 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - clock tree (estimate)
      - +18.6 after the tree (estimate; ports)
      - 0
-     - +19.3 (estimate)
+     - +8.1 at FF (estimate)
      - 0 at the end of placement's global route (55 edges in its first routes)
      - 
      - placement 53.11%; state bus 20,530 um
@@ -871,8 +871,18 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - clock tree (estimate)
      - +25.4 after the tree (estimate; multipliers)
      - 0
-     - +19.8 (estimate)
+     - +8.0 at FF (estimate)
      - 0 at the end of placement's global route (188 edges in its first routes)
      - 
      - placement 53.12%; state bus 16,387 um
      - the specification's section on csi_predictor_tall, floorplan_tall_east.png
+   * - r18-3, csi_predictor_tall, first whole flow in the east column with the two state macros abutting
+     - 690de32
+     - power recovery stopped: 3 router violations (2 shorts, 1 spacing on M4) at the low word's rd_out[0], 48 nm above the high word's obstruction
+     - +10.8 (flow, after recovery)
+     - 0
+     - +5.9 at FF (flow)
+     - 0
+     - 3
+     - 7,734.4 with taps (flow)
+     - the specification's section on csi_predictor_tall
