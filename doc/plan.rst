@@ -913,6 +913,8 @@ The grid is the product's: M1 and M2 rails, M5 and M6 straps, M7 and the M8 and 
 
 The clock enters at the lower-left corner and the tree settings are the product's. The Manhattan distance from the entry to the farthest clock sink is reported against the product's (the half-perimeters of the two dies differ by less than 1 um, so the far corner lies about as far), with insertion, skew and the port registers' arrival per corner.
 
+The grid stage derives the product's feed pitch, 43.2 um, for this outline too (drop at the floorplan 1.76% on VDD and 1.62% on VSS with the cells spread evenly, against its aim of 2%), which gives 20 feed points a rail on M9 (signoff/feeds_tall.toml).
+
 Scan is the product's: eight chains within 5% of each other, stitched by placement after global placement and reordered after the tree, ``scan_en`` free in the flow. The 24 spare clusters follow the registers' places, every register within 30 um of one, off the chains.
 
 Targets
@@ -934,6 +936,11 @@ die area (sign-off goal)                    at most         the product's limit
 ==========================================  ==============  ==========================================================
 
 The area and power targets are goals of the derivative's sign-off configuration, and the power target is the own power check's limit. Should three different, well-founded attempts miss a target, the best figure, what limits it and each attempt are listed in the README's open items and in tb/pending.
+
+Port timing
+~~~~~~~~~~~
+
+The flow times the ports' setup 3 ps tighter than the budgets, as for the product, since it picks the budgets' reference register before it reads the parasitics and sign-off after. On the first whole layout (run r18-4) the same pick moved the ports' hold: sign-off read hold at FF at +3.5 ps on ``in_type[1]`` to the decoder, where the flow read +5.4 ps, 1.9 ps optimistic where at most 1 ps is allowed. In a session at FF alone that reads the constraints before the parasitics, as the flow's stages do, the reference register arrives 3.5 ps earlier than sign-off's (156.3 against 159.7 ps late) and the path reads +1.8 ps; with sign-off's register the same session gives sign-off's +3.51 ps. The pick thus moves the ports' hold by a few ps either way, depending on the session's corners. The derivative's flow therefore also times the ports' hold 3 ps tighter (``port_hold_margin`` in flow/settings_tall.tcl), as if every input arrived and every output were taken 3 ps earlier; the product and ``csi_predictor_ram32`` keep none.
 
 Sign-off
 ~~~~~~~~

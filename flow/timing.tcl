@@ -30,7 +30,7 @@ proc read_constraints {} {
     set_mode func
     set_propagated_clock [all_clocks]
   }
-  if {$::port_budget_margin > 0} {
+  if {$::port_budget_margin > 0 || $::port_hold_margin > 0} {
     tighten_ports shift $::shift_sdc
     tighten_ports func $::func_sdc
   }
@@ -40,7 +40,10 @@ proc read_constraints {} {
 # the ports' reference the register clock pin nearest the mean arrival with the parasitics read, and the pins
 # whose midway arrival lies at the mean differ in their late arrival by a few ps; the flow picks its pin when
 # the constraints are read, ahead of the parasitics, and it can lie earlier.
+# The same pick moves the ports' hold: a configuration may also time it port_hold_margin ps tighter, as if
+# every input arrived and every output were taken that much earlier.
 if {![info exists port_budget_margin]} { set port_budget_margin 0 }
+if {![info exists port_hold_margin]} { set port_hold_margin 0 }
 proc tighten_ports {mode sdc} {
   set file [open $sdc]
   set lines [split [read $file] \n]
@@ -48,16 +51,29 @@ proc tighten_ports {mode sdc} {
   set_mode $mode
   set ::outside [at_mean_arrival core_clk]
   set count 0
+  set hold_count 0
   foreach line $lines {
-    if {![regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$outside\s+-max\s+(\S+)\s+(.+)$} $line -> command budget ports]} {
+    if {![regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$outside\s+-(max|min)\s+(\S+)\s+(.+)$} $line -> command \
+        side budget ports]} {
       continue
     }
-    uplevel #0 "$command {*}\$::outside -max [expr {$budget + $::port_budget_margin}] -add_delay $ports"
-    incr count
+    if {$side eq "max" && $::port_budget_margin > 0} {
+      uplevel #0 "$command {*}\$::outside -max [expr {$budget + $::port_budget_margin}] -add_delay $ports"
+      incr count
+    } elseif {$side eq "min" && $::port_hold_margin > 0} {
+      uplevel #0 "$command {*}\$::outside -min [expr {$budget - $::port_hold_margin}] -add_delay $ports"
+      incr hold_count
+    }
   }
-  if {!$count} { error "no port budget of $sdc to tighten" }
+  if {$::port_budget_margin > 0 && !$count} { error "no port budget of $sdc to tighten" }
+  if {$::port_hold_margin > 0 && !$hold_count} { error "no port hold budget of $sdc to tighten" }
   set_mode func
-  puts "ports of mode $mode: $count budgets tightened by $::port_budget_margin ps"
+  if {$::port_budget_margin > 0} {
+    puts "ports of mode $mode: $count budgets tightened by $::port_budget_margin ps"
+  }
+  if {$::port_hold_margin > 0} {
+    puts "ports of mode $mode: $hold_count hold budgets tightened by $::port_hold_margin ps"
+  }
 }
 
 # parasitics of every scene, from a file name with %s for the corner or one file for all

@@ -886,3 +886,13 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 3
      - 7,734.4 with taps (flow)
      - the specification's section on csi_predictor_tall
+   * - r18-4, csi_predictor_tall, whole flow with the 0.192 um gap, views and development sign-off
+     - 216ab91
+     - whole flow, views (PASS), sign-off (FAIL: mutants, before tb/pending had its row, and record, before runs/signoff.csv had its row)
+     - +10.2 (sign-off; flow +10.1)
+     - 0
+     - +3.5 at FF (sign-off, in_type[1]; flow +5.4, 1.9 ps optimistic)
+     - 0
+     - 0
+     - 7,728.8 (sign-off 7,654.2), 53.65%; 10.109 mW
+     - the specification's section on csi_predictor_tall
