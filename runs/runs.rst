@@ -896,3 +896,23 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,728.8 (sign-off 7,654.2), 53.65%; 10.109 mW
      - the specification's section on csi_predictor_tall
+   * - r18-5, csi_predictor_tall, ports' hold timed 3 ps tighter in the flow; views, development sign-off, own checks
+     - 421b70a
+     - whole flow, views (PASS), sign-off (FAIL: record, before runs/signoff.csv had its row; open: mutants), own checks
+     - +10.3 (sign-off; flow +10.1)
+     - 0
+     - +6.1 at FF (sign-off and flow)
+     - 0
+     - 0
+     - 7,745.9 (sign-off 7,671.3), 53.72%; 10.229 mW
+     - runs/release-1.8.rst
+   * - r18-6, csi_predictor_tall, the development sign-off again with --record (the same layout as r18-5)
+     - 421b70a with the records
+     - sign-off (OPEN: mutants), 15 figures written to runs/signoff.csv
+     - +10.3 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 7,745.9 (sign-off 7,671.3), 53.72%; 10.229 mW
+     - runs/signoff.csv

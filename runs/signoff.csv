@@ -29,3 +29,18 @@ csi_predictor_ram32,setup_slack_ns,0.010543
 csi_predictor_ram32,synth_cells,44456
 csi_predictor_ram32,timed_endpoints,52312
 csi_predictor_ram32,wire_length_um,364537
+csi_predictor_tall,bench_steady_sweep_cycles,3840
+csi_predictor_tall,bench_sweep_cycles,3911
+csi_predictor_tall,cell_area_um2,7671.31
+csi_predictor_tall,cell_power_mw,10.2289
+csi_predictor_tall,core_area_um2,27433.7
+csi_predictor_tall,die_area_um2,28889.4
+csi_predictor_tall,excepted_endpoints,0
+csi_predictor_tall,exceptions,1
+csi_predictor_tall,hold_slack_ns,0.006137
+csi_predictor_tall,period_ns,1
+csi_predictor_tall,power_mw,26.899
+csi_predictor_tall,setup_slack_ns,0.010325
+csi_predictor_tall,synth_cells,44474
+csi_predictor_tall,timed_endpoints,52032
+csi_predictor_tall,wire_length_um,331745
