@@ -942,6 +942,11 @@ Port timing
 
 The flow times the ports' setup 3 ps tighter than the budgets, as for the product, since it picks the budgets' reference register before it reads the parasitics and sign-off after. On the first whole layout (run r18-4) the same pick moved the ports' hold: sign-off read hold at FF at +3.5 ps on ``in_type[1]`` to the decoder, where the flow read +5.4 ps, 1.9 ps optimistic where at most 1 ps is allowed. In a session at FF alone that reads the constraints before the parasitics, as the flow's stages do, the reference register arrives 3.5 ps earlier than sign-off's (156.3 against 159.7 ps late) and the path reads +1.8 ps; with sign-off's register the same session gives sign-off's +3.51 ps. The pick thus moves the ports' hold by a few ps either way, depending on the session's corners. The derivative's flow therefore also times the ports' hold 3 ps tighter (``port_hold_margin`` in flow/settings_tall.tcl), as if every input arrived and every output were taken 3 ps earlier; the product and ``csi_predictor_ram32`` keep none.
 
+Results
+~~~~~~~
+
+The layout of run r18-5 (commit 421b70a), which the release run rebuilt byte for byte (runs/release-1.8.rst), holds 7,671.3 um2 of standard cells (0.55% below release 1.7's product) and 74.6 um2 of taps in 672 rows of one piece each, filling the core to 53.72%. Its standard cells draw 10.229 mW on the workload (0.4% above the product's 10.190 mW). Setup at SS is +10.3 ps, set by a multiplier, and hold at FF +6.1 ps, a write data bit into the low word's state macro; the flow reads +10.1 and +6.1 ps. The clock tree's insertion at SS is 280.7 ps (the product's 316.4 ps) with 32.5 ps of skew; the farthest sink from ``core_clk`` is the low word's state macro's clock pin, 301.2 um away (the product's farthest, 312.3 um). The static drop is 0.57% on VDD and 0.64% on VSS, at the history banks. On the final layout the decoder's cells centre at y 72.6 um, 6.8 um below the west pins' middle: the decoder follows the sequencer and the MAC array as well as its pins. With the pins centred at 82.5 um the trial placement put the decoder's centre at 79.4 um, and with them centred there the placement put it at 74.8 um, so a second centring might chase it further down; it was not repeated, and the decoder's middle 80% (y 65.3 to 80.2 um) still spans the group's lower half.
+
 Sign-off
 ~~~~~~~~
 
