@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). Release 1.5 is the same 1.0 GHz grade with 3.4% less standard-cell area in a smaller outline, with the same function, edges and pin order; release 1.4 (commit 0d553d1) stays the grade in release 1.0's outline. Release 1.7 (commit ebd5277) is release 1.5 with clock enables on four register banks, laid out again in release 1.5's outline with its macro places, pins and feed points, at 0.7 mW less power. This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
+The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). Release 1.5 is the same 1.0 GHz grade with 3.4% less standard-cell area in a smaller outline, with the same function, edges and pin order; release 1.4 (commit 0d553d1) stays the grade in release 1.0's outline. Release 1.7 (commit ebd5277) is release 1.5 with clock enables on four register banks, laid out again in release 1.5's outline with its macro places, pins and feed points, at 0.7 mW less power. Two derivatives serve other top levels: ``csi_predictor_ram32`` with 256x32 state memories, and from release 1.8 (commit a3b3ea4) ``csi_predictor_tall``, release 1.7's product in a portrait outline (the sections at the end). This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
 
 Deliverables
 ------------
@@ -215,7 +215,67 @@ VSS  M9     14.960, 47.360, 79.760, 112.160, 133.760, 166.160  14.960, 47.360, 7
 
 The spare cells, scan chains and reset behave as in the product: 24 clusters (every register within 28.7 um of one, release-1.7), eight chains of 1,245 flip-flops.
 
+Derivative in a portrait outline
+--------------------------------
+
+``csi_predictor_tall`` (release 1.8) is the product of release 1.7 for a modem whose floorplan gives the block a slot about 1.2 times as tall as it is wide. Its RTL, netlist, function, the cycle at every port, the clock, both modes, the port names, budgets, drivers and loads, and each interface's edge and pin order are release 1.7's product's: release 1.5's twelve testbench runs give the same port activity cycle for cycle on its RTL, and sign-off's frozen check finds the ports and their order on every edge unchanged against release 1.7's layout, rebuilt from its commit. ``make VARIANT=tall views`` writes its views into build/csi_predictor_tall/views/ with the product's file and cell names, so the top level exchanges the two by the folder that it reads. The neighbours are the product's: the channel estimator abuts the west edge, the CSI report engine lies across a channel of about 50 um east, test reaches the south edge, and the clock enters at the lower-left corner.
+
+The top level places the block from its own LEF, as drawn: it is not the product turned, since its pins stay on the product's edges and layers (M4 on the west and east edges, M5 on the south edge), which a rotated product would not keep. Figures from the run release-1.8 (the product's from release-1.7 at commit ebd5277):
+
+=====================  ===================================  ===================================
+figure                 product (releases 1.5 and 1.7)       csi_predictor_tall (release 1.8)
+=====================  ===================================  ===================================
+die (um)               183.222 x 157.680 (28,890 um2)       155.520 x 185.760 (28,889 um2)
+core (um)              2.160 to 181.062, 2.160 to 155.520   2.160 to 153.360, 2.160 to 183.600
+aspect                 1.162 (width over height)            1.194 (height over width)
+west pins (M4), y      49.596 to 59.292                     74.556 to 84.252
+east pins (M4), y      15.900 to 51.852                     4.668 to 12.924, 0.192 um apart
+south pins (M5), x     5.772 to 177.468                     5.196 to 150.300, ``scan_en`` at 77.868
+clock and reset (M4)   x 0.042, y 2.172 and 2.364           the same
+SRAM macros            4 x 256x32, 2 x 256x256              the same
+=====================  ===================================  ===================================
+
+What the top level does otherwise than for the product:
+
+- The ``out_*`` bus (44 pins) leaves the block in the lowest 13 um of the east edge, below the two state macros that stand one above the other against that edge, at the product's least spacing of 0.192 um; the report engine's bus crosses the channel to the south-east corner rather than to the middle of the edge. The pins keep the product's order.
+- The ``in_*`` bus (44 pins) stands 74.6 to 84.3 um up the west edge, with the product's spacing, facing the decoder; the estimator's outputs meet it there.
+- The scan pins keep one ``scan_in`` and ``scan_out`` pair under each eighth of the narrower south edge, with ``scan_en`` in the middle.
+- The modem grid lands at the feed points below, which follow the portrait mesh; those of the product do not fit.
+
+Timing at the ports uses the product's budgets. The derivative's flow times the ports' setup and hold 3 ps tighter than the budgets. The worst port slacks of the derivative's views in the functional mode (run release-1.8; the product's release 1.7 in brackets; the worst input hold at every corner is a scan input):
+
+======  =================  =================  =================  =================
+corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
+======  =================  =================  =================  =================
+SS      24.9 (22.0)        40.1 (16.2)        103.3 (116.8)      112.9 (115.2)
+TT      136.9 (130.4)      20.8 (15.1)        215.4 (219.0)      72.2 (75.3)
+FF      196.0 (185.9)      8.9 (5.3)          277.1 (278.3)      48.0 (52.9)
+======  =================  =================  =================  =================
+
+The worst input setup is ``out_ready`` at every corner and the worst output setup ``out_valid``. The clock tree reaches 9,960 register and 6 SRAM clock pins; by the own clock check (run release-1.8; the product's release 1.7 in brackets):
+
+======  ==============  =====================  ==================
+corner  insertion (ps)  skew (ps)              mean arrival (ps)
+======  ==============  =====================  ==================
+SS      280.7 (316.4)   32.5 (33.7)            250.6 (279.7)
+TT      207.0 (233.1)   25.3 (23.8)            184.9 (205.7)
+FF      167.6 (186.8)   21.8 (21.6)            147.6 (164.0)
+======  ==============  =====================  ==================
+
+The tree arrives about 30 ps sooner at SS than the product's. The farthest clock sink from ``core_clk`` is the low word's state macro at the north-east corner, 301.2 um away (Manhattan), against the product's 312.3 um, since the half-perimeters of the two dies are nearly equal and the farthest registers of the product lay further east. A top level balanced to the product's views must take the derivative's arrivals from its own views.
+
+The derivative draws 26.90 mW on the sustained workload at TT at 1.0 GHz by sign-off's power check (run release-1.8): 10.23 mW in standard cells (the product 10.19 mW) and the SRAM macros' 16.67 mW, as in the product. The static drop in sign-off with the stated macro power is 0.57% on VDD (4.02 mV, at history bank 1) and 0.64% on VSS (4.47 mV, at history bank 0), against 3%. Its feed points stand 43.2 um apart, as the product's, and signoff/feeds_tall.toml holds them; ``csi_predictor_feeds.toml`` of its views lists them one by one:
+
+===  =====  ==================================  ========================================
+net  layer  x (um)                              y (um)
+===  =====  ==================================  ========================================
+VDD  M9     17.560, 60.760, 93.160, 136.360     17.560, 60.760, 93.160, 125.560, 168.760
+VSS  M9     25.760, 58.160, 101.360, 133.760    14.960, 58.160, 90.560, 133.760, 166.160
+===  =====  ==================================  ========================================
+
+The spare cells, scan chains and reset behave as in the product: 24 clusters (every register within 24.2 um of one), eight chains of 1,245 flip-flops.
+
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.7 at commit ebd5277) is SIGNOFF OPEN with one open check, held as a tool item, and so is the derivative's. The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.2 ps, just over the +10 ps of the target: the power-recovery stage spends the slack above its floor, so the grade has little margin. The gated banks' assertions are checked in simulation, not by a formal proof. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layouts.
+The block is not signed off. Its whole sign-off (release-1.7 at commit ebd5277) is SIGNOFF OPEN with one open check, held as a tool item, and so are those of ``csi_predictor_ram32`` (release-1.7) and ``csi_predictor_tall`` (release-1.8 at commit a3b3ea4). The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.2 ps, just over the +10 ps of the target: the power-recovery stage spends the slack above its floor, so the grade has little margin. The gated banks' assertions are checked in simulation, not by a formal proof. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layouts.
