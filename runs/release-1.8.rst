@@ -30,7 +30,7 @@ csi_predictor_tall
              timed_endpoints=52032 cell_power_mw=10.229
     SIGNOFF OPEN csi_predictor_tall (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, faults
 
-Its final DEF is byte for byte the development build's of run r18-5 (sha256 d7214c69...), from which runs/signoff.csv was recorded and the pictures drawn, and ``make VARIANT=tall start`` rebuilt release 1.7's product from ebd5277 byte for byte (dd9375e6..., 1,038 s beside the other builds). The project's tests passed first, ``make VARIANT=tall release-compare`` among them (release 1.5's twelve runs equal at every port every cycle). The view check passed (every port within 0.9 ps of the layout), and so did every own check: scan shift through all eight chains of 1,245 flip-flops, four-state reset, utilization 53.72% with the die's height 1.194 times its width, spare clusters (every register within 24.2 um), the clock at each corner, SLVT 8.4%, the accumulate loops (+12.5 ps worst), power (10.228 mW of standard cells, limit 10.394 mW) and drop (0.601% and 0.708%). The whole ``make VARIANT=tall signoff`` took 77 minutes with the other configurations' builds beside it.
+Its final DEF is byte for byte the development build's of run r18-5 (sha256 d7214c69...), from which runs/signoff.csv was recorded and the pictures drawn, and ``make VARIANT=tall start`` rebuilt release 1.7's product from ebd5277 byte for byte (dd9375e6..., 1,038 s beside the other builds). The project's tests passed first, ``make VARIANT=tall release-compare`` among them (release 1.5's twelve runs equal at every port every cycle). ``make VARIANT=tall unit-isolation`` passed on the development build (only the decoder may differ, and every other unit kept its cells and connections); it was not part of the release run. The view check passed (every port within 0.9 ps of the layout), and so did every own check: scan shift through all eight chains of 1,245 flip-flops, four-state reset, utilization 53.72% with the die's height 1.194 times its width, spare clusters (every register within 24.2 um), the clock at each corner, SLVT 8.4%, the accumulate loops (+12.5 ps worst), power (10.228 mW of standard cells, limit 10.394 mW) and drop (0.601% and 0.708%). The whole ``make VARIANT=tall signoff`` took 77 minutes with the other configurations' builds beside it.
 
 Outline
 -------
