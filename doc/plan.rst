@@ -372,7 +372,7 @@ Release 1.2 was a metal-only fix after tape-out: release 1.1's routed layout, re
 
 Release 1.5, the same grade with less area, has a smaller outline of the same shape. Release 1.0's outline stays committed as flow/outline_release_1_0.tcl, and ``make outline`` derives flow/outline.tcl from it (scripts/derive_outline.py) for 54% utilization at the cell area that the flow is expected to reach: the scan netlist's 7,374.3 um2 with the growth allowance of 5%, 7,740 um2, plus the taps at release 1.4's share of the core and the 6,990.5 um2 of macros. The core height moves in whole 8-row groups (2.16 um, also 45 M4 pitches), so the macros keep their places on the pin grid flush with the core top; the width then sets the utilization. The result is a core of 178.902 by 153.360 um (27,436 um2, one group lower and 3.942 um narrower) and a die of 183.222 by 157.680 um (28,890 um2, 1.162:1), 3.4% less than release 1.4's 29,916 um2. Every macro keeps its x, orientation and distance from the north edge, so each moves down by 2.16 um, the shrink itself. Every signal pin keeps its edge, layer, size and order: its place along the edge is scaled with the edge's length and put on the track grid, and core_clk and core_rst_n keep their places at the lower-left corner. The power grid's feed points follow from the new grid (signoff/feeds.toml, written by the grid stage). ``make start`` rebuilds release 1.4's routed layout from its commit, and sign-off's frozen check compares the final layout with it and keeps ports and pin order.
 
-The derivative ``csi_predictor_ram32`` of release 1.6 has an outline and a macro arrangement of its own, given with the two arrangements judged in the section on the derivative.
+The derivative ``csi_predictor_ram32`` of release 1.6 has an outline and a macro arrangement of its own, given with the two arrangements judged in the section on the derivative, and so has the portrait derivative ``csi_predictor_tall`` of release 1.8, in its own section.
 
 Spare cells
 ~~~~~~~~~~~
