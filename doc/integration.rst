@@ -220,7 +220,7 @@ Derivative in a portrait outline
 
 ``csi_predictor_tall`` (release 1.8) is the product of release 1.7 for a modem whose floorplan gives the block a slot about 1.2 times as tall as it is wide. Its RTL, netlist, function, the cycle at every port, the clock, both modes, the port names, budgets, drivers and loads, and each interface's edge and pin order are release 1.7's product's: release 1.5's twelve testbench runs give the same port activity cycle for cycle on its RTL, and sign-off's frozen check finds the ports and their order on every edge unchanged against release 1.7's layout, rebuilt from its commit. ``make VARIANT=tall views`` writes its views into build/csi_predictor_tall/views/ with the product's file and cell names, so the top level exchanges the two by the folder that it reads. The neighbours are the product's: the channel estimator abuts the west edge, the CSI report engine lies across a channel of about 50 um east, test reaches the south edge, and the clock enters at the lower-left corner.
 
-The top level places the block from its own LEF, as drawn: it is not the product turned, since its pins stay on the product's edges and layers (M4 on the west and east edges, M5 on the south edge), which a rotated product would not keep. Figures from the run release-1.8 (the product's from release-1.7 at commit ebd5277):
+The top level places the block from its own LEF, as drawn: it is not the product turned, since its pins stay on the product's edges and layers (M4 on the west and east edges, M5 on the south edge), which a rotated product would not keep. Figures from the run release-1.8 at commit a3b3ea4 (the product's from release-1.7 at commit ebd5277):
 
 =====================  ===================================  ===================================
 figure                 product (releases 1.5 and 1.7)       csi_predictor_tall (release 1.8)
@@ -242,7 +242,7 @@ What the top level does otherwise than for the product:
 - The scan pins keep one ``scan_in`` and ``scan_out`` pair under each eighth of the narrower south edge, with ``scan_en`` in the middle.
 - The modem grid lands at the feed points below, which follow the portrait mesh; those of the product do not fit.
 
-Timing at the ports uses the product's budgets. The derivative's flow times the ports' setup and hold 3 ps tighter than the budgets. The worst port slacks of the derivative's views in the functional mode (run release-1.8; the product's release 1.7 in brackets; the worst input hold at every corner is a scan input):
+Timing at the ports uses the product's budgets. The derivative's flow times the ports' setup and hold 3 ps tighter than the budgets. The worst port slacks of the derivative's views in the functional mode (run release-1.8 at commit a3b3ea4; the product's release 1.7 in brackets; the worst input hold at every corner is a scan input):
 
 ======  =================  =================  =================  =================
 corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
@@ -252,7 +252,7 @@ TT      136.9 (130.4)      20.8 (15.1)        215.4 (219.0)      72.2 (75.3)
 FF      196.0 (185.9)      8.9 (5.3)          277.1 (278.3)      48.0 (52.9)
 ======  =================  =================  =================  =================
 
-The worst input setup is ``out_ready`` at every corner and the worst output setup ``out_valid``. The clock tree reaches 9,960 register and 6 SRAM clock pins; by the own clock check (run release-1.8; the product's release 1.7 in brackets):
+The worst input setup is ``out_ready`` at every corner and the worst output setup ``out_valid``. The clock tree reaches 9,960 register and 6 SRAM clock pins; by the own clock check (run release-1.8 at commit a3b3ea4; the product's release 1.7 in brackets):
 
 ======  ==============  =====================  ==================
 corner  insertion (ps)  skew (ps)              mean arrival (ps)
@@ -264,7 +264,7 @@ FF      167.6 (186.8)   21.8 (21.6)            147.6 (164.0)
 
 The tree arrives about 30 ps sooner at SS than the product's. The farthest clock sink from ``core_clk`` is the low word's state macro at the north-east corner, 301.2 um away (Manhattan), against the product's 312.3 um, since the half-perimeters of the two dies are nearly equal and the farthest registers of the product lay further east. A top level balanced to the product's views must take the derivative's arrivals from its own views.
 
-The derivative draws 26.90 mW on the sustained workload at TT at 1.0 GHz by sign-off's power check (run release-1.8): 10.23 mW in standard cells (the product 10.19 mW) and the SRAM macros' 16.67 mW, as in the product. The static drop in sign-off with the stated macro power is 0.57% on VDD (4.02 mV, at history bank 1) and 0.64% on VSS (4.47 mV, at history bank 0), against 3%. Its feed points stand 43.2 um apart, as the product's, and signoff/feeds_tall.toml holds them; ``csi_predictor_feeds.toml`` of its views lists them one by one:
+The derivative draws 26.90 mW on the sustained workload at TT at 1.0 GHz by sign-off's power check (run release-1.8 at commit a3b3ea4): 10.23 mW in standard cells (the product 10.19 mW) and the SRAM macros' 16.67 mW, as in the product. The static drop in sign-off with the stated macro power is 0.57% on VDD (4.02 mV, at history bank 1) and 0.64% on VSS (4.47 mV, at history bank 0), against 3%. Its feed points stand 43.2 um apart, as the product's, and signoff/feeds_tall.toml holds them; ``csi_predictor_feeds.toml`` of its views lists them one by one:
 
 ===  =====  ==================================  ========================================
 net  layer  x (um)                              y (um)
