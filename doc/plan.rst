@@ -951,3 +951,104 @@ Sign-off
 ~~~~~~~~
 
 signoff/csi_predictor_tall.toml includes the product's locked limits unchanged. Its frozen check starts from release 1.7's product rebuilt by ``make VARIANT=tall start`` from its commit, and keeps the ports (the same names and directions: the block drops into the same interface) and the pin order (each edge's order, which the top level's buses follow); it leaves out the pin shapes' places and the outline, which change by design. equiv and rtl compare with release 1.7's RTL, the locked bench runs on the RTL and the final netlist, ``make VARIANT=tall release-compare`` runs release 1.5's twelve testbench runs port by port and cycle by cycle, and the mutants are drawn from the same RTL as the product's.
+
+Speed grade csi_predictor_fast
+------------------------------
+
+The speed grade ``csi_predictor_fast`` of release 1.9 serves a modem whose spine runs ``core_clk`` at 1.1 GHz: 909 ps at SS 0.63 V 100 C, with the product's 33 ps of setup and 8 ps of hold uncertainty, its OCV, and its port budgets in picoseconds (444 ps west, 555 ps east) with the same drivers and loads. Function, ports, stream protocol and scan are release 1.7's product's, bit-exact to the model. Its design description designs/csi_predictor_fast.json names the product's RTL files and the 909 ps clock; its functional constraints are constraints/func_fast.sdc (the product's at 909 ps), its synthesis border times tools/synth_borders_fast.txt (from a synthesis at 909 ps without borders), its flow settings flow/settings_fast.tcl, read after the product's, and its sign-off configuration signoff/csi_predictor_fast.toml. ``make VARIANT=fast TARGET`` builds and checks it in build/csi_predictor_fast. The product, ``csi_predictor_ram32`` and ``csi_predictor_tall`` read none of these files, so their netlists and layouts stay as released.
+
+Release 1.7 at 909 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's product layout (the development build's final DEF, byte for byte the release's dd9375e6) timed at 909 ps with sign-off's SS parasitics from its development sign-off (run r19-1, ``make timing-classes`` with the grade's constraints) misses at 1,891 endpoints, by up to 80.8 ps:
+
+======================================================  ========  ========  =========  ==========
+class                                                   failing   below     worst      TNS
+                                                                  +10 ps    slack ps   ps
+======================================================  ========  ========  =========  ==========
+state pipeline (forget, renormalization, update)        502       510       -80.8      -27,013
+multipliers (operands to the four product registers)    250       264       -80.1      -13,646
+reciprocal                                              79        83        -78.4      -4,160
+other MAC datapath (sums, combine, narrowing)           213       241       -77.3      -9,145
+accumulate loops (``acc_re``, ``acc_im``)               180       218       -76.3      -4,819
+output buffer                                           42        42        -71.2      -2,062
+ports                                                   12        15        -69.4      -567
+MAC results to the word registers                       467       530       -65.6      -13,931
+history                                                 10        10        -64.4      -409
+decoder queue to the state pipeline                     111       201       -53.1      -2,012
+decoder and sequencer                                   17        17        -31.1      -341
+clock-gate enables                                      5         7         -22.7      -52
+state to the MAC units                                  1         1         -15.8      -16
+MAC array control                                       2         7         -12.2      -19
+======================================================  ========  ========  =========  ==========
+
+Attempt 1: synthesis and the flow alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's RTL was synthesized at 909 ps with the grade's own border times and laid out by the unchanged flow through routing and the flow's repair after routing, before power recovery, in release 1.0's outline as a trial (run r19-2; 187.164 by 159.840 um, the larger of the two released outlines, so that the trial's timing would not rest on a crowded core). Synthesis built 45,854 cells in 6,763.2 um2 (1.5% more than at 1,000 ps), 17.2% of them SLVT, and estimated the clock missed by 25 ps on the reciprocal. Setup at SS stood at:
+
+===================================================  ==============
+stage of run r19-2                                   worst setup at SS
+===================================================  ==============
+placement (ideal clock, placement estimate)          -191.1 ps
+after the tree and its repair (placement estimate)   +7.8 ps
+global route after its repair                        +10.2 ps
+routed and extracted, after the repair after         +19.8 ps (``out_ready``
+routing                                              to the sequencer)
+===================================================  ==============
+
+The placement and post-tree figures are for information only: placement repairs no setup. On the routed layout every class is above +10 ps (``make timing-classes`` at SS with the layout's own extraction, endpoints below +40 ps):
+
+======================================================  ========  =========
+class                                                   below     worst
+                                                        +40 ps    slack ps
+======================================================  ========  =========
+ports (``out_ready`` to the sequencer's credit)         8         +24.3
+multipliers                                             66        +24.8
+state pipeline                                          20        +27.8
+other MAC datapath                                      2         +36.3
+reciprocal                                              2         +38.6
+======================================================  ========  =========
+
+Hold at FF was +7.5 ps, the router left no violation, and the standard cells took 8,090.5 um2 with taps (53.0% of the trial core). The flow's own timer reads ``out_ready`` 4.5 ps worse than the class script, which picks the ports' reference register at SS alone.
+
+Re-timing
+~~~~~~~~~
+
+No class stays below +10 ps on attempt 1's routed layout, so no class is re-timed in the RTL. The grade's RTL is release 1.7's product RTL unchanged: the MAC unit's pipeline points, the schedule for ``NUM_MAC`` 4 (F 15 cycles, chain 72, D 5, WB_REQ 48, LINK_DONE 54, OUT_START 68), the reciprocal's 9 cycles from registered q to registered r, the one-cycle 40-bit accumulate loops, reset and the init sweep, the clock gates and the four gated banks all stay, and so do the sweep (3,911 cycles from idle) and the output latency (no added cycle). The RTL is frozen for the grade at release 1.7's (commit ebd5277).
+
+Outline
+~~~~~~~
+
+With no register added, the expected area follows attempt 1. Its 8,002.7 um2 of standard cells without taps before power recovery, less the 2.17% that release 1.7's power-recovery stage took from the product's layout (7,885.3 to 7,713.9 um2), gives 7,829 um2 after recovery. In release 1.5's outline, which release 1.7's product fills (core 178.902 by 153.360 um, 86.4 um2 of taps, 6,990.5 um2 of macros), that is 54.33% utilization, inside the band of 53.5 to 54.5% (the outline holds 7,602 to 7,876 um2). Release 1.0's outline would need 8,136 um2 or more. The grade therefore takes release 1.5's outline as release 1.7's product has it, with its macro places, pins and feed points (flow/outline.tcl): every port keeps its edge, layer, pin shape and place, and clock and reset stay at the lower-left corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+Sign-off picks the budgets' reference register with its parasitics read; the product's flow picks it when it reads the constraints, ahead of the parasitics, and covers the difference with a 3 ps margin. The grade's flow picks it again each time it reads or estimates parasitics after the tree (``port_pick_after_parasitics`` in flow/settings_fast.tcl, off for the other configurations): the port delays of both modes are taken off and set again against the new pick. It runs with no port margin.
+
+Power grid, clock, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the product's, built for 3% drop with the rail check on, and its feed points are the grade's own committed copy (signoff/feeds_fast.toml), which the grid stage must rebuild. Sign-off's ir check judges the drop at the stated macro power (4.0 and 1.5 mW, given at 900 MHz); the own drop check judges it with that power scaled to 1.1 GHz (4.89 and 1.83 mW). Both must stay at or below 3%. The clock tree keeps insertion at most 350 ps and skew at most 80 ps at every corner, with the port registers within 30 ps of the mean arrival; the eight scan chains stay within 5% of each other, and the 24 spare clusters keep every register within 30 um. The power-recovery stage keeps its floors (+10 ps of setup at SS, +5 ps of hold) at 909 ps.
+
+Targets
+~~~~~~~
+
+The grade holds release 1.7's targets at 909 ps: setup at SS at least +10 ps in the functional mode and at or above zero in shift; hold at or above zero at every corner in both modes; scan shift at 100 MHz; SLVT at most 28% of cells; signals no higher than M7, M8 and M9 for power only; DRC and LVS clean; the flow's timer within 3 ps of sign-off's for setup at SS and hold at FF and never more than 1 ps optimistic; utilization 53.5 to 54.5%; width 1.15 to 1.25 times the height. Its own:
+
+==========================================  ==============  ==========================================================
+figure                                      target          derivation
+==========================================  ==============  ==========================================================
+standard-cell area (``cell_area_um2``)      at most 8,331   8% above release 1.7's product (7,713.9 um2)
+                                            um2
+standard-cell power, workload at TT,        at most         10% above release 1.7's product scaled to 1.1 GHz
+1.1 GHz                                     12.33 mW        (10.190 mW x 1.1), measured as release 1.7 measured it
+==========================================  ==============  ==========================================================
+
+Both are goals of the grade's sign-off configuration, and the power target is the own power check's limit. Should three different, well-founded attempts miss a target (for the period: synthesis and the flow alone, RTL re-timing of the classes that fail routed, floorplan and clock changes), the best figure, what limits it, each attempt and the highest closing frequency with the class that sets it are listed in the README's open items and in tb/pending.
+
+Sign-off
+~~~~~~~~
+
+signoff/csi_predictor_fast.toml includes the product's locked limits unchanged, with the grade's constraints at 909 ps, its feed points and its goals. Its frozen check starts from release 1.7's product rebuilt by ``make VARIANT=fast start`` from its commit and keeps the ports, the pins, the pin order and the outline, since all four are taken from it. equiv, rtl and gatesim run on the grade's netlists. The locked bench runs on the RTL at 909 ps, and ``make VARIANT=fast release-compare`` compares release 1.7's twelve testbench runs beat by beat on both RTLs. The grade reads the product's RTL, so its mutants are the product's draw and survivors.
