@@ -11,7 +11,8 @@ DESIGN_JSON = $(if $(wildcard designs/$(NAME).json),designs/$(NAME).json,design.
 CONFIG = signoff/$(NAME).toml
 BUILD = $(if $(VARIANT),build/$(NAME),build)
 FLOW_SETTINGS = flow/settings.tcl $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
-OUTLINE = $(if $(VARIANT),flow/outline_$(VARIANT).tcl,flow/outline.tcl)
+# csi_predictor_fast takes the product's outline (release 1.5's), macro places, pins and feed points
+OUTLINE = $(if $(filter-out fast,$(VARIANT)),flow/outline_$(VARIANT).tcl,flow/outline.tcl)
 export FLOW_VARIANT = $(VARIANT)
 
 .DELETE_ON_ERROR:
@@ -28,7 +29,10 @@ BENCH_TOP := $(shell jq -r '.bench.top // empty' $(DESIGN_JSON) 2>/dev/null)
 BENCH_FILES := $(shell jq -r '.bench.files[]?' $(DESIGN_JSON) 2>/dev/null)
 PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON) 2>/dev/null)
 SIM_MODELS = sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.sv sim/fakeram7_256x256.sv
-FUNC_SDC = constraints/func.sdc
+# a configuration with a clock of its own (csi_predictor_fast) has its own functional constraints and
+# synthesis border times
+FUNC_SDC = $(if $(wildcard constraints/func_$(VARIANT).sdc),constraints/func_$(VARIANT).sdc,constraints/func.sdc)
+SYNTH_BORDERS_FILE = tools/synth_borders$(if $(filter fast,$(VARIANT)),_fast).txt
 SHIFT_SDC = constraints/shift.sdc
 SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
 
@@ -57,7 +61,7 @@ endef
 
 include tools/tools.mk
 
-$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/synth_borders.txt tools/tools.mk,$(SYNTH_VERSION)))
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_BORDERS_FILE) tools/tools.mk,$(SYNTH_VERSION)))
 $(eval $(call stamp,equiv,$(SYNTH_DIR)/reference.v $(EQUIV_NETLIST) tools/tools.mk,$(EQUIV_VERSION)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/floorplan.tcl $(OUTLINE),$(PNR_VERSION)))
 $(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb $(FLOW_SETTINGS) flow/scan_swap.tcl,$(PNR_VERSION)))
@@ -198,7 +202,7 @@ tests: units num-mac mutant-proofs release-compare ram32-wrapper gated-banks
 # and cycle by cycle, with the m words out of range taken out of their cases; the derivative against release 1.5
 release-compare:
 	$(PYTHON) tests/release_compare/compare.py --design $(DESIGN_JSON) --work $(BUILD)/release_compare \
-	  $(if $(VARIANT),--release 1.5) $(COMPARE_OPTIONS)
+	  $(if $(filter fast,$(VARIANT)),--release 1.7 --beats,$(if $(VARIANT),--release 1.5)) $(COMPARE_OPTIONS)
 
 # the derivative's state memory wrapper against the product's, access by access
 ram32-wrapper:
@@ -258,13 +262,14 @@ endef
 # the start of sign-off's frozen check, a routed layout after power recovery rebuilt from its own commit:
 # release 1.5's for the product and release 1.6's derivative for csi_predictor_ram32, the layouts that release
 # 1.7 laid out again in the same outline, macro places and pins, and release 1.7's product for
-# csi_predictor_tall, whose ports and pin order it keeps in its own outline
-START_RELEASE = $(if $(filter tall,$(VARIANT)),1.7,$(if $(VARIANT),1.6,1.5))
-START_COMMIT = $(if $(filter tall,$(VARIANT)),$(RELEASE_1_7),$(if $(VARIANT),$(RELEASE_1_6),$(RELEASE_1_5)))
-# csi_predictor_tall's start is the product's, so the rebuild's command line clears the variant, which would
-# reach it through make's flags
-START_TARGET = $(if $(filter tall,$(VARIANT)),VARIANT=,$(if $(VARIANT),VARIANT=$(VARIANT))) power
-START_BUILD = $(if $(filter tall,$(VARIANT)),build,$(BUILD))
+# csi_predictor_tall, whose ports and pin order it keeps in its own outline, and for csi_predictor_fast, whose
+# outline, pins and feed points it takes
+START_RELEASE = $(if $(filter tall fast,$(VARIANT)),1.7,$(if $(VARIANT),1.6,1.5))
+START_COMMIT = $(if $(filter tall fast,$(VARIANT)),$(RELEASE_1_7),$(if $(VARIANT),$(RELEASE_1_6),$(RELEASE_1_5)))
+# the starts of csi_predictor_tall and csi_predictor_fast are the product's, so the rebuild's command line
+# clears the variant, which would reach it through make's flags
+START_TARGET = $(if $(filter tall fast,$(VARIANT)),VARIANT=,$(if $(VARIANT),VARIANT=$(VARIANT))) power
+START_BUILD = $(if $(filter tall fast,$(VARIANT)),build,$(BUILD))
 
 start: $(START_DIR)/9_power.def
 
@@ -334,7 +339,7 @@ CLASS_THRESHOLD ?= 10
 .PHONY: timing-classes
 timing-classes:
 	@mkdir -p $(CLASS_DIR)
-	DEF=$(CLASS_DEF) SPEF=$(CLASS_SPEF) CORNER=ss CLASS_THRESHOLD=$(CLASS_THRESHOLD) CLASS_DIR=$(CLASS_DIR) \
+	FUNC_SDC=$(FUNC_SDC) DEF=$(CLASS_DEF) SPEF=$(CLASS_SPEF) CORNER=ss CLASS_THRESHOLD=$(CLASS_THRESHOLD) CLASS_DIR=$(CLASS_DIR) \
 	  $(OPENROAD) scripts/timing_classes.tcl > $(CLASS_DIR)/classes.log 2>&1; status=$$?; \
 	  grep -A30 "^class " $(CLASS_DIR)/classes.log || grep "TIMING CLASSES" $(CLASS_DIR)/classes.log; exit $$status
 

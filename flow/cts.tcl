@@ -116,6 +116,7 @@ puts "clock trunk nets with $clock_trunk_rule: $trunks"
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+repick_ports
 report_clock_figures $report_dir/5_cts_clock_before_repair.txt
 
 # timing repair
@@ -126,6 +127,7 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement
+repick_ports
 
 # reports
 report_slack_figures $report_dir/5_cts_slack.txt

@@ -56,6 +56,7 @@ set antennas [check_antennas -report_file $report_dir/7_final_antenna.txt]
 # parasitics
 extract_layout 7_final
 read_spef $result_dir/7_final.spef
+repick_ports
 
 # timing at every corner
 report_slack_figures $report_dir/7_final_slack.txt

@@ -36,6 +36,7 @@ set overflow [check_overflow $congestion_report]
 
 # repair on global routes
 estimate_parasitics -global_routing
+repick_ports
 report_clock_figures $report_dir/6_route_clock_global.txt
 global_route -start_incremental
 repair_design
@@ -48,6 +49,7 @@ global_route -end_incremental
 set overflow [check_overflow $congestion_report]
 check_placement
 estimate_parasitics -global_routing
+repick_ports
 report_slack_figures $report_dir/6_route_slack_global.txt
 
 # antennas

@@ -84,6 +84,46 @@ proc read_parasitics {pattern} {
     if {![file exists $file]} { error "no parasitics for [$scene name]: $file" }
     read_spef -corner [$scene name] $file
   }
+  repick_ports
+}
+
+# A configuration may pick the port budgets' reference register again once parasitics are read or estimated
+# (port_pick_after_parasitics), as sign-off picks it with its parasitics read: the port delays of both modes
+# are taken off and set again from the constraints' own lines against the new pick, margins included.
+if {![info exists port_pick_after_parasitics]} { set port_pick_after_parasitics 0 }
+proc reference_name {options} {
+  set at [lsearch -exact $options -reference_pin]
+  if {$at < 0} { return "none (ideal clock)" }
+  return [get_full_name [lindex $options $at+1]]
+}
+proc repick_ports {} {
+  if {!$::port_pick_after_parasitics || ![info exists ::clock_tree_built] || !$::clock_tree_built} { return }
+  foreach {mode sdc} [list shift $::shift_sdc func $::func_sdc] {
+    set file [open $sdc]
+    set lines [split [read $file] \n]
+    close $file
+    set_mode $mode
+    set before [reference_name [uplevel #0 {set outside}]]
+    set ::outside [at_mean_arrival core_clk]
+    set delays {}
+    foreach line $lines {
+      if {[regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$outside\s+-(max|min)\s+(\S+)\s+(.+)$} $line -> \
+          command side budget ports]} {
+        lappend delays $command $side $budget $ports
+      }
+    }
+    if {![llength $delays]} { error "no port delay against \$outside in $sdc" }
+    foreach {command side budget ports} $delays {
+      uplevel #0 "un$command -$side $ports"
+    }
+    foreach {command side budget ports} $delays {
+      uplevel #0 "$command {*}\$::outside -$side $budget -add_delay $ports"
+    }
+    if {$::port_budget_margin > 0 || $::port_hold_margin > 0} { tighten_ports $mode $sdc }
+    set_mode $mode
+    puts "ports of mode $mode: [expr {[llength $delays] / 4}] budgets set again, reference $before -> [reference_name $::outside]"
+  }
+  set_mode func
 }
 
 # arrival of the rising clock edge at a pin, early and late

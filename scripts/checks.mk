@@ -8,9 +8,11 @@ OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-s
 # the workload's pin activity from the last sign-off run of this configuration
 OWN_ACTIVITY = build/signoff/$(NAME)/activity/activity.tcl
 # standard cells on the workload at TT: 0.25 mW below release 1.5's 10.895 mW for the product and below
-# release 1.6's 11.033 mW for csi_predictor_ram32, and 2% above release 1.7's product (10.190 mW) for
-# csi_predictor_tall
-POWER_LIMIT_MW = $(if $(filter tall,$(VARIANT)),10.394,$(if $(VARIANT),10.783,10.645))
+# release 1.6's 11.033 mW for csi_predictor_ram32, 2% above release 1.7's product (10.190 mW) for
+# csi_predictor_tall, and 10% above release 1.7's product scaled to 1.1 GHz (12.33 mW) for csi_predictor_fast
+POWER_LIMIT_MW = $(if $(filter fast,$(VARIANT)),12.33,$(if $(filter tall,$(VARIANT)),10.394,$(if $(VARIANT),10.783,10.645)))
+# csi_predictor_fast's drop is judged with the stated macro power scaled from 900 MHz to its clock
+IR_STATED_AT_PERIOD = $(if $(filter fast,$(VARIANT)),1,0)
 # csi_predictor_tall's die is judged as height over width
 UTILIZATION_OPTIONS = $(if $(filter tall,$(VARIANT)),--portrait)
 
@@ -47,19 +49,19 @@ own-spares:
 	$(call own_check,spares,$(PYTHON) scripts/spares.py $(OWN_DEF),SPARES)
 
 own-clock-ss own-clock-tt own-clock-ff: own-clock-%:
-	$(call own_check,clock_$*,CORNER=$* DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/clock_report.tcl,CLOCK $*)
+	$(call own_check,clock_$*,CORNER=$* FUNC_SDC=$(FUNC_SDC) DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/clock_report.tcl,CLOCK $*)
 
 own-vt-share:
 	$(call own_check,vt_share,$(PYTHON) scripts/vt_share.py $(OWN_NETLIST),VT SHARE)
 
 own-acc-loop:
-	$(call own_check,acc_loop,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/acc_loop.tcl,ACC LOOP)
+	$(call own_check,acc_loop,FUNC_SDC=$(FUNC_SDC) DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) $(OPENROAD) scripts/acc_loop.tcl,ACC LOOP)
 
 own-power:
-	$(call own_check,power,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) ACTIVITY=$(OWN_ACTIVITY) POWER_LIMIT_MW=$(POWER_LIMIT_MW) $(OPENROAD) scripts/power_check.tcl,POWER CHECK)
+	$(call own_check,power,FUNC_SDC=$(FUNC_SDC) DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) ACTIVITY=$(OWN_ACTIVITY) POWER_LIMIT_MW=$(POWER_LIMIT_MW) $(OPENROAD) scripts/power_check.tcl,POWER CHECK)
 
 own-ir:
-	$(call own_check,ir,DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) ACTIVITY=$(OWN_ACTIVITY) IR_DIR=$(OWN_DIR) $(OPENROAD) scripts/ir_check.tcl,IR CHECK)
+	$(call own_check,ir,FUNC_SDC=$(FUNC_SDC) DEF=$(OWN_DEF) SPEF=$(OWN_SPEF) ACTIVITY=$(OWN_ACTIVITY) IR_DIR=$(OWN_DIR) IR_STATED_AT_PERIOD=$(IR_STATED_AT_PERIOD) $(OPENROAD) scripts/ir_check.tcl,IR CHECK)
 
 # power by group, unit and register bank from the last whole sign-off, with each cell's leakage at SS
 POWER_DIR = $(BUILD)/power
@@ -68,7 +70,7 @@ POWER_RUN ?= $(shell git rev-parse --short HEAD)
 .PHONY: power-report
 power-report:
 	@mkdir -p $(POWER_DIR)
-	@DEF=$(FINAL).def ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl LEAKAGE_TSV=$(POWER_DIR)/leakage_ss.tsv \
+	@FUNC_SDC=$(FUNC_SDC) DEF=$(FINAL).def ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl LEAKAGE_TSV=$(POWER_DIR)/leakage_ss.tsv \
 	  $(OPENROAD) scripts/leakage_ss.tcl > $(POWER_DIR)/leakage_ss.log 2>&1 \
 	  || { grep -v "STA-1212\|^\[INFO ODB" $(POWER_DIR)/leakage_ss.log | tail -n 20; exit 1; }
 	@grep "^LEAKAGE" $(POWER_DIR)/leakage_ss.log
@@ -95,7 +97,7 @@ area-report:
 	@$(PYTHON) scripts/area_report.py $(AREA_DEF) --out $(AREA_DIR)/area_report.rst > $(AREA_DIR)/area_report.log 2>&1; \
 	  status=$$?; tail -n 1 $(AREA_DIR)/area_report.log; \
 	  test $$status -eq 0 && grep -q "^AREA REPORT DONE" $(AREA_DIR)/area_report.log
-	$(call area_slack,ff,constraints/func.sdc,$(AREA_SPEF_FF))
+	$(call area_slack,ff,$(FUNC_SDC),$(AREA_SPEF_FF))
 	$(call area_slack,ff,constraints/shift.sdc,$(AREA_SPEF_FF))
-	$(call area_slack,ss,constraints/func.sdc,$(AREA_SPEF))
+	$(call area_slack,ss,$(FUNC_SDC),$(AREA_SPEF))
 	@cat $(AREA_DIR)/area_slack.txt

@@ -54,6 +54,14 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
 # macro power, Liberty and stated
+# The stated power is given at 900 MHz; with IR_STATED_AT_PERIOD=1 it is scaled to the constrained clock and
+# judged so, as for a configuration faster than 900 MHz.
+set stated_frequency 900e6
+set stated_scale 1.0
+if {[info exists ::env(IR_STATED_AT_PERIOD)]} {
+  if {$::env(IR_STATED_AT_PERIOD) ni {0 1}} { check_fail "IR_STATED_AT_PERIOD is $::env(IR_STATED_AT_PERIOD), not 0 or 1" }
+  if {$::env(IR_STATED_AT_PERIOD)} { set stated_scale [expr {1.0 / ($stated_frequency * $period)}] }
+}
 set scene [sta::cmd_scene]
 set total_w [lindex [sta::design_power $scene] 3]
 set stated_w 0.0
@@ -64,7 +72,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $macro_extra_mw $master]} { check_fail "no stated power for $master ([$inst getName])" }
   set sta_inst [sta::find_instance [$inst getName]]
   if {[$sta_inst liberty_cell] eq "NULL"} { check_fail "no Liberty cell for $master" }
-  set extra_w [expr {1e-3 * [dict get $macro_extra_mw $master]}]
+  set extra_w [expr {1e-3 * $stated_scale * [dict get $macro_extra_mw $master]}]
   set own_w [lindex [sta::instance_power $sta_inst $scene] 3]
   set_pdnsim_inst_power -inst [$inst getName] -corner $corner -power [expr {$own_w + $extra_w}]
   set stated_w [expr {$stated_w + $extra_w}]
@@ -74,9 +82,13 @@ foreach master [dict keys $macro_extra_mw] {
   if {![dict exists $macro_count $master]} { check_fail "stated power for $master, which the layout does not hold" }
 }
 set grid_w [expr {$total_w + $stated_w}]
-puts [format "grid load: %.3f mW at %s %.2f V (%.3f mW of it stated for %d macros, given at 900 MHz), %.2f mA" \
+puts [format "grid load: %.3f mW at %s %.2f V (%.3f mW of it stated for %d macros, given at 900 MHz, x%.3f), %.2f mA" \
   [expr {1e3 * $grid_w}] [string toupper $corner] $supply [expr {1e3 * $stated_w}] \
-  [tcl::mathop::+ {*}[dict values $macro_count]] [expr {1e3 * $grid_w / $supply}]]
+  [tcl::mathop::+ {*}[dict values $macro_count]] $stated_scale [expr {1e3 * $grid_w / $supply}]]
+if {$stated_scale != 1.0} {
+  puts [join [lmap master [dict keys $macro_extra_mw] { format "stated power of %s scaled to %.2f mW" $master \
+    [expr {$stated_scale * [dict get $macro_extra_mw $master]}] }] \n]
+}
 
 # feed points
 # Every line of the file must be read. A point must lie on a wire of its net on its layer, because
@@ -165,12 +177,13 @@ foreach rail $rails {
   puts [format "%-5s %9.3f %9.2f %11d %8d  %s" $rail $percent $millivolts $points $nodes $worst]
 }
 
-# The stated macro power is given at 900 MHz. At the constrained period the block's current would grow by
-# the stated part's share, so the drop is scaled by the same ratio as an estimate; it is not judged.
-set stated_frequency 900e6
-set scale [expr {($grid_w + $stated_w * (1.0 / ($stated_frequency * $period) - 1.0)) / $grid_w}]
-puts [format "estimate with the stated power scaled to %.3f ns: current x%.3f, %s" [expr {1e9 * $period}] $scale \
-  [join [lmap rail $rails { format "%s %.2f%%" $rail [expr {$scale * [lindex [dict get $results $rail] 0]}] }] {, }]]
+# At the constrained period the block's current would grow by the stated part's share, so where the stated
+# power is judged at 900 MHz the drop is scaled by the same ratio as an estimate; it is not judged.
+if {$stated_scale == 1.0} {
+  set scale [expr {($grid_w + $stated_w * (1.0 / ($stated_frequency * $period) - 1.0)) / $grid_w}]
+  puts [format "estimate with the stated power scaled to %.3f ns: current x%.3f, %s" [expr {1e9 * $period}] $scale \
+    [join [lmap rail $rails { format "%s %.2f%%" $rail [expr {$scale * [lindex [dict get $results $rail] 0]}] }] {, }]]
+}
 
 set over {}
 foreach rail $rails {
