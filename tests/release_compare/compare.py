@@ -3,6 +3,7 @@
 import argparse
 import io
 import json
+import re
 import shlex
 import shutil
 import subprocess
@@ -12,18 +13,23 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 # release name, commit, whether its RTL knows the restart word (field code 4), and whether it clamps m
-RELEASES = {"1.5": ("5df49c60a8b64a229861087168c225a140f0db6f", True, True),
+RELEASES = {"1.7": ("ebd52772c9e8eb5063de2bb0b8130d8b2b74b04e", True, True),
+            "1.5": ("5df49c60a8b64a229861087168c225a140f0db6f", True, True),
             "1.4": ("0d553d1f0dffeee3a3c9a9bdb9a8e57fa5cf1e59", True, True),
             "1.3": ("9f0152145205b7a3313ce46dacebad050a09f281", True, True),
             "1.2": ("1466a5976b6b82bc97ef99fda84e5ed75457324f", True, True),
             "1.1": ("ce61fcd59b019a881b4aec378342e3de75920c68", True, False),
             "1.0": ("22adb55fd3c849101991f8c4d3e14518986ea7d2", False, False)}
+# release 1.7 is the partner of csi_predictor_fast and runs only when named
+DEFAULT_RELEASES = ["1.5", "1.4", "1.3", "1.2", "1.1", "1.0"]
 TRACE = ROOT / "tests" / "release_compare" / "stream_trace.sv"
 CLOCK_GATE_MODEL = "sim/ICGx1_ASAP7_75t_L.sv"
 SIM_MODELS = [CLOCK_GATE_MODEL, "sim/fakeram7_256x32.sv", "sim/fakeram7_256x256.sv"]
 M_FIELD = 1
 M_RANGE = range(3, 8)
 RESTART_FIELD = 4
+TRACE_LINE = re.compile(r"(\d+) ([01]) [01xz] ([01xz]) [0-9a-fxz] [0-9a-fxz]{2} [0-9a-fxz]{8} ([01xz]) ([01xz]) "
+                        r"([0-9a-fxz]{8} [0-9a-fxz]{2} [0-9a-fxz])", re.IGNORECASE)
 
 # compiles and runs a testbench; the make include passes the team's simulator instead
 VERILATOR = ("sh -c 'verilator --binary --timing --assert -Wno-fatal -O2 -j 4 --top-module {top} -f {files} "
@@ -105,6 +111,105 @@ def beats(trace):
     return [line.split()[9:] for line in trace if line.split()[7:9] == ["1", "1"]]
 
 
+def corrupt(trace, number):
+    """flips bit 0 of out_data in output beat NUMBER (from 1) and returns its cycle, or None"""
+    seen = 0
+    for index, line in enumerate(trace):
+        fields = line.split()
+        if fields[7:9] == ["1", "1"]:
+            seen += 1
+            if seen == number:
+                fields[9] = fields[9][:-1] + f"{int(fields[9][-1], 16) ^ 1:x}"
+                trace[index] = " ".join(fields)
+                return index
+    return None
+
+
+def parse_trace(trace, name):
+    """(core_rst_n, in_ready, out_valid, out_ready, beat) at every cycle"""
+    cycles = []
+    for number, line in enumerate(trace):
+        match = TRACE_LINE.fullmatch(line)
+        if not match or int(match[1]) != number:
+            raise ValueError(f"line {number + 1} of the {name} RTL's trace not read ({line!r})")
+        cycles.append(match.groups()[1:])
+    if not cycles or cycles[0][0] != "0":
+        raise ValueError(f"the {name} RTL's trace does not start in reset")
+    return cycles
+
+
+def segments(cycles):
+    """output beats between resets, each as (cycles since the reset ended, out_data out_link out_horizon)"""
+    found = [[]]
+    released = len(cycles)
+    for index in range(1, len(cycles)):
+        reset, _, valid, ready, beat = cycles[index]
+        previous = cycles[index - 1][0]
+
+        # the first edge that samples a reset can still take a beat, which belongs to the segment before
+        if valid == "1" and ready == "1":
+            found[-1].append((index - released, beat))
+        if reset == "0" and previous == "1":
+            found.append([])
+        elif reset == "1" and previous == "0":
+            released = index
+    return found
+
+
+def first_difference(old, new):
+    return next((n for n, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
+
+
+def compare_beats(old, new):
+    """problems, beat counts, and latency and in_ready figures of two parsed traces"""
+    problems = []
+    old_segments, new_segments = segments(old), segments(new)
+    if len(old_segments) != len(new_segments):
+        problems.append(f"{len(old_segments) - 1} resets after the first on the release RTL, "
+                        f"{len(new_segments) - 1} on the current RTL")
+
+    # the current RTL may let fewer beats leave before the first mid-traffic reset
+    pairs = list(zip(old_segments, new_segments))
+    for number, (old_beats, new_beats) in enumerate(pairs, 1):
+        old_values = [beat for _, beat in old_beats]
+        new_values = [beat for _, beat in new_beats]
+        first = first_difference(old_values, new_values)
+        if number == 1 and len(pairs) > 1:
+            if first < len(new_values):
+                problems.append(f"segment 1: the current RTL's {len(new_values)} beats are no prefix of the "
+                                f"release's {len(old_values)} (from beat {first + 1})")
+        elif first < max(len(old_values), len(new_values)):
+            problems.append(f"segment {number}: beats differ from beat {first + 1} "
+                            f"({len(old_values)} and {len(new_values)} beats)")
+
+    if len(pairs) == 1:
+        result = f"{len(old_segments[0])} and {len(new_segments[0])} output beats"
+    else:
+        counts = ", ".join(f"{len(a)} and {len(b)}" for a, b in pairs)
+        result = f"output beats by segment {counts}"
+
+    # latency and in_ready figures
+    firsts = [f"{b[0][0] - a[0][0]:+d}" if a and b else "none" for a, b in pairs]
+    if len(firsts) == 1:
+        firsts = f"{firsts[0]} after the reset"
+    elif len(set(firsts)) == 1:
+        firsts = f"{firsts[0]} after each of the {len(firsts)} resets"
+    else:
+        firsts = f"{', '.join(firsts)} after the {len(firsts)} resets"
+    delays = [b[0] - a[0] for old_beats, new_beats in pairs for a, b in zip(old_beats, new_beats)]
+    if delays:
+        spread = (f"{len(delays)} matched beats {min(delays):+d} to {max(delays):+d} cycles, "
+                  f"mean {sum(delays) / len(delays):+.2f}")
+    else:
+        spread = "no matched beats"
+    differing = sum(a[1] != b[1] for a, b in zip(old, new))
+    old_high = sum(cycle[1] == "1" for cycle in old)
+    new_high = sum(cycle[1] == "1" for cycle in new)
+    figures = (f"latency: first beat {firsts}, {spread}; in_ready differs in {differing} cycles, "
+               f"high in {old_high} and {new_high} ({len(old)} and {len(new)} cycles)")
+    return problems, result, figures
+
+
 def current_sources(path):
     """the RTL files and simulation models that a design description names, relative to the tree's top"""
     try:
@@ -176,13 +281,27 @@ def compare_release(release, current, args):
             continue
 
         old_trace, new_trace = traces["release"], traces["current"]
+        corrupted = ""
+        if args.corrupt_beat:
+            cycle = corrupt(new_trace, args.corrupt_beat)
+            corrupted = (f", beat {args.corrupt_beat} of the current RTL corrupted at cycle {cycle}" if cycle is not None
+                         else f", fewer than {args.corrupt_beat} beats so none corrupted")
         taken = words_taken(old_trace)
         m_taken = sum(m_out_of_range(field, value) for field, value in taken)
         restarts = sum(field == RESTART_FIELD for field, _ in taken)
         if m_taken and not (args.unfiltered or clamps):
             problems.append(f"{m_taken} m words out of range taken at the input")
         equal_beats = beats(old_trace) == beats(new_trace)
-        if old_trace == new_trace:
+        figures = ""
+        if args.beats:
+            try:
+                found, result, figures = compare_beats(parse_trace(old_trace, "release"),
+                                                       parse_trace(new_trace, "current"))
+                problems += found
+            except ValueError as error:
+                result = str(error)
+                problems.append(result)
+        elif old_trace == new_trace:
             result = f"{len(old_trace)} cycles equal at every port, {len(beats(old_trace))} output beats"
         elif restarts and not knows_restart and equal_beats:
             result = (f"{restarts} restart words, which release {release} drops, so only the "
@@ -195,11 +314,14 @@ def compare_release(release, current, args):
             problems.append(result)
         if m_taken and (args.unfiltered or clamps):
             result += f", {m_taken} m words out of range taken"
+        what += corrupted
         if problems:
             print(f"FAIL  {what}; " + "; ".join(problems))
             failures += 1
         else:
             print(f"same  {what}; {result}")
+        if figures:
+            print(f"      {figures}")
     return failures, len(runs)
 
 
@@ -208,12 +330,18 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "release_compare")
     parser.add_argument("--simulator", default=VERILATOR,
                         help="command that compiles and runs a testbench, with {files} and {top} in it")
-    parser.add_argument("--release", nargs="+", choices=RELEASES, default=list(RELEASES))
+    parser.add_argument("--release", nargs="+", choices=RELEASES, default=DEFAULT_RELEASES)
     parser.add_argument("--design", default="design.json",
                         help="design description of the current RTL, relative to the top of the tree")
     parser.add_argument("--unfiltered", action="store_true",
                         help="give both RTLs the release's cases as they are, m words out of range included")
+    parser.add_argument("--beats", action="store_true",
+                        help="compare output beats between resets instead of every port at every cycle")
+    parser.add_argument("--corrupt-beat", type=int, metavar="N",
+                        help="self-test: flip bit 0 of out_data in output beat N (from 1) of the current RTL's trace")
     args = parser.parse_args()
+    if args.corrupt_beat is not None and args.corrupt_beat < 1:
+        parser.error("--corrupt-beat counts beats from 1")
 
     try:
         current = current_sources(ROOT / args.design)
