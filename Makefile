@@ -6,6 +6,7 @@ PYTHON = python3
 # outline; each has its own sign-off configuration, flow settings and build folder, and a derivative with RTL
 # of its own its own design description
 VARIANT ?=
+comma := ,
 NAME = $(TOP)$(if $(VARIANT),_$(VARIANT))
 DESIGN_JSON = $(if $(wildcard designs/$(NAME).json),designs/$(NAME).json,design.json)
 CONFIG = signoff/$(NAME).toml
@@ -230,19 +231,33 @@ lint: lint-rules
 	verilator --lint-only -Wall --top-module $(TOP) $(RTL_FILES) $(SIM_MODELS)
 
 # continuous integration
-ci: lint tests
+# The configurations' legs run side by side, each tool at its pinned thread count, and each leg's output is
+# printed once it ends. A check of the RTL runs once for each RTL: a configuration that reads the product's
+# RTL files runs no lint, bench or comparison of its own but the one its configuration is defined by.
+CI_LEGS = ci-product ci-ram32 ci-tall ci-fast
+.PHONY: ci $(CI_LEGS)
+ci:
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory -j4 -Otarget $(CI_LEGS); status=$$?; \
+	echo "make ci: $$(( $$(date +%s) - begin )) s, status $$status"; exit $$status
+
+ci-product: lint tests
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place equiv
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
-	$(MAKE) VARIANT=ram32 ci-derivative
-	$(MAKE) VARIANT=tall ci-derivative
 
-# a derivative's lint, its function against release 1.5, and its floorplan and placement
+ci-ram32 ci-tall ci-fast: ci-%:
+	$(MAKE) VARIANT=$* ci-derivative
+
+# a derivative's lint and function where its RTL is its own, the grade's beat comparison with release 1.7 and
+# its equivalence, and every derivative's floorplan and placement
+PRODUCT_RTL := $(shell jq -r '.files[]' design.json 2>/dev/null)
+OWN_RTL = $(filter-out $(PRODUCT_RTL),$(RTL_FILES))
 .PHONY: ci-derivative
-ci-derivative: lint release-compare
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/ci_function_$(VARIANT)
-	$(MAKE) place
+ci-derivative: $(if $(OWN_RTL),lint) $(if $(OWN_RTL)$(filter fast,$(VARIANT)),release-compare)
+	signoff run $(CONFIG) --only lock,design$(if $(OWN_RTL),$(comma)bench) --out build/signoff/ci_function_$(VARIANT)
+	$(MAKE) place $(if $(filter fast,$(VARIANT)),equiv)
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/4_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.def
 

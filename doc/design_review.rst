@@ -57,6 +57,31 @@ The plan was reviewed against the requirements before design work, by reading al
      - low
      - The comment states that the setting is twice the planned 50,000 cells; the value is unchanged.
      - Sign-off's size check (47,898 cells of 100,000).
+   * - R10
+     - Release 1.5's outline keeps utilization in the band of 53.5 to 54.5% only for 7,602 to 7,876 um2 of standard cells and release 1.0's only for 8,136 to 8,419 um2, so a speed grade's outline chosen from the unchanged RTL's area lands outside the band once a MAC stage adds about 1,000 registers (about 375 um2), while the +8% area goal still reads as met.
+     - high
+     - The grade's outline is chosen at its RTL freeze from an expected area that counts every register the re-timing adds, and a released outline is taken only where that area puts utilization in the band (the specification's speed grade section, Outline).
+     - The own utilization check on the grade's final layout, and the expected area against the measured one in the release record.
+   * - R11
+     - The schedule package, the synthesis border times and the flow's port-reference code are read by every configuration, so re-timing the grade through them changes the other configurations' netlists, their released layouts cannot be rebuilt, and the product's mutant draw, named by number in its pending row and proofs, is drawn again.
+     - high
+     - The grade's changed units, schedule package and border times are files of its own, named only by its design description and settings; a flow change for the grade sits behind a setting that is off for the others (``port_pick_after_parasitics``).
+     - The product, ``csi_predictor_ram32`` and ``csi_predictor_tall`` rebuilt at release 1.9's commit, with their final DEFs compared byte for byte with their releases'.
+   * - R12
+     - In the runs with a mid-traffic reset the bench times the reset from the design's own ``in_ready``, and the reset drops the queue, the links in flight and the output buffer, so with a longer output latency fewer of the first segment's beats leave before the reset and the streams differ in length although both designs are right.
+     - medium
+     - The beat comparison demands every beat equal in the runs without a mid-traffic reset; in the reset runs the first segment's beats must be a prefix of release 1.7's and the later segments' equal in full, with both counts given.
+     - ``make VARIANT=fast release-compare`` (the beat mode of the release comparison), seen failing on a changed beat (``--corrupt-beat``).
+   * - R13
+     - ``make ci`` ran its legs one after another and took 1,198 s with three configurations; the grade's own synthesis, equivalence, coverage and mutants would add about 300 to 470 s, about 25 to 28 minutes against the 20-minute aim.
+     - medium
+     - The configurations' legs run side by side at a pinned thread count, and a check of the RTL runs once for each RTL, so a configuration that reads the product's RTL runs no lint, bench or coverage of its own.
+     - ``make ci`` in a fresh clone with an empty home folder, its time in the README.
+   * - R14
+     - Placement repairs no setup, and release 1.3's layout timed at 1,000 ps failed 12 classes by 26 to 94 ps that synthesis and the flow's repair then closed, so classes judged at placement or after the tree would be re-timed in the RTL where the flow alone closes them, at about 375 um2 a MAC stage.
+     - high
+     - A class is re-timed in the RTL only when it stays below +10 ps on the first attempt's routed layout before power recovery, with the flow's repair run; placement and post-tree figures are given for information.
+     - The timing classes of attempt 1's routed layout in the specification (run r19-2: every class above +10 ps, the worst +24.3 ps, where placement read -191.1 ps), so no RTL commit was made.
    * - S1
      - On a constant channel at m = 3 the diagonal entries are always P's largest, so a floor relative to the largest entry never acts, and stopping the 1/lambda scale at the largest exponent lets the good direction shrink while the others stay.
      - high
