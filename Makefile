@@ -12,8 +12,7 @@ DESIGN_JSON = $(if $(wildcard designs/$(NAME).json),designs/$(NAME).json,design.
 CONFIG = signoff/$(NAME).toml
 BUILD = $(if $(VARIANT),build/$(NAME),build)
 FLOW_SETTINGS = flow/settings.tcl $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
-# csi_predictor_fast takes the product's outline (release 1.5's), macro places, pins and feed points
-OUTLINE = $(if $(filter-out fast,$(VARIANT)),flow/outline_$(VARIANT).tcl,flow/outline.tcl)
+OUTLINE = $(if $(VARIANT),flow/outline_$(VARIANT).tcl,flow/outline.tcl)
 export FLOW_VARIANT = $(VARIANT)
 
 .DELETE_ON_ERROR:
@@ -317,8 +316,10 @@ outline-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 # csi_predictor_tall's is derived from the product's for the same cells in a die 1.2 times as tall as wide, with
 # its arrangement's macros and each long edge's pins centred on the unit that takes them (decoder and output
 # buffer, at their cells' centre in the chosen arrangement's placement).
-OUTLINE_CELL_AREA = $(if $(filter ram32,$(VARIANT)),7800,7740)
-OUTLINE_MACROS = $(if $(VARIANT),flow/macros_$(VARIANT).tcl)
+# csi_predictor_fast's is derived alike for the 7,900 um2 that its first whole layout in release 1.5's outline
+# reached (run r19-3), where it filled that core to 54.59%.
+OUTLINE_CELL_AREA = $(if $(filter ram32,$(VARIANT)),7800,$(if $(filter fast,$(VARIANT)),7900,7740))
+OUTLINE_MACROS = $(if $(filter ram32 tall,$(VARIANT)),flow/macros_$(VARIANT).tcl)
 # The west pins are centred on the decoder's cells in the east column's placement (run r18-2, runs/runs.rst).
 # The east pins stand at 0.192 um, the product's least gap between them, centred on the 13.248 um of the east
 # edge below the state macros, since the output buffer's centre (y 15.3 um in run r18-2) lies level with the

@@ -1020,7 +1020,9 @@ No class stays below +10 ps on attempt 1's routed layout, so no class is re-time
 Outline
 ~~~~~~~
 
-With no register added, the expected area follows attempt 1. Its 8,002.7 um2 of standard cells without taps before power recovery, less the 2.17% that release 1.7's power-recovery stage took from the product's layout (7,885.3 to 7,713.9 um2), gives 7,829 um2 after recovery. In release 1.5's outline, which release 1.7's product fills (core 178.902 by 153.360 um, 86.4 um2 of taps, 6,990.5 um2 of macros), that is 54.33% utilization, inside the band of 53.5 to 54.5% (the outline holds 7,602 to 7,876 um2). Release 1.0's outline would need 8,136 um2 or more. The grade therefore takes release 1.5's outline as release 1.7's product has it, with its macro places, pins and feed points (flow/outline.tcl): every port keeps its edge, layer, pin shape and place, and clock and reset stay at the lower-left corner.
+With no register added, the expected area follows attempt 1. Its 8,002.7 um2 of standard cells without taps before power recovery, less the 2.17% that release 1.7's power-recovery stage took from the product's layout (7,885.3 to 7,713.9 um2), gives 7,829 um2 after recovery. In release 1.5's outline, which release 1.7's product fills (core 178.902 by 153.360 um, 86.4 um2 of taps, 6,990.5 um2 of macros), that is 54.33% utilization, inside the band of 53.5 to 54.5% (the outline holds 7,602 to 7,876 um2), so the grade's first whole layout took that outline with its macro places, pins and feed points (run r19-3). Its standard cells came to 7,900.6 um2, 71 um2 over the estimate: before power recovery they were 8,078.3 um2 against the trial's 8,002.7 in the larger core, and the recovery stage took 2.2%, as expected. That filled the core to 54.59%, over the band.
+
+The grade's outline is therefore derived as the product's was, from release 1.0's outline for 54% utilization, with the measured 7,900 um2 as the expected area (``make outline VARIANT=fast``, flow/outline_fast.tcl). The core keeps the product's height of 153.360 um (568 rows, 71 groups) and widens by 1.944 um to 180.846 um (27,734.5 um2 with 85.6 um2 of taps), and the die is 185.166 by 157.680 um (29,197.0 um2, within the goal of 29,917 um2), 1.174 times as wide as it is tall. The macros keep the product's places. Every port keeps its edge, layer, pin shape and order along its edge: the west pins keep the product's places, the east pins move out with the east edge, the south pins are scaled along the longer edge (by at most 1.1% of their places), and clock and reset stay at the lower-left corner. The feed points follow the grid of the new outline.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1030,7 +1032,7 @@ Sign-off picks the budgets' reference register with its parasitics read; the pro
 Power grid, clock, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power grid is the product's, built for 3% drop with the rail check on, and its feed points are the grade's own committed copy (signoff/feeds_fast.toml), which the grid stage must rebuild. Sign-off's ir check judges the drop at the stated macro power (4.0 and 1.5 mW, given at 900 MHz); the own drop check judges it with that power scaled to 1.1 GHz (4.89 and 1.83 mW). Both must stay at or below 3%. The clock tree keeps insertion at most 350 ps and skew at most 80 ps at every corner, with the port registers within 30 ps of the mean arrival; the eight scan chains stay within 5% of each other, and the 24 spare clusters keep every register within 30 um. The power-recovery stage keeps its floors (+10 ps of setup at SS, +5 ps of hold) at 909 ps.
+The power grid is built as the product's, for 3% drop with the rail check on, and its feed points are the grade's own (signoff/feeds_fast.toml, which the grid stage must rebuild). Sign-off's ir check judges the drop at the stated macro power (4.0 and 1.5 mW, given at 900 MHz); the own drop check judges it with that power scaled to 1.1 GHz (4.89 and 1.83 mW). Both must stay at or below 3%. The clock tree keeps insertion at most 350 ps and skew at most 80 ps at every corner, with the port registers within 30 ps of the mean arrival; the eight scan chains stay within 5% of each other, and the 24 spare clusters keep every register within 30 um. The power-recovery stage keeps its floors (+10 ps of setup at SS, +5 ps of hold) at 909 ps.
 
 Targets
 ~~~~~~~
@@ -1051,4 +1053,4 @@ Both are goals of the grade's sign-off configuration, and the power target is th
 Sign-off
 ~~~~~~~~
 
-signoff/csi_predictor_fast.toml includes the product's locked limits unchanged, with the grade's constraints at 909 ps, its feed points and its goals. Its frozen check starts from release 1.7's product rebuilt by ``make VARIANT=fast start`` from its commit and keeps the ports, the pins, the pin order and the outline, since all four are taken from it. equiv, rtl and gatesim run on the grade's netlists. The locked bench runs on the RTL at 909 ps, and ``make VARIANT=fast release-compare`` compares release 1.7's twelve testbench runs beat by beat on both RTLs. The grade reads the product's RTL, so its mutants are the product's draw and survivors.
+signoff/csi_predictor_fast.toml includes the product's locked limits unchanged, with the grade's constraints at 909 ps, its feed points and its goals. Its frozen check starts from release 1.7's product rebuilt by ``make VARIANT=fast start`` from its commit and keeps the ports and the pin order, which the top level's buses follow; the east and south pins' places and the outline change with the wider core. equiv, rtl and gatesim run on the grade's netlists. The locked bench runs on the RTL at 909 ps, and ``make VARIANT=fast release-compare`` compares release 1.7's twelve testbench runs beat by beat on both RTLs. The grade reads the product's RTL, so its mutants are the product's draw and survivors.

@@ -1,6 +1,7 @@
 # csi_predictor_fast: the 1.1 GHz speed grade (909 ps) of release 1.7's product, with its own functional
-# constraints and synthesis border times; the outline, macro places, pins and feed points are the product's
-# a trial outline, for the first attempt's layout in a build folder of its own
+# constraints, synthesis border times and outline (make outline VARIANT=fast); everything else is the product's
+set outline_file [file dirname [info script]]/outline_fast.tcl
+# a trial outline, for a trial layout in a build folder of its own
 if {[info exists ::env(OUTLINE_FILE)]} { set outline_file $::env(OUTLINE_FILE) }
 
 # timing

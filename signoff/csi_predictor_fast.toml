@@ -29,11 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# release 1.7's product synthesized again at 909 ps and laid out again in its outline, macro places, pins and feed points
+# release 1.7's product synthesized again at 909 ps and laid out again in a core 1.944 um wider
 [frozen]
 start = "build/csi_predictor_fast/start/9_power.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.7's product RTL synthesized again at 909 ps and placed and routed again in release 1.7's outline with its macro places, pins and feed points: the ports keep their names and directions, since the grade fills the same interface, and every pin shape, each edge's pin order and the die and core stay, since the outline is taken with them; cells and wires change by design"
+keep = ["ports", "pin_order"]
+reason = "release 1.7's product RTL synthesized again at 909 ps and placed and routed again in an outline derived as the product's for the grade's larger standard-cell area: the ports keep their names and directions, since the grade fills the same interface, and each edge keeps its pin order, which the top level's buses follow; the core keeps its height and widens by 1.944 um, so the east pins and the die and core move by design, and the south pins are scaled along the longer edge"
 
 # the feed points come from the grid of the outline, and the power grid stage must write the same ones
 [[rebuilt]]
