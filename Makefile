@@ -319,7 +319,7 @@ outline-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 # csi_predictor_fast's is derived alike for the 7,900 um2 that its first whole layout in release 1.5's outline
 # reached (run r19-3), where it filled that core to 54.59%.
 OUTLINE_CELL_AREA = $(if $(filter ram32,$(VARIANT)),7800,$(if $(filter fast,$(VARIANT)),7900,7740))
-OUTLINE_MACROS = $(if $(filter ram32 tall,$(VARIANT)),flow/macros_$(VARIANT).tcl)
+OUTLINE_MACROS = $(if $(VARIANT),flow/macros_$(VARIANT).tcl)
 # The west pins are centred on the decoder's cells in the east column's placement (run r18-2, runs/runs.rst).
 # The east pins stand at 0.192 um, the product's least gap between them, centred on the 13.248 um of the east
 # edge below the state macros, since the output buffer's centre (y 15.3 um in run r18-2) lies level with the
@@ -328,7 +328,8 @@ TALL_WEST_CENTRE = 79.4
 TALL_EAST_CENTRE = 8.784
 OUTLINE_SOURCE = $(if $(filter tall,$(VARIANT)),flow/outline.tcl,flow/outline_release_1_0.tcl)
 OUTLINE_OPTIONS = $(if $(filter tall,$(VARIANT)),--portrait 1.2 --centre west=$(TALL_WEST_CENTRE) \
-  --centre east=$(TALL_EAST_CENTRE) --pitch east=0.192 --source "release 1.7's product outline")
+  --centre east=$(TALL_EAST_CENTRE) --pitch east=0.192 --source "release 1.7's product outline") \
+  $(if $(filter fast,$(VARIANT)),--move u_state.u_state_lo.u_macro)
 outline: $(OUTLINE_SOURCE) scripts/derive_outline.py $(OUTLINE_MACROS)
 	$(PYTHON) scripts/derive_outline.py $(OUTLINE_SOURCE) --cell-area $(OUTLINE_CELL_AREA) \
 	  $(if $(OUTLINE_MACROS),--macros $(OUTLINE_MACROS)) $(OUTLINE_OPTIONS) --out $(OUTLINE)

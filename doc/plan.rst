@@ -1022,7 +1022,9 @@ Outline
 
 With no register added, the expected area follows attempt 1. Its 8,002.7 um2 of standard cells without taps before power recovery, less the 2.17% that release 1.7's power-recovery stage took from the product's layout (7,885.3 to 7,713.9 um2), gives 7,829 um2 after recovery. In release 1.5's outline, which release 1.7's product fills (core 178.902 by 153.360 um, 86.4 um2 of taps, 6,990.5 um2 of macros), that is 54.33% utilization, inside the band of 53.5 to 54.5% (the outline holds 7,602 to 7,876 um2), so the grade's first whole layout took that outline with its macro places, pins and feed points (run r19-3). Its standard cells came to 7,900.6 um2, 71 um2 over the estimate: before power recovery they were 8,078.3 um2 against the trial's 8,002.7 in the larger core, and the recovery stage took 2.2%, as expected. That filled the core to 54.59%, over the band.
 
-The grade's outline is therefore derived as the product's was, from release 1.0's outline for 54% utilization, with the measured 7,900 um2 as the expected area (``make outline VARIANT=fast``, flow/outline_fast.tcl). The core keeps the product's height of 153.360 um (568 rows, 71 groups) and widens by 1.944 um to 180.846 um (27,734.5 um2 with 85.6 um2 of taps), and the die is 185.166 by 157.680 um (29,197.0 um2, within the goal of 29,917 um2), 1.174 times as wide as it is tall. The macros keep the product's places. Every port keeps its edge, layer, pin shape and order along its edge: the west pins keep the product's places, the east pins move out with the east edge, the south pins are scaled along the longer edge (by at most 1.1% of their places), and clock and reset stay at the lower-left corner. The feed points follow the grid of the new outline.
+The grade's outline is therefore derived as the product's was, from release 1.0's outline for 54% utilization, with the measured 7,900 um2 as the expected area (``make outline VARIANT=fast``, flow/outline_fast.tcl). The core keeps the product's height of 153.360 um (568 rows, 71 groups) and widens by 1.944 um to 180.846 um (27,734.5 um2 with 85.6 um2 of taps), and the die is 185.166 by 157.680 um (29,197.0 um2, within the goal of 29,917 um2), 1.174 times as wide as it is tall. Every port keeps its edge, layer, pin shape and order along its edge: the west pins keep the product's places, the east pins move out with the east edge, the south pins are scaled along the longer edge (by at most 1.1% of their places), and clock and reset stay at the lower-left corner. The feed points follow the grid of the new outline.
+
+With every macro at the product's place (run r19-4), the extra width lay east of the low word's state macro. The state pipeline sits on both sides of that macro, whose pins face west into the channel between the two state macros, and the placer put 7,846 of its cells east of the macro (the product 6,575) and fewer in the channel. The global route after the tree then ended with three M6 edges one track over at the macro's west face (106% of what detailed routing can fill, 2.2% of the die above 100%, against the product's 104% and 0.5%), and the flow stopped before detailed routing. The low word's state macro therefore moves 1.922 um east (flow/macros_fast.tcl, to x 110.052 um, the place on the 0.108 um grid nearest to the added width), so that the channel widens to 37.9 um and the east side keeps the product's 39.7 um; the other macros keep the product's places.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -324,7 +324,7 @@ def read_arrangement(path):
     return macros
 
 
-def check_arrangement(present, outline, sizes, reshaped=False):
+def check_arrangement(present, outline, sizes, reshaped=False, moved=()):
     # every macro inside the core, on the M4 pin grid and the M4 access grid, none overlapping another,
     # and the macros that the present outline holds too at their place below the north edge
     problems = []
@@ -348,14 +348,14 @@ def check_arrangement(present, outline, sizes, reshaped=False):
             if x0 < box[2] and box[0] < x1 and y0 < box[3] and box[1] < y1:
                 problems.append(f"macros {name} and {macro['name']} overlap")
         boxes.append((macro["name"], (x0, y0, x1, y1)))
-        old = None if reshaped else old_macros.get(macro["name"])
+        old = None if reshaped or macro["name"] in moved else old_macros.get(macro["name"])
         if old and ((old["master"], old["x"], old["orient"]) != (macro["master"], macro["x"], macro["orient"])
                     or core[3] - macro["y"] != old_core[3] - old["y"]):
             problems.append(f"macro {macro['name']} left its place below the north edge")
     return problems
 
 
-def check(present, outline, sizes, tracks, margin, arrangement=None, portrait=None):
+def check(present, outline, sizes, tracks, margin, arrangement=None, portrait=None, moved=()):
     problems = []
     die, core = outline["die"], outline["core"]
     old_die, old_core = present["die"], present["core"]
@@ -383,12 +383,12 @@ def check(present, outline, sizes, tracks, margin, arrangement=None, portrait=No
         problems.append("the macros differ from the " + ("arrangement's" if arrangement is not None else
                                                           "present outline's"))
     if arrangement is not None:
-        problems += check_arrangement(present, outline, sizes, portrait is not None)
+        problems += check_arrangement(present, outline, sizes, portrait is not None, moved)
     shrink = (old_core[2] - old_core[0]) - (core[2] - core[0])
     # in an outline of another shape the arrangement alone places the macros
     for old in present["macros"] if portrait is None else []:
         new = new_macros.get(old["name"])
-        if not new:
+        if not new or old["name"] in moved:
             continue
         if (new["master"], new["x"], new["orient"]) != (old["master"], old["x"], old["orient"]):
             problems.append(f"macro {old['name']} changed master, x or orientation")
@@ -451,6 +451,9 @@ def main():
     parser.add_argument("--source", default="release 1.0's outline", help="words naming the present outline")
     parser.add_argument("--macros", metavar="ARRANGEMENT", help="place the macros as this file's outline_macros "
                                                                    "list does, in place of the present ones")
+    parser.add_argument("--move", action="append", default=[], metavar="MACRO",
+                        help="a macro that the arrangement moves from its present place on purpose; the others "
+                             "must keep theirs")
     parser.add_argument("--check", metavar="OUTLINE", help="only check an outline file against the present one")
     parser.add_argument("--portrait", type=float, metavar="RATIO",
                         help="another shape: the die's height over its width, within "
@@ -465,6 +468,8 @@ def main():
         parser.error(f"--portrait {args.portrait} lies outside {PORTRAIT_RANGE[0]} to {PORTRAIT_RANGE[1]}")
     if args.portrait is not None and not args.macros:
         parser.error("--portrait needs --macros, the arrangement of the new shape")
+    if args.move and not args.macros:
+        parser.error("--move needs --macros, the arrangement that moves the macro")
 
     def edge_places(items, option):
         places = {}
@@ -499,10 +504,13 @@ def main():
     if problems:
         fail(f"the present outline fails its own check: {problems[0]}")
     arrangement = read_arrangement(args.macros) if args.macros else None
+    unknown = [name for name in args.move if name not in [macro["name"] for macro in arrangement or []]]
+    if unknown:
+        fail(f"--move names {' '.join(unknown)}, which {args.macros} does not place")
     macros = arrangement if arrangement is not None else present["macros"]
 
     if args.check:
-        problems = check(present, read_outline(args.check), sizes, tracks, margin, arrangement, args.portrait)
+        problems = check(present, read_outline(args.check), sizes, tracks, margin, arrangement, args.portrait, args.move)
         for problem in problems:
             print(f"  {problem}")
         print(f"OUTLINE CHECK {'FAIL' if problems else 'PASS'}: {args.check} against {args.outline}, "
@@ -546,7 +554,7 @@ def main():
     for line in report:
         print(line)
 
-    problems = check(present, outline, sizes, tracks, margin, arrangement, args.portrait)
+    problems = check(present, outline, sizes, tracks, margin, arrangement, args.portrait, args.move)
     for problem in problems:
         print(f"  {problem}")
     if problems:
@@ -562,7 +570,7 @@ def main():
     write_outline(outline, args.out, header)
 
     # the file as written, read back
-    problems = check(present, read_outline(args.out), sizes, tracks, margin, arrangement, args.portrait)
+    problems = check(present, read_outline(args.out), sizes, tracks, margin, arrangement, args.portrait, args.move)
     for problem in problems:
         print(f"  {problem}")
     if problems:
