@@ -65,7 +65,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_fast.sdc"
     ]
   },
   "goal": {
