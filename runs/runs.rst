@@ -946,3 +946,53 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,773.5 (sign-off 7,701.5), 53.59%; 10.262 mW
      - release-1.8.rst
+   * - r19-1, release 1.7's product layout timed at 909 ps (csi_predictor_fast's constraints, sign-off's SS parasitics of the development build)
+     - working tree on 57683e5
+     - timing only (``make timing-classes``)
+     - -80.8 (state pipeline)
+     - -78,191 (1,891 endpoints)
+     - 
+     - 
+     - 
+     - 7,800.3 (sign-off 7,713.9), 53.91%
+     - the specification's section on the speed grade
+   * - r19-2, csi_predictor_fast attempt 1: release 1.7's RTL synthesized at 909 ps with its own border times, the unchanged flow in release 1.0's outline as a trial, to the ECO stage (before power recovery)
+     - working tree on 57683e5
+     - routing, extraction and the repair after routing (8_eco)
+     - +19.8 (flow; out_ready to the sequencer); classes +24.3 and up; placement -191.1, after the tree +7.8, global route +10.2
+     - 0
+     - +7.5 at FF (flow)
+     - 0
+     - 0
+     - 8,090.5 with taps (flow), 53.0% of the trial core
+     - the specification's section on the speed grade
+   * - r19-3, csi_predictor_fast, first whole flow in release 1.5's outline with the product's macro places, pins and feed points; sign-off's timing group
+     - b2a03c4
+     - whole flow, sign-off --only timing (PARTIAL, 8 passed)
+     - +10.6 (sign-off; flow +10.0)
+     - 0
+     - +6.0 at FF (sign-off and flow)
+     - 0
+     - 0
+     - 7,987.0 (without taps 7,900.6), 54.59%: over the band
+     - the specification's section on the speed grade
+   * - r19-4, csi_predictor_fast, outline derived for 54% at 7,900 um2 with the product's macro places
+     - df075b9
+     - global route after the tree stopped: 3 M6 gcell edges one track over at the low word's state macro's west face (106%, 2.2% of the die over 100%)
+     - +12.2 after the tree (estimate)
+     - 0
+     - +8.1 at FF (estimate)
+     - 3
+     - 
+     - placement 53.0%
+     - the specification's section on the speed grade
+   * - r19-5, csi_predictor_fast, low word's state macro 1.922 um east (flow/macros_fast.tcl)
+     - 2ad15d3
+     - power recovery stopped: after routing its changes, setup at SS 8.6 ps (a multiplier, against the floor of 10 ps) and hold at FF 3.1 ps (a write data bit into the low word's state macro, against 5 ps); ECO stage +13.9 ps and +7.5 ps
+     - +13.9 (flow, before recovery)
+     - 0
+     - +7.5 at FF (flow, before recovery)
+     - 0 (global route after the tree: 93% at the tightest, none over 100%)
+     - 0
+     - 8,168.4 with taps before recovery (flow), 54.7%
+     - the specification's section on the speed grade
