@@ -55,7 +55,8 @@ set ::env(PNR_DIR) $area_dir
 cd $area_dir
 source [file join $project_dir scripts read_design.tcl]
 if {!$extracted} { check_fail "no extracted parasitics for $def_file" }
-set mode [file rootname [file tail $func_sdc]]
+# a configuration's own functional constraints (func_fast.sdc) are of the func mode
+set mode [lindex [split [file rootname [file tail $func_sdc]] _] 0]
 
 proc ps {value} {
   if {![string is double -strict $value] || abs($value) > 1e20} { return "" }
