@@ -996,3 +996,13 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 8,168.4 with taps before recovery (flow), 54.7%
      - the specification's section on the speed grade
+   * - r19-6, csi_predictor_fast, power-recovery stage with 15 ps of setup margin and hold buffers kept under 8 ps over its floor; views, development sign-off with --record, own checks
+     - af7e891 with the pending row (the feed points committed at 90005ab, after which the rebuilt check passed alone)
+     - whole flow, views (PASS), sign-off (FAIL: rebuilt, the feed points of run r19-4 committed; open: mutants), own checks
+     - +12.5 (sign-off; flow +12.0)
+     - 0
+     - +6.4 at FF (sign-off and flow)
+     - 0
+     - 0
+     - 7,964.9 (sign-off 7,878.5), 53.92%; 11.439 mW
+     - runs/release-1.9.rst
