@@ -89,7 +89,9 @@ proc read_parasitics {pattern} {
 
 # A configuration may pick the port budgets' reference register again once parasitics are read or estimated
 # (port_pick_after_parasitics), as sign-off picks it with its parasitics read: the port delays of both modes
-# are taken off and set again from the constraints' own lines against the new pick, margins included.
+# are set again from the constraints' own lines against the new pick, margins included. OpenSTA can neither
+# replace nor unset a delay with a reference pin, so they stand beside those of the earlier picks and each
+# port is timed against the tightest of them.
 if {![info exists port_pick_after_parasitics]} { set port_pick_after_parasitics 0 }
 proc reference_name {options} {
   set at [lsearch -exact $options -reference_pin]
@@ -113,9 +115,6 @@ proc repick_ports {} {
       }
     }
     if {![llength $delays]} { error "no port delay against \$outside in $sdc" }
-    foreach {command side budget ports} $delays {
-      uplevel #0 "un$command -$side $ports"
-    }
     foreach {command side budget ports} $delays {
       uplevel #0 "$command {*}\$::outside -$side $budget -add_delay $ports"
     }
