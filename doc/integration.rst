@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). Release 1.5 is the same 1.0 GHz grade with 3.4% less standard-cell area in a smaller outline, with the same function, edges and pin order; release 1.4 (commit 0d553d1) stays the grade in release 1.0's outline. Release 1.7 (commit ebd5277) is release 1.5 with clock enables on four register banks, laid out again in release 1.5's outline with its macro places, pins and feed points, at 0.7 mW less power. Two derivatives serve other top levels: ``csi_predictor_ram32`` with 256x32 state memories, and from release 1.8 (commit a3b3ea4) ``csi_predictor_tall``, release 1.7's product in a portrait outline (the sections at the end). This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
+The CSI channel predictor is delivered as one flat hard macro, ``csi_predictor``, for the modem's top level. It takes pilot and configuration beats from the channel estimator on its west edge and sends predictions to the CSI report engine on its east edge, on one clock, ``core_clk``, at 1.0 GHz from release 1.4 (release 1.3, commit 9f01521, stays the 900 MHz grade with the same pins, outline and function). Release 1.5 is the same 1.0 GHz grade with 3.4% less standard-cell area in a smaller outline, with the same function, edges and pin order; release 1.4 (commit 0d553d1) stays the grade in release 1.0's outline. Release 1.7 (commit ebd5277) is release 1.5 with clock enables on four register banks, laid out again in release 1.5's outline with its macro places, pins and feed points, at 0.7 mW less power. Two derivatives serve other top levels: ``csi_predictor_ram32`` with 256x32 state memories, and from release 1.8 (commit a3b3ea4) ``csi_predictor_tall``, release 1.7's product in a portrait outline; from release 1.9 (commit 7783195) ``csi_predictor_fast`` is release 1.7's product as a 1.1 GHz speed grade (the sections at the end). This note gives what the top level receives, what it must provide, and what is still open. The ports and their protocol are specified in the interface specification, and the function in the plan.
 
 Deliverables
 ------------
@@ -275,7 +275,49 @@ VSS  M9     25.760, 58.160, 101.360, 133.760    14.960, 58.160, 90.560, 133.760,
 
 The spare cells, scan chains and reset behave as in the product: 24 clusters (every register within 24.2 um of one), eight chains of 1,245 flip-flops.
 
+Speed grade of 1.1 GHz
+----------------------
+
+``csi_predictor_fast`` (release 1.9) is the product of release 1.7 for a modem whose spine runs ``core_clk`` at 1.1 GHz. Its RTL, function, ports, the cycle of every beat at every port, both modes, the port names, budgets in picoseconds, drivers and loads, and each interface's edge and pin order are release 1.7's product's: no register was added, so the output latency is the product's, and release 1.7's twelve testbench runs give the same output beats in the same cycles on both RTLs, with ``in_ready`` equal in every cycle (``make VARIANT=fast release-compare``). ``make VARIANT=fast views`` writes its views into build/csi_predictor_fast/views/ with the product's file and cell names, and their constraints run ``core_clk`` at 909 ps.
+
+The top level takes these from the grade's own views rather than the product's:
+
+- The clock is 909 ps at SS with the product's 33 ps of setup and 8 ps of hold uncertainty. The input and output budgets stay 444 ps (west) and 555 ps (east) from the mean clock arrival, so the top level's share of each path is the product's in picoseconds and a larger share of the cycle.
+- The die is 1.944 um wider (185.166 by 157.680 um, core 2.160 to 183.006 by 2.160 to 155.520 um). The west pins and the clock and reset stand at the product's places; the ``out_*`` pins keep their places along the east edge, which lies 1.944 um further east; the south pins are scaled along the longer edge (``scan_en`` at x 92.652 um against 91.740 um).
+- The modem grid lands at 30 points a net, 32.4 um apart, where the product has 20, 43.2 um apart; the grade's grid stage sized the pitch for its drop below the mesh at 909 ps. signoff/feeds_fast.toml and ``csi_predictor_feeds.toml`` of the views hold them:
+
+===  =====  ==============================================  ========================================
+net  layer  x (um)                                          y (um)
+===  =====  ==============================================  ========================================
+VDD  M9     17.560, 49.960, 82.360, 103.960, 136.360,       17.560, 49.960, 82.360, 114.760, 136.360
+            168.760
+VSS  M9     14.960, 47.360, 79.760, 112.160, 133.760,       14.960, 47.360, 79.760, 112.160, 144.560
+            166.160
+===  =====  ==============================================  ========================================
+
+The worst port slacks of the grade's views in the functional mode (run r19-6, whose layout the run release-1.9 at commit 7783195 rebuilt byte for byte; the product's release 1.7 in brackets):
+
+======  =================  =================  =================  =================
+corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
+======  =================  =================  =================  =================
+SS      21.4 (22.0)        36.0 (16.2)        91.6 (116.8)       114.2 (115.2)
+TT      102.1 (130.4)      18.3 (15.1)        168.3 (219.0)      72.1 (75.3)
+FF      142.0 (185.9)      7.6 (5.3)          212.9 (278.3)      48.2 (52.9)
+======  =================  =================  =================  =================
+
+The worst input setup is ``out_ready`` at every corner and the worst output setup ``out_valid``; the worst input hold is ``in_data[27]`` at TT and FF and a scan input at SS. The clock tree reaches 9,960 register and 6 SRAM clock pins; by the own clock check (the product's release 1.7 in brackets):
+
+======  ==============  =====================  ==================
+corner  insertion (ps)  skew (ps)              mean arrival (ps)
+======  ==============  =====================  ==================
+SS      300.4 (316.4)   29.8 (33.7)            263.5 (279.7)
+TT      221.0 (233.1)   18.2 (23.8)            195.6 (205.7)
+FF      176.3 (186.8)   16.2 (21.6)            156.8 (164.0)
+======  ==============  =====================  ==================
+
+The farthest clock sink from ``core_clk`` is 312.2 um away (Manhattan), as in the product. The grade draws 28.30 mW on the sustained workload at TT at 1.1 GHz by sign-off's power check: 11.44 mW in standard cells and 16.86 mW in the SRAM macros, whose stated power sign-off counts at its 900 MHz figure; with that power scaled to 1.1 GHz (4.89 and 1.83 mW a macro) the block draws about 31.4 mW, an estimate. The static drop in sign-off with the stated macro power is 0.51% on VDD (3.55 mV) and 0.47% on VSS (3.31 mV), both in the MAC array, and the own drop check with the stated power scaled to 1.1 GHz reads 0.62% and 0.54%, at history bank 0, against 3%.
+
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.7 at commit ebd5277) is SIGNOFF OPEN with one open check, held as a tool item, and so are those of ``csi_predictor_ram32`` (release-1.7) and ``csi_predictor_tall`` (release-1.8 at commit a3b3ea4). The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.2 ps, just over the +10 ps of the target: the power-recovery stage spends the slack above its floor, so the grade has little margin. The gated banks' assertions are checked in simulation, not by a formal proof. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz are estimates. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layouts.
+The block is not signed off. Its whole sign-off (release-1.7 at commit ebd5277) is SIGNOFF OPEN with one open check, held as a tool item, and so are those of ``csi_predictor_ram32`` (release-1.7), ``csi_predictor_tall`` (release-1.8 at commit a3b3ea4) and ``csi_predictor_fast`` (release-1.9 at commit 7783195). The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.2 ps, just over the +10 ps of the target: the power-recovery stage spends the slack above its floor, so the grade has little margin. The gated banks' assertions are checked in simulation, not by a formal proof. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz and 1.1 GHz are estimates. The speed grade closes with +12.5 ps of setup at SS at 909 ps. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layouts.

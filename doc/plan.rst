@@ -1029,7 +1029,7 @@ With every macro at the product's place (run r19-4), the extra width lay east of
 Port budgets
 ~~~~~~~~~~~~
 
-Sign-off picks the budgets' reference register with its parasitics read; the product's flow picks it when it reads the constraints, ahead of the parasitics, and covers the difference with a 3 ps margin. The grade's flow picks it again each time it reads or estimates parasitics after the tree (``port_pick_after_parasitics`` in flow/settings_fast.tcl, off for the other configurations): the port delays of both modes are taken off and set again against the new pick. It runs with no port margin.
+Sign-off picks the budgets' reference register with its parasitics read; the product's flow picks it when it reads the constraints, ahead of the parasitics, and covers the difference with a 3 ps margin. The grade's flow picks it again each time it reads or estimates parasitics after the tree (``port_pick_after_parasitics`` in flow/settings_fast.tcl, off for the other configurations) and sets the port delays of both modes again against the new pick. OpenSTA can neither replace nor unset an input or output delay that has a reference pin (an unset finds no such delay, warning STA-3442), so the delays against each pick stand beside those of the earlier picks of the same stage, and each port is timed against the tightest of them, the pick on the stage's final parasitics among them. That pick still differs from sign-off's, which takes one corner at a time where the flow ranks the registers over all its corners, but the union leans to the pessimistic side; on the final layout the flow reads setup at SS 0.5 ps under sign-off's and hold at FF equal. It runs with no port margin.
 
 Power grid, clock, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1051,6 +1051,31 @@ standard-cell power, workload at TT,        at most         10% above release 1.
 ==========================================  ==============  ==========================================================
 
 Both are goals of the grade's sign-off configuration, and the power target is the own power check's limit. Should three different, well-founded attempts miss a target (for the period: synthesis and the flow alone, RTL re-timing of the classes that fail routed, floorplan and clock changes), the best figure, what limits it, each attempt and the highest closing frequency with the class that sets it are listed in the README's open items and in tb/pending.
+
+Results
+~~~~~~~
+
+The grade's layout of run r19-6, which the release run (release-1.9 at commit 7783195) rebuilt byte for byte (runs/release-1.9.rst), holds 7,878.5 um2 of standard cells (2.1% above release 1.7's product, against the target of 8%) and 85.6 um2 of taps, filling the core to 53.92% against the 54.00% expected from 7,900 um2. Its standard cells draw 11.44 mW on the workload at TT at 1.1 GHz (12.3% above the product's 10.19 mW at 1.0 GHz, 2.1% above that figure scaled by the frequency). Setup at SS is +12.5 ps in sign-off, on the path from the MAC array's frame select to a MAC unit's operand register, and hold at FF +6.4 ps, on a scan link; the flow reads +12.0 and +6.4 ps. Every class clears +12 ps at SS:
+
+======================================================  ========  =========
+class                                                   below     worst
+                                                        +40 ps    slack ps
+======================================================  ========  =========
+other MAC datapath                                      97        +12.5
+state pipeline                                          368       +13.0
+multipliers                                             221       +13.2
+reciprocal                                              59        +14.3
+history                                                 43        +17.1
+accumulate loops                                        16        +17.2
+clock-gate enables                                      1         +17.6
+decoder queue to the state pipeline                     85        +19.9
+MAC results to the word registers                       37        +21.4
+ports                                                   11        +24.5
+decoder and sequencer                                   4         +34.1
+output buffer                                           1         +36.1
+======================================================  ========  =========
+
+The layout would close up to 1.1154 GHz (896.5 ps), set by the MAC datapath. The clock tree's insertion is 300.4, 221.0 and 176.3 ps at SS, TT and FF with 29.8, 18.2 and 16.2 ps of skew and the port registers within 9.1 ps of the mean; the farthest sink from ``core_clk`` is a register of the renormalization's first stage near the north edge, 312.2 um away (the product's farthest, 312.3 um). The static drop by sign-off at the stated macro power is 0.51% on VDD and 0.47% on VSS (release-1.9, at 30 feed points a rail), in the MAC array; with the stated power scaled to 1.1 GHz the own check reads 0.62% and 0.54%, both at history bank 0. The power-recovery stage keeps 15 ps of setup in its changes and removes a hold buffer only where hold keeps 8 ps over its floor (the product 12 and 6 ps, flow/settings_fast.tcl): with the product's margins, the routed changes of run r19-5 read setup at SS 8.6 ps on a multiplier and hold at FF 3.1 ps on a write data bit whose two hold buffers the stage had removed, against floors of 10 and 5 ps, and the stage stopped.
 
 Sign-off
 ~~~~~~~~

@@ -1006,3 +1006,23 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,964.9 (sign-off 7,878.5), 53.92%; 11.439 mW
      - runs/release-1.9.rst
+   * - r19-7, csi_predictor_fast, the flow's port pick without the unset that found nothing (same settings)
+     - 6a485f6
+     - whole flow; final DEF byte for byte run r19-6's (e14ba38e...)
+     - +12.0 (flow)
+     - 0
+     - +6.4 at FF (flow)
+     - 0
+     - 0
+     - 7,964.9 (sign-off 7,878.5), 53.92%
+     - runs/release-1.9.rst
+   * - release-1.9, csi_predictor_fast, make VARIANT=fast signoff from an empty build folder in a fresh clone
+     - 7783195
+     - tests, whole flow, start (release 1.7's product), views, sign-off (OPEN: mutants), own checks
+     - +12.5 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 7,964.9 (sign-off 7,878.5), 53.92%; 11.439 mW
+     - release-1.9.rst
