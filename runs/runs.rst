@@ -1026,3 +1026,23 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,964.9 (sign-off 7,878.5), 53.92%; 11.439 mW
      - release-1.9.rst
+   * - release-1.9, product, make signoff after the grade's sign-off
+     - 7783195
+     - tests, whole flow (final DEF byte for byte release 1.7's), start (release 1.5), views, sign-off (OPEN: mutants), own checks
+     - +10.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 7,800.3 (sign-off 7,713.9), 53.91%; 10.190 mW
+     - release-1.9.rst
+   * - release-1.9, csi_predictor_ram32, make VARIANT=ram32 signoff after the product's
+     - 7783195
+     - tests, whole flow (final DEF byte for byte release 1.7's), start (release 1.6's derivative), views, sign-off (OPEN: mutants), own checks
+     - +10.5 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 7,773.5 (sign-off 7,701.5), 53.59%; 10.262 mW
+     - release-1.9.rst
