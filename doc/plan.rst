@@ -1081,3 +1081,41 @@ Sign-off
 ~~~~~~~~
 
 signoff/csi_predictor_fast.toml includes the product's locked limits unchanged, with the grade's constraints at 909 ps, its feed points and its goals. Its frozen check starts from release 1.7's product rebuilt by ``make VARIANT=fast start`` from its commit and keeps the ports and the pin order, which the top level's buses follow; the east and south pins' places and the outline change with the wider core. equiv, rtl and gatesim run on the grade's netlists. The locked bench runs on the RTL at 909 ps, and ``make VARIANT=fast release-compare`` compares release 1.7's twelve testbench runs beat by beat on both RTLs. The grade reads the product's RTL, so its mutants are the product's draw and survivors.
+
+Speed grade in the product's slot (release 1.10)
+------------------------------------------------
+
+Release 1.9's grade is no drop-in for the product: its die is 1.944 um wider, its east pins moved out and its south pins were rescaled, the low word's state macro stands 1.922 um east of the product's, and the modem grid lands on 30 points a rail 32.4 um apart where the product has 20 at 43.2 um. A top level that buys both grades would need two floorplan slots, two bus routes and two grid patterns. Release 1.10 lays the grade out in the product's slot, so that one slot takes either hard macro, and recovers the area that the product's outline leaves no room for. The function, ports, protocol, schedule and output latency stay release 1.7's, the bench and cases stay locked, and the product, ``csi_predictor_ram32`` and ``csi_predictor_tall`` keep their released layouts and feed points.
+
+Footprint
+~~~~~~~~~
+
+The grade reads the product's outline file (flow/outline.tcl): die 183.222 by 157.680 um, core 178.902 by 153.360 um, every pin's edge, layer, shape and place, the pin order and the six macro places. It has no outline of its own any more (``make outline VARIANT=fast`` refuses), and its frozen check against release 1.7's product, rebuilt by ``make VARIANT=fast start``, keeps ports, pins, pin order and outline.
+
+The power grid is the product's. A setting of the grade alone (``feed_points_file`` in flow/settings_fast.tcl) gives the grid stage its landing points from signoff/feeds.toml, the product's 20 points a rail: the stage derives no pitch then, checks that every point lands on an M9 strap of its net, writes the file back unchanged, and reports its floorplan drop at those points against the requirement's 3%. Its own aim of 2% is not applied there, because that aim allows for the stage's estimate at activity 0.1 with free-running SRAM clocks (about 105 mW at 909 ps), against 28.3 mW that the workload draws by sign-off. For every other configuration the stage derives its pitch as before, so their feed points stay as released. The grade's sign-off configuration includes signoff/feeds.toml, and the own drop check reads whichever feed point file the configuration's sign-off includes, so both checks feed the same points; each reports the points it fed. Sign-off's ir check at the stated macro power and the own drop check with that power scaled to 1.1 GHz (4.89 and 1.83 mW) must each stay at or below 3% there. A drop over 3% would be a finding with its figure, not a denser grid.
+
+Area recovery
+~~~~~~~~~~~~~
+
+Release 1.9's first whole layout in this outline (run r19-3) met setup at +10.6 ps with 7,900.6 um2 of standard cells, 54.59% utilization, over the band; the outline holds the band of 53.5 to 54.5% for 7,602 to 7,876 um2. Release 1.9's grade has 7,878.5 um2 against the product's 7,713.9, more in hold buffers (80.1 against 58.2 um2), repair buffers (167.4 against 128.9), the MAC array's and state pipeline's logic (+92) and flip-flops at larger drives. Recovery goes at those causes, class by class, with the flow's levers first (synthesis border times and drive targets, the repair's margins, the power-recovery stage), each run judged at placement or global route before a whole flow, and each run stating its cause, its fix and its figures.
+
+What the hold buffers of release 1.9's grade feed was read from its final netlist: of 718 chains of hold buffers, 524 end at the write data pins of the two state macros, 104 at scan inputs and 80 at data inputs. The SRAM model asks 50 ps of hold on every input pin at every corner, while a flip-flop's clock-to-output at FF is a fraction of that, and the macros' clock pins are timed at the depth of the register leaves (at FF 166 ps against a register median of 168 ps), so nearly every one of the 512 write data bits needs about 40 ps of buffers. The same pins have 469 ps and more of setup slack at SS, and the read data leave the macros with 573 ps and more.
+
+The power-recovery stage's setup floor stays at +10 ps or more and is raised by any optimism that the flow-against-sign-off table shows, never lowered; only its hold floor may come down, to no less than 2 ps. Its margins are set from the figures of at least two named runs. An RTL change is made only in files of the grade's own, named by its design description: for area only where the area and power reports show a net saving with no added power, and for timing only for a class below +10 ps on a routed layout before power recovery. If the grade's RTL then diverges from the product's, its own bench runs, coverage, mutants from its own draw, equivalence and the beat comparison with release 1.7 run on it, and its CI leg adds coverage and mutants.
+
+Targets
+~~~~~~~
+
+The grade holds release 1.9's targets at 909 ps (setup at SS at least +10 ps, hold at or above zero at every corner, uncertainty, OCV and port budgets, the clock tree's insertion, skew and port registers, the chains, SLVT share, layers, DRC and LVS, spares, accumulate loops, reciprocal and sweep, and the flow's timer within 3 ps of sign-off's and never more than 1 ps optimistic). Its own targets change:
+
+==========================================  ==============  ==========================================================
+figure                                      target          derivation
+==========================================  ==============  ==========================================================
+standard-cell area (``cell_area_um2``)      at most 7,850   26 um2 below the top of the utilization band in the
+                                            um2             product's outline (7,876 um2)
+utilization (own check)                     53.5 to 54.5%   the product's band, in the product's outline
+standard-cell power, workload at TT,        at most         release 1.9's grade, measured as release 1.9 measured it
+1.1 GHz                                     11.439 mW
+==========================================  ==============  ==========================================================
+
+Both figures are goals of the grade's sign-off configuration in place of release 1.9's (8,331 um2 and 12.33 mW), and the power target is the own power check's limit. Should three different, well-founded attempts miss a target, the best figure, what limits it and each attempt go into the README's open items and tb/pending, and the rest of the release goes on. The outline is never widened, nor the band met by padding.
