@@ -12,7 +12,10 @@ DESIGN_JSON = $(if $(wildcard designs/$(NAME).json),designs/$(NAME).json,design.
 CONFIG = signoff/$(NAME).toml
 BUILD = $(if $(VARIANT),build/$(NAME),build)
 FLOW_SETTINGS = flow/settings.tcl $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
-OUTLINE = $(if $(VARIANT),flow/outline_$(VARIANT).tcl,flow/outline.tcl)
+# csi_predictor_fast takes the product's slot, and so its outline, pins and macro places
+OUTLINE = $(if $(filter-out fast,$(VARIANT)),flow/outline_$(VARIANT).tcl,flow/outline.tcl)
+# feed points that a configuration's grid stage reads in place of deriving a pitch (flow/settings_fast.tcl)
+GRID_FEEDS = $(if $(filter fast,$(VARIANT)),signoff/feeds.toml)
 export FLOW_VARIANT = $(VARIANT)
 
 .DELETE_ON_ERROR:
@@ -65,7 +68,7 @@ $(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.t
 $(eval $(call stamp,equiv,$(SYNTH_DIR)/reference.v $(EQUIV_NETLIST) tools/tools.mk,$(EQUIV_VERSION)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/floorplan.tcl $(OUTLINE),$(PNR_VERSION)))
 $(eval $(call stamp,scan,$(PNR_DIR)/1_floorplan.odb $(FLOW_SETTINGS) flow/scan_swap.tcl,$(PNR_VERSION)))
-$(eval $(call stamp,pdn,$(PNR_DIR)/2_scan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/pdn.tcl,$(PNR_VERSION)))
+$(eval $(call stamp,pdn,$(PNR_DIR)/2_scan.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/pdn.tcl $(GRID_FEEDS),$(PNR_VERSION)))
 $(eval $(call stamp,place,$(PNR_DIR)/3_pdn.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,cts,$(PNR_DIR)/4_place.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/timing.tcl flow/cts.tcl flow/scan_reorder.tcl,$(PNR_VERSION)))
 $(eval $(call stamp,route,$(PNR_DIR)/5_cts.odb $(SDC_FILES) $(FLOW_SETTINGS) flow/timing.tcl flow/route.tcl,$(PNR_VERSION)))
@@ -316,9 +319,8 @@ outline-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 # csi_predictor_tall's is derived from the product's for the same cells in a die 1.2 times as tall as wide, with
 # its arrangement's macros and each long edge's pins centred on the unit that takes them (decoder and output
 # buffer, at their cells' centre in the chosen arrangement's placement).
-# csi_predictor_fast's is derived alike for the 7,900 um2 that its first whole layout in release 1.5's outline
-# reached (run r19-3), where it filled that core to 54.59%.
-OUTLINE_CELL_AREA = $(if $(filter ram32,$(VARIANT)),7800,$(if $(filter fast,$(VARIANT)),7900,7740))
+# csi_predictor_fast has no outline of its own: it takes the product's.
+OUTLINE_CELL_AREA = $(if $(filter ram32,$(VARIANT)),7800,7740)
 OUTLINE_MACROS = $(if $(VARIANT),flow/macros_$(VARIANT).tcl)
 # The west pins are centred on the decoder's cells in the east column's placement (run r18-2, runs/runs.rst).
 # The east pins stand at 0.192 um, the product's least gap between them, centred on the 13.248 um of the east
@@ -328,9 +330,9 @@ TALL_WEST_CENTRE = 79.4
 TALL_EAST_CENTRE = 8.784
 OUTLINE_SOURCE = $(if $(filter tall,$(VARIANT)),flow/outline.tcl,flow/outline_release_1_0.tcl)
 OUTLINE_OPTIONS = $(if $(filter tall,$(VARIANT)),--portrait 1.2 --centre west=$(TALL_WEST_CENTRE) \
-  --centre east=$(TALL_EAST_CENTRE) --pitch east=0.192 --source "release 1.7's product outline") \
-  $(if $(filter fast,$(VARIANT)),--move u_state.u_state_lo.u_macro)
+  --centre east=$(TALL_EAST_CENTRE) --pitch east=0.192 --source "release 1.7's product outline")
 outline: $(OUTLINE_SOURCE) scripts/derive_outline.py $(OUTLINE_MACROS)
+	@test "$(VARIANT)" != fast || { echo "csi_predictor_fast takes the product's outline (flow/outline.tcl)"; exit 1; }
 	$(PYTHON) scripts/derive_outline.py $(OUTLINE_SOURCE) --cell-area $(OUTLINE_CELL_AREA) \
 	  $(if $(OUTLINE_MACROS),--macros $(OUTLINE_MACROS)) $(OUTLINE_OPTIONS) --out $(OUTLINE)
 

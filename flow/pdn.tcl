@@ -330,47 +330,106 @@ foreach net_name {VDD VSS} {
   set lower_grid_pct [expr {max($lower_grid_pct, [analyze_feeds $net_name [feed_points $net_name 0] under_mesh])}]
 }
 
-# feed pitch from the drop limit
-# each point feeds a disc of the mesh of equal area, so the drop at its rim is
-# (I R / 2 pi) (ln(r / r0) - 1/2) with I the point's current and R the mesh's sheet resistance per net
-set m8_sheet [expr {1e3 * $m8_resistance * 0.040}]
-set m9_sheet [expr {1e3 * $m9_resistance * 0.040}]
-set mesh_sheet [expr {sqrt($m8_sheet * $m9_sheet) * $mesh_pitch / $mesh_width}]
-set mesh_budget [expr {($ir_floorplan_pct - $lower_grid_pct) / 100.0 * $supply}]
-if {$mesh_budget <= 0} {
-  error [format "the grid under the mesh drops %.2f%% fed at every strap crossing, over the floorplan target of %.1f%%" \
-    $lower_grid_pct $ir_floorplan_pct]
+# feed points given by a file
+# A configuration that takes another's slot lands on that one's feed points: the stage reads them from the
+# file, derives no pitch, and holds the drop there to the requirement's limit.
+proc read_feed_file {file_name} {
+  if {![file exists $file_name]} { error "feed point file $file_name is missing" }
+  set stream [open $file_name]
+  set feeds {}
+  set net_name ""
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#" || $line eq {[power]}} { continue }
+    if {[regexp {^sources\.(\w+)\s*=\s*\[$} $line -> net_name]} {
+      dict set feeds $net_name {}
+    } elseif {$net_name ne "" && [regexp {^\[\s*"M9"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\],?$} $line -> x y]} {
+      dict lappend feeds $net_name [list $x $y]
+    } elseif {$net_name ne "" && $line eq "\]"} {
+      set net_name ""
+    } else {
+      close $stream
+      error "unread line in $file_name: $line"
+    }
+  }
+  close $stream
+  if {$net_name ne ""} { error "$file_name ends inside the list of $net_name" }
+  foreach net_name {VDD VSS} {
+    if {![dict exists $feeds $net_name] || ![llength [dict get $feeds $net_name]]} {
+      error "$file_name gives no feed points for $net_name"
+    }
+  }
+  return $feeds
 }
-set contact [expr {$mesh_pitch / 4.0}]
-proc mesh_drop {pitch} {
-  set radius [expr {$pitch / sqrt(acos(-1))}]
-  set point_current [expr {$::density * $pitch * $pitch}]
-  return [expr {$point_current * $::mesh_sheet / (2 * acos(-1)) * (log($radius / $::contact) - 0.5)}]
+proc point_pitch {points} {
+  set columns [lsort -real -unique [lmap point $points { lindex $point 0 }]]
+  set pitch 0.0
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    set step [expr {[lindex $columns $i] - [lindex $columns [expr {$i - 1}]]}]
+    if {$pitch == 0.0 || $step < $pitch} { set pitch $step }
+  }
+  return $pitch
 }
-set low $mesh_pitch
-set high 2000.0
-while {$high - $low > 0.1} {
-  set trial [expr {($low + $high) / 2.0}]
-  if {[mesh_drop $trial] > $mesh_budget} { set high $trial } else { set low $trial }
-}
-set feed_straps [expr {max(1, int(floor($low / $mesh_pitch)))}]
-set feed_pitch [expr {$feed_straps * $mesh_pitch}]
-puts [format "feed pitch: %.2f%% under the mesh, mesh %.2f ohm/sq a net, budget %.1f mV, limit %.1f um, taken %.1f um (%.2f mV on the mesh)" \
-  $lower_grid_pct $mesh_sheet [expr {1e3 * $mesh_budget}] $low $feed_pitch [expr {1e3 * [mesh_drop $feed_pitch]}]]
 
-# check at that pitch
-# the pitch is not stepped down on a miss, since a miss means the grid under the mesh needs work
-set drop_pct 0.0
-foreach net_name {VDD VSS} {
-  set points [feed_points $net_name $feed_pitch]
-  dict set feeds $net_name $points
-  set drop_pct [expr {max($drop_pct, [analyze_feeds $net_name $points floorplan])}]
-}
-puts [format "feed pitch %.1f um: static drop at the floorplan %.2f%% against a target of %.1f%% and a limit of %.1f%% (cells spread evenly, estimate)" \
-  $feed_pitch $drop_pct $ir_floorplan_pct $ir_limit_pct]
-if {$drop_pct > $ir_floorplan_pct} {
-  error [format "static drop %.2f%% at a feed pitch of %.1f um is over the floorplan target of %.1f%%" \
-    $drop_pct $feed_pitch $ir_floorplan_pct]
+if {$feed_points_file ne ""} {
+  if {![info exists workload_power_mw]} { error "feed_points_file is set without workload_power_mw" }
+  set feeds [read_feed_file $feed_points_file]
+  set drop_pct 0.0
+  foreach net_name {VDD VSS} {
+    set drop_pct [expr {max($drop_pct, [analyze_feeds $net_name [dict get $feeds $net_name] floorplan])}]
+  }
+  set feed_pitch [point_pitch [dict get $feeds VDD]]
+  puts [format "feed points of %s (%d and %d, columns at least %.1f um apart): static drop at the floorplan %.2f%% against the limit of %.1f%% (cells spread evenly, estimate)" \
+    $feed_points_file [llength [dict get $feeds VDD]] [llength [dict get $feeds VSS]] $feed_pitch $drop_pct $ir_limit_pct]
+  puts [format "the stage's own aim of %.1f%% is not applied to given points: it allows for an estimate at activity %.2f with free-running SRAM clocks, %.1f mW here, against %.1f mW on the workload by sign-off" \
+    $ir_floorplan_pct $activity [expr {1e3 * $total_power}] $workload_power_mw]
+  if {$drop_pct > $ir_limit_pct} {
+    error [format "static drop %.2f%% at the feed points of %s is over the limit of %.1f%%" \
+      $drop_pct $feed_points_file $ir_limit_pct]
+  }
+} else {
+  # feed pitch from the drop limit
+  # each point feeds a disc of the mesh of equal area, so the drop at its rim is
+  # (I R / 2 pi) (ln(r / r0) - 1/2) with I the point's current and R the mesh's sheet resistance per net
+  set m8_sheet [expr {1e3 * $m8_resistance * 0.040}]
+  set m9_sheet [expr {1e3 * $m9_resistance * 0.040}]
+  set mesh_sheet [expr {sqrt($m8_sheet * $m9_sheet) * $mesh_pitch / $mesh_width}]
+  set mesh_budget [expr {($ir_floorplan_pct - $lower_grid_pct) / 100.0 * $supply}]
+  if {$mesh_budget <= 0} {
+    error [format "the grid under the mesh drops %.2f%% fed at every strap crossing, over the floorplan target of %.1f%%" \
+      $lower_grid_pct $ir_floorplan_pct]
+  }
+  set contact [expr {$mesh_pitch / 4.0}]
+  proc mesh_drop {pitch} {
+    set radius [expr {$pitch / sqrt(acos(-1))}]
+    set point_current [expr {$::density * $pitch * $pitch}]
+    return [expr {$point_current * $::mesh_sheet / (2 * acos(-1)) * (log($radius / $::contact) - 0.5)}]
+  }
+  set low $mesh_pitch
+  set high 2000.0
+  while {$high - $low > 0.1} {
+    set trial [expr {($low + $high) / 2.0}]
+    if {[mesh_drop $trial] > $mesh_budget} { set high $trial } else { set low $trial }
+  }
+  set feed_straps [expr {max(1, int(floor($low / $mesh_pitch)))}]
+  set feed_pitch [expr {$feed_straps * $mesh_pitch}]
+  puts [format "feed pitch: %.2f%% under the mesh, mesh %.2f ohm/sq a net, budget %.1f mV, limit %.1f um, taken %.1f um (%.2f mV on the mesh)" \
+    $lower_grid_pct $mesh_sheet [expr {1e3 * $mesh_budget}] $low $feed_pitch [expr {1e3 * [mesh_drop $feed_pitch]}]]
+
+  # check at that pitch
+  # the pitch is not stepped down on a miss, since a miss means the grid under the mesh needs work
+  set drop_pct 0.0
+  foreach net_name {VDD VSS} {
+    set points [feed_points $net_name $feed_pitch]
+    dict set feeds $net_name $points
+    set drop_pct [expr {max($drop_pct, [analyze_feeds $net_name $points floorplan])}]
+  }
+  puts [format "feed pitch %.1f um: static drop at the floorplan %.2f%% against a target of %.1f%% and a limit of %.1f%% (cells spread evenly, estimate)" \
+    $feed_pitch $drop_pct $ir_floorplan_pct $ir_limit_pct]
+  if {$drop_pct > $ir_floorplan_pct} {
+    error [format "static drop %.2f%% at a feed pitch of %.1f um is over the floorplan target of %.1f%%" \
+      $drop_pct $feed_pitch $ir_floorplan_pct]
+  }
 }
 
 # feed points for sign-off
@@ -396,17 +455,21 @@ foreach net_name {VDD VSS} {
     if {!$found} { error "feed point $point of $net_name lies on no M9 wire of its net" }
   }
 }
-set stream [open $result_dir/feeds.toml w]
-puts $stream "# generated by flow/pdn.tcl: landing points of the modem grid on the M9 straps, [format %.1f $feed_pitch] um apart"
-puts $stream "\[power\]"
-foreach net_name {VDD VSS} {
-  set entries {}
-  foreach point [dict get $feeds $net_name] {
-    lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+if {$feed_points_file ne ""} {
+  file copy -force $feed_points_file $result_dir/feeds.toml
+} else {
+  set stream [open $result_dir/feeds.toml w]
+  puts $stream "# generated by flow/pdn.tcl: landing points of the modem grid on the M9 straps, [format %.1f $feed_pitch] um apart"
+  puts $stream "\[power\]"
+  foreach net_name {VDD VSS} {
+    set entries {}
+    foreach point [dict get $feeds $net_name] {
+      lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+    }
+    puts $stream "sources.$net_name = \[\n  [join $entries ",\n  "],\n\]"
   }
-  puts $stream "sources.$net_name = \[\n  [join $entries ",\n  "],\n\]"
+  close $stream
 }
-close $stream
 set stream [open $result_dir/feed_pitch.txt w]
 puts $stream $feed_pitch
 close $stream

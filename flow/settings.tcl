@@ -121,6 +121,9 @@ set ir_floorplan_pct 2.0
 # sign-off's power added to each macro on top of its own Liberty power
 set macro_extra_mw [dict create $state_macro 4.0 $history_macro 1.5]
 set feed_size 1.6
+# Feed points from a file, in place of the pitch that the stage derives from its aim: for a configuration that
+# takes another's slot and lands on its feed points (csi_predictor_fast); empty derives the pitch.
+set feed_points_file ""
 set activity 0.1
 
 # placement

@@ -1,8 +1,17 @@
 # csi_predictor_fast: the 1.1 GHz speed grade (909 ps) of release 1.7's product, with its own functional
-# constraints, synthesis border times and outline (make outline VARIANT=fast); everything else is the product's
-set outline_file [file dirname [info script]]/outline_fast.tcl
+# constraints and synthesis border times, in the product's slot: the product's outline, pins, pin order, macro
+# places and feed points, so that one floorplan slot, bus route and grid pattern of the top level takes either
+# hard macro; everything else is the product's unless set below
+set outline_file [file dirname [info script]]/outline.tcl
 # a trial outline, for a trial layout in a build folder of its own
 if {[info exists ::env(OUTLINE_FILE)]} { set outline_file $::env(OUTLINE_FILE) }
+
+# power grid
+# The grid stage lands on the product's feed points (20 a rail, 43.2 um apart) and holds the drop there to the
+# requirement's 3%. Its aim of 2% allows for its estimate at activity 0.1 with free-running SRAM clocks; the
+# workload draws 28.3 mW by sign-off (release 1.9's grade at 1.1 GHz, SRAMs at their stated power).
+set feed_points_file signoff/feeds.toml
+set workload_power_mw 28.3
 
 # timing
 # The flow picks the port budgets' reference register again each time it reads or estimates parasitics, as

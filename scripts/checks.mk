@@ -9,8 +9,8 @@ OWN_CHECKS = scan-shift xprop utilization spares clock-ss clock-tt clock-ff vt-s
 OWN_ACTIVITY = build/signoff/$(NAME)/activity/activity.tcl
 # standard cells on the workload at TT: 0.25 mW below release 1.5's 10.895 mW for the product and below
 # release 1.6's 11.033 mW for csi_predictor_ram32, 2% above release 1.7's product (10.190 mW) for
-# csi_predictor_tall, and 10% above release 1.7's product scaled to 1.1 GHz (12.33 mW) for csi_predictor_fast
-POWER_LIMIT_MW = $(if $(filter fast,$(VARIANT)),12.33,$(if $(filter tall,$(VARIANT)),10.394,$(if $(VARIANT),10.783,10.645)))
+# csi_predictor_tall, and release 1.9's grade (11.439 mW at 1.1 GHz) for csi_predictor_fast
+POWER_LIMIT_MW = $(if $(filter fast,$(VARIANT)),11.439,$(if $(filter tall,$(VARIANT)),10.394,$(if $(VARIANT),10.783,10.645)))
 # csi_predictor_fast's drop is judged with the stated macro power scaled from 900 MHz to its clock
 IR_STATED_AT_PERIOD = $(if $(filter fast,$(VARIANT)),1,0)
 # csi_predictor_tall's die is judged as height over width

@@ -5,7 +5,16 @@ source [file join [file dirname [info script]] read_design.tcl]
 # inputs
 if {![info exists ::env(ACTIVITY)]} { check_fail "ACTIVITY names no activity file" }
 set activity_file $::env(ACTIVITY)
-set feeds_file [expr {$variant eq "" ? "signoff/feeds.toml" : "signoff/feeds_$variant.toml"}]
+# the feed points that the configuration's sign-off includes, so that both drop checks feed the same points
+set config_file [expr {$variant eq "" ? "signoff/csi_predictor.toml" : "signoff/csi_predictor_$variant.toml"}]
+if {![file exists $config_file]} { check_fail "missing $config_file" }
+set stream [open $config_file]
+set config_text [read $stream]
+close $stream
+if {![regexp -line {^include\s*=\s*\[(.*)\]\s*$} $config_text -> includes]} { check_fail "$config_file has no include line" }
+set feeds_files [regexp -all -inline {signoff/feeds[A-Za-z0-9_]*\.toml} $includes]
+if {[llength $feeds_files] != 1} { check_fail "$config_file includes [llength $feeds_files] feed point files, not one" }
+set feeds_file [lindex $feeds_files 0]
 if {[info exists ::env(FEEDS)]} { set feeds_file $::env(FEEDS) }
 set ir_dir $work_dir
 if {[info exists ::env(IR_DIR)]} { set ir_dir $::env(IR_DIR) }
@@ -14,6 +23,7 @@ foreach file [list $activity_file $feeds_file] {
   if {![file exists $file]} { check_fail "missing $file" }
 }
 if {!$extracted} { check_fail "no extracted parasitics: $parasitics" }
+puts "feed points: $feeds_file"
 set supply [dict get $corner_volts $corner]
 
 # workload activity

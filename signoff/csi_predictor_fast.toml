@@ -1,4 +1,4 @@
-include = ["signoff/csi_predictor.limits.toml", "signoff/feeds_fast.toml"]
+include = ["signoff/csi_predictor.limits.toml", "signoff/feeds.toml"]
 design = "designs/csi_predictor_fast.json"
 
 [files]
@@ -29,23 +29,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# release 1.7's product synthesized again at 909 ps and laid out again in a core 1.944 um wider
+# release 1.7's product synthesized again at 909 ps and laid out again in the product's slot
 [frozen]
 start = "build/csi_predictor_fast/start/9_power.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.7's product RTL synthesized again at 909 ps and placed and routed again in an outline derived as the product's for the grade's larger standard-cell area: the ports keep their names and directions, since the grade fills the same interface, and each edge keeps its pin order, which the top level's buses follow; the core keeps its height and widens by 1.944 um, so the east pins and the die and core move by design, and the south pins are scaled along the longer edge"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is a drop-in for the product's slot: release 1.7's product RTL synthesized again at 909 ps and placed and routed again in the product's outline with the product's macro places, pins and feed points, so cells and wires change while every port, pin shape, pin order and the die and core stay, and one floorplan slot, bus route and grid pattern of the top level takes either hard macro"
 
-# the feed points come from the grid of the outline, and the power grid stage must write the same ones
+# the feed points are the product's, which the power grid stage reads and must write back unchanged
 [[rebuilt]]
-committed = "signoff/feeds_fast.toml"
+committed = "signoff/feeds.toml"
 built = "build/csi_predictor_fast/pnr/feeds.toml"
 
-# release 1.9's own targets against release 1.7's product (7,713.9 um2 of standard cells, 10.190 mW on the workload at TT at 1.0 GHz)
+# release 1.10's own targets: standard-cell area 26 um2 below the top of the utilization band in the product's
+# outline (7,876 um2), and standard-cell power no higher than release 1.9's grade (11.439 mW on the workload at TT
+# at 1.1 GHz)
 [[goal]]
 figure = "cell_area_um2"
-max = 8331
+max = 7850
 
 [[goal]]
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 12.33
+max = 11.439
