@@ -88,6 +88,67 @@ foreach iterm $detached {
 global_connect
 detailed_placement
 
+# macro clock gates earlier in the tree
+# A macro behind its own clock gate is timed at the gate's place in the tree, about level with the registers.
+# The SRAM models ask 50 ps of hold on every input at every corner, far above a flip-flop's clock-to-output at
+# FF, so each write data bit into such a macro needs buffers. With macro_gate_levels_up above 0 the gate's clock
+# pin moves that many levels up the tree, to the net that feeds the buffers above it, and buffers left driving
+# nothing go; the macro's clock then comes earlier by their delays, which the inputs' setup slack pays for.
+set lifted 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst $macros {
+  if {$macro_gate_levels_up <= 0} { break }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} { continue }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} { continue }
+    set gate [$driver getInst]
+    set gate_clock ""
+    foreach pin [$gate getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] eq "CLOCK"} { set gate_clock $pin }
+    }
+    if {$gate_clock eq "" || [$gate_clock getNet] eq "NULL"} { error "no clock net on the gate [$gate getName]" }
+    set net [$gate_clock getNet]
+    set path {}
+    for {set level 0} {$level < $macro_gate_levels_up} {incr level} {
+      set above [$net getFirstOutput]
+      if {$above eq "NULL" || [[[$above getInst] getMaster] getName] ni [concat $clock_buffers [list $clock_buffer]]} { break }
+      set input [[$above getInst] findITerm $input_name]
+      if {[$input getNet] eq "NULL"} { break }
+      lappend path [[$above getInst] getName]
+      set net [$input getNet]
+    }
+    if {![llength $path]} { error "the clock gate [$gate getName] of [$inst getName] has no tree buffer above it" }
+    set old_net [$gate_clock getNet]
+    $gate_clock disconnect
+    $gate_clock connect $net
+    # buffers that now drive nothing go, from the gate's old net upwards
+    set removed 0
+    while {$old_net ne "NULL"} {
+      set loads 0
+      foreach other [$old_net getITerms] {
+        if {[$other isInputSignal]} { incr loads }
+      }
+      if {$loads} { break }
+      set above [$old_net getFirstOutput]
+      if {$above eq "NULL"} { break }
+      set buffer [$above getInst]
+      set next [[$buffer findITerm $input_name] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+      incr removed
+      set old_net $next
+    }
+    puts [format "clock gate %s of %s: clock from %s, %d levels up past %s; %d buffers left without loads removed" \
+      [$gate getName] [$inst getName] [$net getName] [llength $path] [join $path {, }] $removed]
+    incr lifted
+  }
+}
+if {$macro_gate_levels_up > 0 && !$lifted} { error "macro_gate_levels_up is $macro_gate_levels_up, but no macro has a clock gate of its own" }
+
 # scan order by the built tree
 source [file dirname [info script]]/scan_reorder.tcl
 

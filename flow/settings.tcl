@@ -184,6 +184,9 @@ set clock_max_skew 40
 set clock_max_slew 50
 set clock_trunk_rule clock_trunk
 set clock_trunk_layers M5:M7
+# levels by which the clock gate of each macro that has one moves up the tree after it is built (flow/cts.tcl);
+# 0 leaves the gates where the tree put them
+set macro_gate_levels_up 0
 
 # routing
 set clock_trunk_range M5-M7
