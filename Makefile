@@ -321,7 +321,7 @@ outline-1.0: $(RELEASE_1_0_DIR)/8_eco.def
 # buffer, at their cells' centre in the chosen arrangement's placement).
 # csi_predictor_fast has no outline of its own: it takes the product's.
 OUTLINE_CELL_AREA = $(if $(filter ram32,$(VARIANT)),7800,7740)
-OUTLINE_MACROS = $(if $(VARIANT),flow/macros_$(VARIANT).tcl)
+OUTLINE_MACROS = $(if $(filter-out fast,$(VARIANT)),flow/macros_$(VARIANT).tcl)
 # The west pins are centred on the decoder's cells in the east column's placement (run r18-2, runs/runs.rst).
 # The east pins stand at 0.192 um, the product's least gap between them, centred on the 13.248 um of the east
 # edge below the state macros, since the output buffer's centre (y 15.3 um in run r18-2) lies level with the
