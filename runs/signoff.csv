@@ -16,19 +16,19 @@ csi_predictor,timed_endpoints,52032
 csi_predictor,wire_length_um,359266
 csi_predictor_fast,bench_steady_sweep_cycles,3840
 csi_predictor_fast,bench_sweep_cycles,3911
-csi_predictor_fast,cell_area_um2,7878.49
-csi_predictor_fast,cell_power_mw,11.4388
-csi_predictor_fast,core_area_um2,27734.5
-csi_predictor_fast,die_area_um2,29197
+csi_predictor_fast,cell_area_um2,7823.07
+csi_predictor_fast,cell_power_mw,11.423
+csi_predictor_fast,core_area_um2,27436.4
+csi_predictor_fast,die_area_um2,28890.4
 csi_predictor_fast,excepted_endpoints,0
 csi_predictor_fast,exceptions,1
-csi_predictor_fast,hold_slack_ns,0.006353
+csi_predictor_fast,hold_slack_ns,0.004066
 csi_predictor_fast,period_ns,0.909
-csi_predictor_fast,power_mw,28.2969
-csi_predictor_fast,setup_slack_ns,0.012489
+csi_predictor_fast,power_mw,28.2809
+csi_predictor_fast,setup_slack_ns,0.012247
 csi_predictor_fast,synth_cells,45848
 csi_predictor_fast,timed_endpoints,52032
-csi_predictor_fast,wire_length_um,364577
+csi_predictor_fast,wire_length_um,344366
 csi_predictor_ram32,bench_steady_sweep_cycles,3840
 csi_predictor_ram32,bench_sweep_cycles,3911
 csi_predictor_ram32,cell_area_um2,7701.54
