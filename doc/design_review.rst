@@ -82,6 +82,26 @@ The plan was reviewed against the requirements before design work, by reading al
      - high
      - A class is re-timed in the RTL only when it stays below +10 ps on the first attempt's routed layout before power recovery, with the flow's repair run; placement and post-tree figures are given for information.
      - The timing classes of attempt 1's routed layout in the specification (run r19-2: every class above +10 ps, the worst +24.3 ps, where placement read -191.1 ps), so no RTL commit was made.
+   * - R15
+     - Both drop checks would still measure the grade at its own feed points: the grade's sign-off included its own feed point file and the own drop check read the file named after the configuration, both with 30 points a rail at 32.4 um, which still land on the product's straps and read about 0.5%, for a landing the integrator no longer builds.
+     - high
+     - The grade's sign-off configuration includes signoff/feeds.toml in place of its own file, which is removed; the own drop check reads whichever feed point file the configuration's sign-off includes; each check's record gives the number of points it fed.
+     - Sign-off's ir figures and the own drop check in the release run, each at 20 feed points a rail and at most 3% (runs/release-1.10.rst).
+   * - R16
+     - The grid stage's pitch rule cannot give the product's feed points at 909 ps (it took 32.4 um), and changing the rule or the aim that every configuration reads would move the released configurations' feed points and views while their final DEFs still compare byte for byte.
+     - high
+     - A setting of the grade alone (feed_points_file) gives the grid stage its landing points from signoff/feeds.toml; the stage then derives no pitch, checks every point on an M9 strap of its net, writes the file back unchanged and holds its floorplan drop there to 3%, with the reason for the 2% aim in its log. The other configurations derive their pitch as before.
+     - The grade's grid stage log (1.94% at the floorplan at the product's 20 points a rail), and the rebuilt check of all four configurations in the release run, with every released configuration's feed points equal to its committed file.
+   * - R17
+     - The plan's example RTL change (a copy of the MAC array's frame select per MAC unit) adds 45 to 60 flip-flops, about 17 to 22 um2 and 0.05 mW, for a class that stood at +36.3 ps routed; and once the grade has RTL of its own, its CI leg would run no coverage or mutants and its pending row would be untrue.
+     - medium
+     - No example; an RTL change for area only with a net saving and no added power in the area and power reports, for timing only within R14; if the grade's RTL diverges, its CI leg adds coverage and mutants and its pending row is written from its own draw.
+     - No RTL change was needed: the grade reads release 1.7's product RTL unchanged (designs/csi_predictor_fast.json), the area came from the flow (runs/release-1.10.rst), and make ci ran in a fresh clone with its time in the README.
+   * - R18
+     - Recovery floors set from the flow-to-sign-off difference leave no margin: the setup floor is already the 10 ps target, and at 909 ps recovery piles endpoints at its floor, so the worst endpoint follows any optimism of the flow.
+     - high
+     - The power-recovery stage's setup floor stays at 10 ps with 15 ps kept in its changes, raised by any optimism that the flow-against-sign-off table shows and never lowered; only the hold floor comes down, to 3 ps (no less than 2 ps), set from two named runs.
+     - The flow-against-sign-off table for every whole attempt in runs/release-1.10.rst, and sign-off's setup at least +10 ps on the release run.
    * - S1
      - On a constant channel at m = 3 the diagonal entries are always P's largest, so a floor relative to the largest entry never acts, and stopping the 1/lambda scale at the largest exponent lets the good direction shrink while the others stay.
      - high

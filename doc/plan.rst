@@ -1119,3 +1119,35 @@ standard-cell power, workload at TT,        at most         release 1.9's grade,
 ==========================================  ==============  ==========================================================
 
 Both figures are goals of the grade's sign-off configuration in place of release 1.9's (8,331 um2 and 12.33 mW), and the power target is the own power check's limit. Should three different, well-founded attempts miss a target, the best figure, what limits it and each attempt go into the README's open items and tb/pending, and the rest of the release goes on. The outline is never widened, nor the band met by padding.
+
+Recovery runs
+~~~~~~~~~~~~~
+
+Every run below starts from release 1.9's synthesized netlist of the grade (unchanged: no RTL or synthesis change was kept) in the product's slot; the rows of runs/runs.rst give each one's figures. Areas are standard cells without taps; the band of 53.5 to 54.5% holds 7,602 to 7,876 um2.
+
+========  ==============================================  =======================  ==========  ============  ===========
+run       change                                          global route             cells       hold buffers  setup, hold
+                                                                                   (um2)       (um2)         (flow, ps)
+========  ==============================================  =======================  ==========  ============  ===========
+r110-1    release 1.9's settings                          routed                   7,903.9     102.2         +10.0, +6.1
+r110-2    the state macros' gates one tree level up       routed                   7,958.6     67.4          +10.9, +6.0
+r110-3    two levels up (skew at SS 86 ps)                2 M6 edges over          stopped
+r110-4    setup repair spends slack for area              2 M6 edges over          stopped
+r110-5    hold repair at 6 ps, recovery floor 3 ps        3 M6 edges over          stopped
+r110-6    r110-2 and r110-5, M6 derated 0.15              2 M6 edges over          stopped
+r110-7    r110-6 with light rebuilding of logic           3 M6 edges over          stopped
+r110-8    r110-2 and r110-5, placement seed 2             routed                   7,822.2     32.6          +12.1, +5.5
+r110-9    as r110-8, placement seed 3                     1 M6 edge over           stopped
+r110-10   as r110-8, 200 congestion rounds                2 M6 edges over          stopped
+r110-11   as r110-10, routability-driven placement        2 M6 edges over          stopped
+r110-13   placement density 0.60 alone                    routed                   7,843.0     51.6          +12.5, +6.5
+r110-14   r110-2, r110-5 and r110-13 together             routed                   7,823.1     31.5          +12.2, +4.0
+========  ==============================================  =======================  ==========  ============  ===========
+
+Three causes were found and each met at its cause:
+
+- Hold at the state macros. The write data registers are clocked at FF 22.6 ps before the state macros' clock pins, which sit behind the macros' own clock gates at the depth of the register leaves, and the SRAM model asks 50 ps of hold on every input, so each of the 512 write data bits took about two hold buffers (run r110-1: 102.2 um2 of hold buffers in all). The flow now takes each macro gate's clock one level up the tree after the tree is built (``macro_gate_levels_up``, flow/cts.tcl), removing the leaf buffer that fed the gate alone. On the final layout the state macros' clock pins come 46 ps before the registers' median arrival at SS and 20 ps before at FF, and every input of the two macros keeps at least 392 ps of setup slack at SS (write data 457 ps). Two levels took skew at SS to 86 ps (run r110-3), over the 80 ps allowed; one level keeps it at 40 ps. With the lower hold aims below, hold buffers fell to 31.5 um2 (run r110-14).
+- Hold margins. Hold repair aims at 6 ps (the product 8) and the power-recovery stage's hold floor is 3 ps (the product 5), with buffers removed only where hold keeps 6 ps; the flow's hold equals sign-off's on the grade (release 1.9; run r110-8, +5.5 ps in both), and the limit asks for hold at or above zero. The setup floor stays at 10 ps with 15 ps kept in the stage's changes, since the flow read setup 1.4 ps pessimistic (run r110-8) and equal (run r110-14) against sign-off.
+- Placement spread. At the product's density of 0.55 the placer set 7,956 of the state pipeline's cells east of the low word's state macro (the product 6,596), whose pins face the channel to its west; their nets cross the macro on M6, the only horizontal signal layer over it, and eight of eleven layouts stopped with one to three M6 edges one track over at the macro's faces (runs r110-3 to r110-11; M6 derated less, more congestion rounds and the placer's routability mode did not clear it, and runs r110-1, r110-2 and r110-8 routed by the draw). At 0.60 (run r110-12, placement alone) the channel takes 7,614 of them and the east side 4,807, the tightest area of the placement's route estimate falls from 120% to 107% (0.2% of the die above 100%, against 1.9%), and the worst setup slack before repair from -256 to -84 ps, so the repair after the tree has less to do; both whole layouts at 0.60 routed with no edge over (runs r110-13 and r110-14), and density alone took 61 um2.
+
+Two further ideas were judged and dropped: synthesis for area (``-goal area``) took 11.9 um2 from the netlist, within the run-to-run spread of the repair, and setup repair that spends slack for area did not route (run r110-4). Run r110-14's settings are the grade's (flow/settings_fast.tcl), and the development build at the settings' commit rebuilt its final DEF byte for byte (run r110-15).
