@@ -278,46 +278,41 @@ The spare cells, scan chains and reset behave as in the product: 24 clusters (ev
 Speed grade of 1.1 GHz
 ----------------------
 
-``csi_predictor_fast`` (release 1.9) is the product of release 1.7 for a modem whose spine runs ``core_clk`` at 1.1 GHz. Its RTL, function, ports, the cycle of every beat at every port, both modes, the port names, budgets in picoseconds, drivers and loads, and each interface's edge and pin order are release 1.7's product's: no register was added, so the output latency is the product's, and release 1.7's twelve testbench runs give the same output beats in the same cycles on both RTLs, with ``in_ready`` equal in every cycle (``make VARIANT=fast release-compare``). ``make VARIANT=fast views`` writes its views into build/csi_predictor_fast/views/ with the product's file and cell names, and their constraints run ``core_clk`` at 909 ps.
+``csi_predictor_fast`` is the product of release 1.7 for a modem whose spine runs ``core_clk`` at 1.1 GHz. Its RTL, function, ports, the cycle of every beat at every port, both modes, the port names, budgets in picoseconds, drivers and loads are release 1.7's product's: no register was added, so the output latency is the product's, and release 1.7's twelve testbench runs give the same output beats in the same cycles on both RTLs, with ``in_ready`` equal in every cycle (``make VARIANT=fast release-compare``). ``make VARIANT=fast views`` writes its views into build/csi_predictor_fast/views/ with the product's file and cell names, and their constraints run ``core_clk`` at 909 ps.
 
-The top level takes these from the grade's own views rather than the product's:
+From release 1.10 the grade takes the product's slot: the die and core (183.222 by 157.680 um, core 2.160 to 181.062 by 2.160 to 155.520 um), every pin's edge, layer, shape and place, the pin order and the six macro places are the product's, which sign-off's frozen check confirms against release 1.7's product, and the modem grid lands on the product's 20 feed points a rail (signoff/feeds.toml; ``csi_predictor_feeds.toml`` of the grade's views holds the same points). One floorplan slot, one bus route and one grid pattern of the top level therefore take either hard macro. Release 1.9's grade, 1.944 um wider with its own pins and 30 feed points a rail, stays buildable from its commit.
+
+What still differs for the top level, taken from the grade's own views rather than the product's:
 
 - The clock is 909 ps at SS with the product's 33 ps of setup and 8 ps of hold uncertainty. The input and output budgets stay 444 ps (west) and 555 ps (east) from the mean clock arrival, so the top level's share of each path is the product's in picoseconds and a larger share of the cycle.
-- The die is 1.944 um wider (185.166 by 157.680 um, core 2.160 to 183.006 by 2.160 to 155.520 um). The west pins and the clock and reset stand at the product's places; the ``out_*`` pins keep their places along the east edge, which lies 1.944 um further east; the south pins are scaled along the longer edge (``scan_en`` at x 92.652 um against 91.740 um).
-- The modem grid lands at 30 points a net, 32.4 um apart, where the product has 20, 43.2 um apart; the grade's grid stage sized the pitch for its drop below the mesh at 909 ps. signoff/feeds_fast.toml and ``csi_predictor_feeds.toml`` of the views hold them:
+- The port slacks and the clock arrivals differ, as below; the state macros' clock gates take their clock one level up the tree, so those two macros are clocked ahead of the registers (46 ps before the registers' median arrival at SS, 20 ps at FF), which the views carry.
+- The grade draws more power, and its drop is judged at the product's feed points, as below.
 
-===  =====  ==============================================  ========================================
-net  layer  x (um)                                          y (um)
-===  =====  ==============================================  ========================================
-VDD  M9     17.560, 49.960, 82.360, 103.960, 136.360,       17.560, 49.960, 82.360, 114.760, 136.360
-            168.760
-VSS  M9     14.960, 47.360, 79.760, 112.160, 133.760,       14.960, 47.360, 79.760, 112.160, 144.560
-            166.160
-===  =====  ==============================================  ========================================
-
-The worst port slacks of the grade's views in the functional mode (run r19-6, whose layout the run release-1.9 at commit 7783195 rebuilt byte for byte; the product's release 1.7 in brackets):
+The worst port slacks of the grade's views in the functional mode (run r110-15, whose layout the run release-1.10 rebuilt byte for byte; release 1.9's grade in brackets):
 
 ======  =================  =================  =================  =================
 corner  input setup (ps)   input hold (ps)    output setup (ps)  output hold (ps)
 ======  =================  =================  =================  =================
-SS      21.4 (22.0)        36.0 (16.2)        91.6 (116.8)       114.2 (115.2)
-TT      102.1 (130.4)      18.3 (15.1)        168.3 (219.0)      72.1 (75.3)
-FF      142.0 (185.9)      7.6 (5.3)          212.9 (278.3)      48.2 (52.9)
+SS      16.2 (21.4)        28.0 (36.0)        58.6 (91.6)        106.5 (114.2)
+TT      95.7 (102.1)       14.0 (18.3)        149.4 (168.3)      71.4 (72.1)
+FF      138.8 (142.0)      8.9 (7.6)          201.9 (212.9)      51.9 (48.2)
 ======  =================  =================  =================  =================
 
-The worst input setup is ``out_ready`` at every corner and the worst output setup ``out_valid``; the worst input hold is ``in_data[27]`` at TT and FF and a scan input at SS. The clock tree reaches 9,960 register and 6 SRAM clock pins; by the own clock check (the product's release 1.7 in brackets):
+The worst input setup is ``out_ready`` at every corner and the worst output setup ``out_data[0]``; the worst input hold is ``in_valid`` at SS and TT and ``scan_in[6]`` at FF, and the worst output hold ``scan_out[0]``. The clock tree reaches 9,960 register and 6 SRAM clock pins; by the own clock check (release 1.9's grade in brackets):
 
 ======  ==============  =====================  ==================
 corner  insertion (ps)  skew (ps)              mean arrival (ps)
 ======  ==============  =====================  ==================
-SS      300.4 (316.4)   29.8 (33.7)            263.5 (279.7)
-TT      221.0 (233.1)   18.2 (23.8)            195.6 (205.7)
-FF      176.3 (186.8)   16.2 (21.6)            156.8 (164.0)
+SS      286.5 (300.4)   57.5 (29.8)            246.6 (263.5)
+TT      211.0 (221.0)   40.2 (18.2)            182.6 (195.6)
+FF      170.3 (176.3)   31.4 (16.2)            146.3 (156.8)
 ======  ==============  =====================  ==================
 
-The farthest clock sink from ``core_clk`` is 312.2 um away (Manhattan), as in the product. The grade draws 28.30 mW on the sustained workload at TT at 1.1 GHz by sign-off's power check: 11.44 mW in standard cells and 16.86 mW in the SRAM macros, whose stated power sign-off counts at its 900 MHz figure; with that power scaled to 1.1 GHz (4.89 and 1.83 mW a macro) the block draws about 31.4 mW, an estimate. The static drop in sign-off with the stated macro power is 0.51% on VDD (3.55 mV) and 0.47% on VSS (3.31 mV), both in the MAC array, and the own drop check with the stated power scaled to 1.1 GHz reads 0.62% and 0.54%, at history bank 0, against 3%.
+The skew is wider than release 1.9's because the two state macros are clocked early on purpose; it counts the SRAM clock pins with the registers and stays under the 80 ps allowed. The port registers stand within 8.5 ps of the mean arrival at SS. The farthest clock sink from ``core_clk`` is an output buffer register at the east edge, 290.5 um away (Manhattan).
+
+The grade draws 28.28 mW on the sustained workload at TT at 1.1 GHz by sign-off's power check: 11.42 mW in standard cells (release 1.9's grade 11.44 mW) and 16.86 mW in the SRAM macros, whose stated power sign-off counts at its 900 MHz figure; with that power scaled to 1.1 GHz (4.89 and 1.83 mW a macro) the block draws about 31.4 mW, an estimate. At the product's 20 feed points a rail, the static drop in sign-off with the stated macro power is 0.60% on VDD (4.19 mV) and 0.53% on VSS (3.67 mV), both at clock buffers in the MAC units, and the own drop check with the stated power scaled to 1.1 GHz reads 0.77% and 0.65%, at history bank 0, against 3%. The grid stage's estimate at the floorplan, at activity 0.1 with free-running SRAM clocks, was 1.94%.
 
 Open items
 ----------
 
-The block is not signed off. Its whole sign-off (release-1.7 at commit ebd5277) is SIGNOFF OPEN with one open check, held as a tool item, and so are those of ``csi_predictor_ram32`` (release-1.7), ``csi_predictor_tall`` (release-1.8 at commit a3b3ea4) and ``csi_predictor_fast`` (release-1.9 at commit 7783195). The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.2 ps, just over the +10 ps of the target: the power-recovery stage spends the slack above its floor, so the grade has little margin. The gated banks' assertions are checked in simulation, not by a formal proof. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz and 1.1 GHz are estimates. The speed grade closes with +12.5 ps of setup at SS at 909 ps. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layouts.
+The block is not signed off. Its whole sign-off (release-1.7 at commit ebd5277) is SIGNOFF OPEN with one open check, held as a tool item, and so are those of ``csi_predictor_ram32`` (release-1.7), ``csi_predictor_tall`` (release-1.8 at commit a3b3ea4) and ``csi_predictor_fast`` (release-1.10 at commit 4b5561c). The testbench catches 25 of 30 drawn mutants, where 26 are required; the five survivors change logic whose result reaches no output at the ports, and the testbench's README gives the argument for each. The RTL asserts the claim behind each argument in every run, three stimulus attempts did not reach them, and the sign-off's equivalence screen cannot decide them within its fixed limits. Setup at SS is +10.2 ps, just over the +10 ps of the target: the power-recovery stage spends the slack above its floor, so the grade has little margin. The gated banks' assertions are checked in simulation, not by a formal proof. The stated SRAM power is given at 900 MHz, so power and drop at 1.0 GHz and 1.1 GHz are estimates. The speed grade closes with +12.2 ps of setup at SS at 909 ps and +4.1 ps of hold at FF in the product's slot. Every other check of the sign-off, the view check and every check of the project's own pass on the delivered layouts.

@@ -955,7 +955,7 @@ signoff/csi_predictor_tall.toml includes the product's locked limits unchanged. 
 Speed grade csi_predictor_fast
 ------------------------------
 
-The speed grade ``csi_predictor_fast`` of release 1.9 serves a modem whose spine runs ``core_clk`` at 1.1 GHz: 909 ps at SS 0.63 V 100 C, with the product's 33 ps of setup and 8 ps of hold uncertainty, its OCV, and its port budgets in picoseconds (444 ps west, 555 ps east) with the same drivers and loads. Function, ports, stream protocol and scan are release 1.7's product's, bit-exact to the model. Its design description designs/csi_predictor_fast.json names the product's RTL files and the 909 ps clock; its functional constraints are constraints/func_fast.sdc (the product's at 909 ps), its synthesis border times tools/synth_borders_fast.txt (from a synthesis at 909 ps without borders), its flow settings flow/settings_fast.tcl, read after the product's, and its sign-off configuration signoff/csi_predictor_fast.toml. ``make VARIANT=fast TARGET`` builds and checks it in build/csi_predictor_fast. The product, ``csi_predictor_ram32`` and ``csi_predictor_tall`` read none of these files, so their netlists and layouts stay as released.
+Release 1.10 moved the grade into the product's slot (section Speed grade in the product's slot): the outline, macro move and feed points described here are release 1.9's, and its results below stand for release 1.9. The speed grade ``csi_predictor_fast`` of release 1.9 serves a modem whose spine runs ``core_clk`` at 1.1 GHz: 909 ps at SS 0.63 V 100 C, with the product's 33 ps of setup and 8 ps of hold uncertainty, its OCV, and its port budgets in picoseconds (444 ps west, 555 ps east) with the same drivers and loads. Function, ports, stream protocol and scan are release 1.7's product's, bit-exact to the model. Its design description designs/csi_predictor_fast.json names the product's RTL files and the 909 ps clock; its functional constraints are constraints/func_fast.sdc (the product's at 909 ps), its synthesis border times tools/synth_borders_fast.txt (from a synthesis at 909 ps without borders), its flow settings flow/settings_fast.tcl, read after the product's, and its sign-off configuration signoff/csi_predictor_fast.toml. ``make VARIANT=fast TARGET`` builds and checks it in build/csi_predictor_fast. The product, ``csi_predictor_ram32`` and ``csi_predictor_tall`` read none of these files, so their netlists and layouts stay as released.
 
 Release 1.7 at 909 ps
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1046,3 +1046,153 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,773.5 (sign-off 7,701.5), 53.59%; 10.262 mW
      - release-1.9.rst
+   * - r110-1, csi_predictor_fast in the product's slot (outline, pins, macro places, feed points) with release 1.9's settings
+     - working tree on 67a2d5c
+     - whole flow (grid stage: 1.94% at the floorplan at the product's 20 feed points a rail)
+     - +10.0 (flow)
+     - 0
+     - +6.1 at FF (flow)
+     - 0
+     - 0
+     - 7,990.3 with taps (without 7,903.9), 54.60%: over the band; hold buffers 102.2 um2
+     - the specification's section on release 1.10
+   * - r110-2, the state macros' clock gates one level up the tree
+     - working tree on 67a2d5c
+     - whole flow
+     - +10.9 (flow)
+     - 0
+     - +6.0 at FF (flow)
+     - 0
+     - 0
+     - 8,045.0 with taps (7,958.6), 54.80%; hold buffers 67.4 um2; skew at SS after the tree 39.8 ps; 186 um2 more logic in cones rebuilt by the repair after the tree
+     - the specification's section on release 1.10
+   * - r110-3, the state macros' clock gates two levels up
+     - working tree on 67a2d5c
+     - global route stopped: 2 M6 edges one track over at the low word's state macro's west and east faces; skew at SS after the tree 86.1 ps (over 80)
+     - -6.0 after the tree (estimate)
+     -
+     - +8.2 at FF (estimate)
+     - 2
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-4, setup repair with set_opt_config -spend_slack 1
+     - working tree on 67a2d5c
+     - global route after the repair on global routes stopped: 2 M6 edges over at the low word's state macro's faces
+     - +2.1 after the tree (estimate)
+     -
+     - +8.0 at FF (estimate)
+     - 2
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-5, hold repair at 6 ps, recovery's hold floor 3 ps and removal at 6 ps
+     - working tree on 67a2d5c
+     - global route stopped: 3 M6 edges over at the low word's state macro's east face
+     - -7.5 after the tree (estimate)
+     -
+     - +6.4 at FF (estimate)
+     - 3
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-6, runs r110-2 and r110-5 together, with M6 derated 0.15 in place of 0.20
+     - working tree on 67a2d5c
+     - global route after the repair stopped: 2 M6 edges over (capacity still 7 tracks)
+     - +1.1 after the tree (estimate)
+     -
+     - +6.3 at FF (estimate)
+     - 2
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-7, run r110-6 with set_opt_config -light_remap 1
+     - working tree on 67a2d5c
+     - global route after the repair stopped: 3 M6 edges over at the low word's state macro's west face
+     - +3.0 after the tree (estimate)
+     -
+     - +6.0 at FF (estimate)
+     - 3
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-8, runs r110-2 and r110-5 together, placement seed 2
+     - working tree on 67a2d5c
+     - whole flow; sign-off --only timing
+     - +13.5 (sign-off; flow +12.1)
+     - 0
+     - +5.5 at FF (sign-off and flow)
+     - 0
+     - 0
+     - 7,908.6 with taps (7,822.2), 54.30%; hold buffers 32.6 um2
+     - the specification's section on release 1.10
+   * - r110-9, as run r110-8, placement seed 3
+     - working tree on 67a2d5c
+     - global route stopped: 1 M6 edge over
+     - +2.2 after the tree (estimate)
+     -
+     - +6.9 at FF (estimate)
+     - 1
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-10, as run r110-8 at seed 1 with 200 rounds of the global router's congestion repair
+     - working tree on 67a2d5c
+     - global route after the repair stopped: 2 M6 edges over
+     - +1.1 after the tree (estimate)
+     -
+     - +6.3 at FF (estimate)
+     - 2
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-11, as run r110-10 with routability-driven placement
+     - working tree on 67a2d5c
+     - placement unchanged (the placer found no area over its target); global route after the repair stopped: 2 M6 edges over
+     - +1.1 after the tree (estimate)
+     -
+     - +6.3 at FF (estimate)
+     - 2
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-12, placement alone: density 0.60, 0.50 and 0.65, routability-driven at a route target of 0.9 and of 0.8
+     - working tree on 67a2d5c
+     - placement and its route estimate: tightest 107%, 121%, 104%, 120%, 119% (0.55: 120%); die above 100% 0.2%, 2.0%, 0.0%, 1.9%, 1.2% (1.9%); state pipeline cells east of the low word's state macro 4,807 at 0.60 (0.55: 7,956)
+     - -83.6, -107.9, -218.2, -256.0, -221.2 before repair (0.55: -256.0)
+     -
+     -
+     -
+     -
+     -
+     - the specification's section on release 1.10
+   * - r110-13, placement density 0.60 alone (release 1.9's other settings)
+     - working tree on 67a2d5c
+     - whole flow
+     - +12.5 (flow)
+     - 0
+     - +6.5 at FF (flow)
+     - 0
+     - 0
+     - 7,929.4 with taps (7,843.0), 54.38%
+     - the specification's section on release 1.10
+   * - r110-14, runs r110-2, r110-5 and r110-13 together
+     - working tree on 67a2d5c
+     - whole flow; sign-off --only timing, power, ir, goals
+     - +12.2 (sign-off and flow)
+     - 0
+     - +4.1 at FF (sign-off; flow +4.0)
+     - 0
+     - 0
+     - 7,909.5 with taps (7,823.1), 54.31%; hold buffers 31.5 um2; 11.423 mW (sign-off)
+     - the specification's section on release 1.10
+   * - r110-15, csi_predictor_fast development build at the settings' commit; views, development sign-off with --record, own checks
+     - 11c827c (record at 989b34f)
+     - whole flow (final DEF byte for byte run r110-14's, 7d3d0e9a...), views (PASS), sign-off (OPEN: mutants), own checks
+     - +12.2 (sign-off and flow)
+     - 0
+     - +4.1 at FF (sign-off; flow +4.0)
+     - 0
+     - 0
+     - 7,909.5 with taps (sign-off 7,823.1), 54.31%; 11.423 mW
+     - runs/release-1.10.rst
