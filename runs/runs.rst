@@ -1196,3 +1196,43 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,909.5 with taps (sign-off 7,823.1), 54.31%; 11.423 mW
      - runs/release-1.10.rst
+   * - release-1.10, csi_predictor_fast, make VARIANT=fast signoff from an empty build folder in a fresh clone (own checks run again whole after the disk filled)
+     - 4b5561c
+     - tests, whole flow (final DEF byte for byte run r110-15's), start (release 1.7's product), views, sign-off (OPEN: mutants), own checks
+     - +12.2 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0
+     - 7,909.5 with taps (sign-off 7,823.1), 54.31%; 11.423 mW
+     - release-1.10.rst
+   * - release-1.10, product, make signoff after the grade's, one sign-off at a time
+     - 4b5561c
+     - tests, whole flow (final DEF byte for byte release 1.7's), start (release 1.5), views, sign-off (OPEN: mutants), own checks
+     - +10.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 7,800.3 (sign-off 7,713.9), 53.91%; 10.190 mW
+     - release-1.10.rst
+   * - release-1.10, csi_predictor_ram32, make VARIANT=ram32 signoff after the product's
+     - 4b5561c
+     - tests, whole flow (final DEF byte for byte release 1.7's), start (release 1.6's derivative), views, sign-off (OPEN: mutants), own checks
+     - +10.5 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 7,773.5 (sign-off 7,701.5), 53.59%; 10.262 mW
+     - release-1.10.rst
+   * - release-1.10, csi_predictor_tall, make VARIANT=tall signoff after csi_predictor_ram32's
+     - 4b5561c
+     - tests, whole flow (final DEF byte for byte release 1.8's), start (release 1.7's product), views, sign-off (OPEN: mutants), own checks
+     - +10.3 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 7,745.9 (sign-off 7,671.3), 53.72%; 10.229 mW
+     - release-1.10.rst
