@@ -1150,4 +1150,4 @@ Three causes were found and each met at its cause:
 - Hold margins. Hold repair aims at 6 ps (the product 8) and the power-recovery stage's hold floor is 3 ps (the product 5), with buffers removed only where hold keeps 6 ps; the flow's hold equals sign-off's on the grade (release 1.9; run r110-8, +5.5 ps in both), and the limit asks for hold at or above zero. The setup floor stays at 10 ps with 15 ps kept in the stage's changes, since the flow read setup 1.4 ps pessimistic (run r110-8) and equal (run r110-14) against sign-off.
 - Placement spread. At the product's density of 0.55 the placer set 7,956 of the state pipeline's cells east of the low word's state macro (the product 6,596), whose pins face the channel to its west; their nets cross the macro on M6, the only horizontal signal layer over it, and eight of eleven layouts stopped with one to three M6 edges one track over at the macro's faces (runs r110-3 to r110-11; M6 derated less, more congestion rounds and the placer's routability mode did not clear it, and runs r110-1, r110-2 and r110-8 routed by the draw). At 0.60 (run r110-12, placement alone) the channel takes 7,614 of them and the east side 4,807, the tightest area of the placement's route estimate falls from 120% to 107% (0.2% of the die above 100%, against 1.9%), and the worst setup slack before repair from -256 to -84 ps, so the repair after the tree has less to do; both whole layouts at 0.60 routed with no edge over (runs r110-13 and r110-14), and density alone took 61 um2.
 
-Two further ideas were judged and dropped: synthesis for area (``-goal area``) took 11.9 um2 from the netlist, within the run-to-run spread of the repair, and setup repair that spends slack for area did not route (run r110-4). Run r110-14's settings are the grade's (flow/settings_fast.tcl), and the development build at the settings' commit rebuilt its final DEF byte for byte (run r110-15).
+Two further ideas were judged and dropped: synthesis for area (``-goal area``, run r110-16) took 11.9 um2 from the netlist, within the run-to-run spread of the repair, and setup repair that spends slack for area did not route (run r110-4). Run r110-14's settings are the grade's (flow/settings_fast.tcl), and the development build at the settings' commit rebuilt its final DEF byte for byte (run r110-15).

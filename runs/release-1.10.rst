@@ -135,7 +135,7 @@ r110-14   r110-2, r110-5 and r110-13 together             routed                
 - Hold at the state macros (runs r110-1 to r110-3): the write data registers were clocked at FF 22.6 ps before the state macros' clock pins, behind the macros' own gates at the depth of the register leaves, and the SRAM model asks 50 ps of hold, so each of the 512 write data bits took about two hold buffers (691 of release 1.9's 1,042 hold buffers, 53 of its 80 um2). Fix: each macro gate takes its clock one level up the tree once the tree stands (``macro_gate_levels_up`` 1). Two levels took skew at SS to 86 ps.
 - Hold margins (runs r110-5, r110-8, r110-14): hold repair aims at 6 ps and the power-recovery stage's hold floor is 3 ps, since the flow's hold equals sign-off's on the grade. With the gates lifted, hold buffers fell to 32.6 and 31.5 um2.
 - Placement spread (runs r110-1 to r110-13): at density 0.55 the state pipeline spread east of the low word's state macro, whose pins face west, and its nets crossed the macro on M6; eight of eleven layouts stopped with one to three M6 edges one track over at the macro's faces, and derating M6 less, more congestion rounds and the placer's routability mode did not clear it. Fix: density 0.60 (run r110-12, placement alone: the tightest area of the route estimate 107% against 120%, the die above 100% 0.2% against 1.9%, worst setup slack before repair -84 ps against -256 ps). Density alone took 61 um2 (run r110-13).
-- Dropped: synthesis for area (11.9 um2 less in the netlist, within the spread of the repair between runs) and setup repair spending slack for area (run r110-4, stopped at the global route).
+- Dropped: synthesis for area (run r110-16: 11.9 um2 less in the netlist, within the spread of the repair between runs) and setup repair spending slack for area (run r110-4, stopped at the global route).
 
 The power-recovery stage's margins (15 ps of setup kept over its floor of 10 ps; hold buffers removed where hold keeps 6 ps; hold floor 3 ps) rest on runs r110-8 and r110-14, which ended at +12.1 and +12.2 ps of setup and +5.5 and +4.0 ps of hold in the flow.
 

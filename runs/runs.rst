@@ -1236,3 +1236,13 @@ Each row is one run of the flow on the full design. WNS and hold are the worst s
      - 0
      - 7,745.9 (sign-off 7,671.3), 53.72%; 10.229 mW
      - release-1.10.rst
+   * - r110-16, synthesis for area (-goal area) of release 1.7's RTL at 909 ps, the flow of run r110-1; run beside runs r110-6 and r110-7
+     - working tree on 67a2d5c
+     - synthesis (45,696 cells, area 13,631.0 um2 with the macros against 13,642.9, 11.9 um2 less; the clock missed by 28 ps by its estimate against 25 ps); the layout was stopped in the power-recovery stage and not judged
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - dropped: the saving lies within the spread of the repair between runs
+     - the specification's section on release 1.10
