@@ -308,7 +308,7 @@ TT      211.0 (221.0)   40.2 (18.2)            182.6 (195.6)
 FF      170.3 (176.3)   31.4 (16.2)            146.3 (156.8)
 ======  ==============  =====================  ==================
 
-The skew is wider than release 1.9's because the two state macros are clocked early on purpose; it counts the SRAM clock pins with the registers and stays under the 80 ps allowed. The port registers stand within 8.5 ps of the mean arrival at SS. The farthest clock sink from ``core_clk`` is an output buffer register at the east edge, 290.5 um away (Manhattan).
+The skew is wider than release 1.9's because the two state macros are clocked early on purpose; it counts the SRAM clock pins with the registers and stays under the 80 ps allowed. The registers of the ``in_*``, ``out_*`` and ``core_rst_n`` ports stand within 8.5 ps of the mean arrival at SS (own check), and those of every port path, the scan ports' included, within 8.7 ps (sign-off's clocks check). The farthest clock sink from ``core_clk`` is an output buffer register at the east edge, 290.5 um away (Manhattan).
 
 The grade draws 28.28 mW on the sustained workload at TT at 1.1 GHz by sign-off's power check: 11.42 mW in standard cells (release 1.9's grade 11.44 mW) and 16.86 mW in the SRAM macros, whose stated power sign-off counts at its 900 MHz figure; with that power scaled to 1.1 GHz (4.89 and 1.83 mW a macro) the block draws about 31.4 mW, an estimate. At the product's 20 feed points a rail, the static drop in sign-off with the stated macro power is 0.60% on VDD (4.19 mV) and 0.53% on VSS (3.67 mV), both at clock buffers in the MAC units, and the own drop check with the stated power scaled to 1.1 GHz reads 0.77% and 0.65%, at history bank 0, against 3%. The grid stage's estimate at the floorplan, at activity 0.1 with free-running SRAM clocks, was 1.94%.
 

@@ -45,7 +45,7 @@ Minimum delays are zero. Inputs are driven by ``BUFx2_ASAP7_75t_L``. In the ``fu
 Streams
 -------
 
-Both streams use a valid/ready handshake: a beat moves at a rising edge of ``core_clk`` at which valid and ready are both high. Once valid is high, the beat must be held unchanged until it moves. ``in_ready`` and ``out_valid`` may fall or rise in any cycle, except as stated below.
+Both streams use a valid/ready handshake: a beat moves at a rising edge of ``core_clk`` at which valid and ready are both high. Once valid is high, the beat must be held unchanged until it moves. ``in_ready`` may fall or rise in any cycle, except as stated below, but it does not wait for ``in_valid``: after the init sweep, and outside a reset, it is high whenever the input queue holds no beat. ``out_valid`` falls only at the edge at which its beat moves, or at a reset.
 
 An input beat is a pilot (``in_type`` 0), a configuration word (1) or a reserved beat (2, 3). Every beat offered is eventually taken. A configuration word carries a field code in ``in_data[31:16]`` and a value in ``in_data[15:0]``, as the specification's Configuration section gives; its ``in_link`` is ignored. Field code 4 restarts the link that its value names (the specification's Restart section): the link's model and history return to their state after reset, as after a beam switch or a handover has given the link index to a new channel, and the other links keep theirs.
 

@@ -70,7 +70,7 @@ Stimulus cannot show an unreachable change, so the arguments for 17, 19 and 22 w
 
 The first proof needs every shift to stay at or under 30. That rests on sr never exceeding E (q stays under 2^34) and is asserted in the MAC array in every run. The sign-off's own equivalence analysis works on the whole block, and it left these mutants undecided. Mutants 14 and 25 were not proved: each needs an invariant of the whole MAC array (unbroken sums, and fields read only for the link that loaded them), which the RTL asserts in every run instead. A proof of 14 on one MAC unit, with unbroken sums assumed at its inputs and the gated clock modelled, was tried once: k-induction failed at 12 steps (6 cycles) on accumulator states that no reset reaches, and the attempt was not carried further.
 
-From release 1.7 the renormalization's first stage loads through a clock gate, so the pair of renormalizations runs with the gate's cell model and a free clock (two steps a cycle). The copies' held stages can then differ in the states that induction starts from: z3's k-induction at 8 steps passed the base case and failed the induction step after 15 minutes, leaving mutant 22 undecided. ABC's property-directed reachability, which finds its own invariant, proves the pair equal in about a minute and finds the live change's trace in half a minute, so the two renormalization proofs use it (the rounding proofs keep z3). The testbench's README still names z3 alone; it is locked for release 1.7.
+From release 1.7 the renormalization's first stage loads through a clock gate, so the pair of renormalizations runs with the gate's cell model and a free clock (two steps a cycle). The copies' held stages can then differ in the states that induction starts from: z3's k-induction at 8 steps passed the base case and failed the induction step after 15 minutes, leaving mutant 22 undecided. ABC's property-directed reachability, which finds its own invariant, proves the pair equal in about a minute and finds the live change's trace in half a minute, so the two renormalization proofs use it (the rounding proofs keep z3).
 
 Reruns on the sign-off's mutant binary
 --------------------------------------

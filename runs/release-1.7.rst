@@ -199,6 +199,8 @@ TT      233.1 / 233.1   23.8 / 29.6  205.7 / 206.7               6.9 / 6.1
 FF      186.8 / 185.5   21.6 / 22.0  164.0 / 165.0               5.9 / 6.3
 ======  ==============  ===========  ==========================  =================================
 
+The port registers in this table and in the comparison below are those of the ``in_*``, ``out_*`` and ``core_rst_n`` ports: the own clock check leaves the scan ports out, and with them the chains' first and last flops behind ``scan_in`` and ``scan_out``, which the functional constraints time too. Sign-off's clocks check judges the registers of every port path at every corner, the scan ports' included, and passed on both configurations; this record gives no figure from it.
+
 The flow's timer against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

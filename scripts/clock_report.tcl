@@ -87,7 +87,11 @@ puts [format "insertion %.1f ps at %s (latest late arrival), skew %.1f ps over %
   $insertion $latest_name $skew [llength $times]]
 
 # registers on port paths
-# The scan ports are left out. They are timed only in the shift mode at 10 ns, and scan_en reaches every flop.
+# The scan ports are left out. scan_en reaches every scan flop, so its registers would be all of them, and
+# the chains' first and last flops behind scan_in and scan_out are left out with it by the same name filter,
+# although the functional constraints time those ports too (444 ps in, 555 ps out). Sign-off's clocks check
+# judges the registers of every port path, these included, so this figure covers the registers of the
+# in_*, out_* and core_rst_n ports alone.
 set register_times {}
 dict for {name sink} $sinks {
   if {[lindex $sink 1] eq "register"} { lappend register_times [dict get $arrival $name] }
