@@ -142,3 +142,21 @@ Release 1.3: the same RTL
 -------------------------
 
 Release 1.3 changes no RTL, so the draw stays release 1.2's. Inside release-1.3's whole sign-offs (a741d5c and 9f01521, patience 1) the screen gave 25 of 30 and 18 of 20 in control, with the same survivors (14, 17, 19, 22 and 25; 93 and 98 in control) and the same limits in its command lines.
+
+
+Sign-off 1.6d again, each configuration alone (fedd882)
+-------------------------------------------------------
+
+The mutants check was run by itself (``--only mutants``, its own output folder) on each configuration at fedd882, whose RTL is release 1.7's and release 1.6's derivative's with the gated banks, and once more on the product with ``patience = 10`` at the top of a scratch copy of its configuration:
+
+===========================  ==========  ========  =============  ================  ====================================
+configuration                patience    run time  all            control           proofs' limits in the command lines
+===========================  ==========  ========  =============  ================  ====================================
+csi_predictor                1           154 s     25 of 30       18 of 20          ``--cpu=20`` on 54, ``--cpu=17`` on 11
+csi_predictor                10          159 s     25 of 30       18 of 20          ``--cpu=20`` on 54, ``--cpu=17`` on 11
+csi_predictor_ram32          1           154 s     25 of 30       18 of 20          ``--cpu=20`` on 53, ``--cpu=17`` on 9
+csi_predictor_tall           1           164 s     25 of 30       18 of 20          ``--cpu=20`` on 54, ``--cpu=17`` on 11
+csi_predictor_fast           1           159 s     25 of 30       18 of 20          ``--cpu=20`` on 54, ``--cpu=17`` on 11
+===========================  ==========  ========  =============  ================  ====================================
+
+Every run left the same survivors (14, 17, 19, 22 and 25; 93 and 98 in control) and proved none of the five equivalent, so the tool rows in tb/pending stand.
